@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+Gifhorn-HTP is delivered as one hard macro, ``htp_top``, with the eight way
+partitions inside it. The chip instances it once per match-action stage. These
+notes give what the chip team needs beyond :doc:`interface`.
+
+Placement and pins
+------------------
+
+* The outline is a rectangle three times as wide as tall (sizes in
+  :doc:`floorplan`). The parser abuts the west edge, where the key ports are;
+  the result ports are on the east edge; AHB-Lite, TAP, scan, clocks and
+  resets are on the south edge, with ``clk`` at its middle.
+* The macro uses M1 to M7 for signals. M8 and M9 carry power straps, and the
+  chip's bumps at 50 um pitch land on M9 over the whole block.
+
+Clocks and timing
+-----------------
+
+* ``clk`` at 943 ps in mission mode and BIST, 10 ns in scan; ``hclk`` at 2.5 ns;
+  ``tck`` at 20 ns. The three are asynchronous to each other.
+* Port budgets are counted from the mean clock arrival at the registers behind
+  the ports: the key input may arrive 425 ps after the clock edge, the result
+  is valid 380 ps before the next one, and AHB-Lite has 1.25 ns each way. Scan
+  and TAP ports take 40% of their period.
+* The result follows its key by exactly ten cycles of ``clk``. There is no
+  backpressure in either direction.
+
+Resets
+------
+
+Each domain has its own active-low reset, which may be asserted at any time
+and is released through a synchronizer inside the macro. The effect of each
+reset alone is given in :doc:`interface`. After ``rst_n`` the table sweeps
+itself for 256 cycles; software then writes key formats, layouts and hash
+settings again, since ``rst_n`` clears them.
+
+Software rules
+--------------
+
+* Give INSERT and DELETE the extracted key: the bus bytes that the format
+  selects, ANDed with its mask, zero above the key length. Give actions with
+  zero bytes at and above the layout's action length.
+* Keep every format's mask zero above its layout's key length, and place key and
+  action fields of a layout so that they overlap neither each other nor the
+  header.
+* Write formats, layouts and hash settings only for formats that hold no entry.
+  Clear the table (CLEAR) before changing a way's seed or bit selects.
+* Poll STATUS.busy after each command; read its result and the stash count when
+  busy falls. A CMD write answered with ERROR did nothing.
+* Choose a different seed and different bit selects for every way, so the ways
+  spread keys differently.
+
+Index width
+-----------
+
+``res_index`` is 13 bits wide in this build (``SLOTS`` = 4). At 5 or 6 slots it
+would be 14 bits; the width follows ``SLOTS`` in ``htp_pkg``.
+
+Production test
+---------------
+
+* Scan: sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at
+  100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` high. Chain definitions
+  are handed over with the scan-inserted netlist.
+* Memory BIST from the TAP: shift MBIST_CTRL with start set, read MBIST_STAT at
+  once (done 0), then after 19,000 ``clk`` cycles or more (done 1, no fail bit),
+  then repeat with invert set (done 1, every fail bit set). A failing macro is
+  macro ``m`` of way ``w`` for fail bit ``4w + m``. BIST overwrites the table,
+  which is swept empty after every run.

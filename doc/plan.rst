@@ -1,0 +1,233 @@
+Gifhorn-HTP specification
+=========================
+
+Gifhorn-HTP is the exact-match table of one match-action stage: a packed-entry
+cuckoo hash table of up to 8,192 entries that takes a 144-bit key in every cycle
+of a 943 ps clock and returns hit, a 13-bit entry index and 64 bits of action
+data ten cycles later. The switch ASIC places this hard macro 64 times, once
+in each of the 16 stages of its four pipelines, so a test escape costs 64 times
+over and production test is part of the design.
+
+The ports, registers and commands are specified in :doc:`interface`. The
+floorplan and its sizes are in :doc:`floorplan`, the findings of the design
+review and what covers each in :doc:`design_review`, and the notes for chip
+integration in :doc:`integration`.
+
+Structure
+---------
+
+The table is built from eight identical way partitions and a top.
+
+=============  ===========  ======  ===============  =======================
+Level          Module       Copies  Planned cells    Macros
+=============  ===========  ======  ===============  =======================
+partition      ``htp_way``  8       27,000           4 x ``fakeram_256x64``
+top            ``htp_top``  1       18,000 own       the eight partitions
+=============  ===========  ======  ===============  =======================
+
+Each partition reads its four 256 x 64 macros together as one 256-bit word.
+A word holds a header and up to ``SLOTS`` entries (4 in this build). Entries
+have variable width, keys of 1 to 14 bytes and actions of 0 to 8 bytes, laid out
+by one of 16 word layouts held in flip-flops in every partition. The top
+extracts the key, broadcasts it to all eight partitions, compares the stash,
+picks the winner among the 32 candidate slots and the stash, and holds the
+insert engine, the AHB-Lite slave, the TAP and the BIST control.
+
+``SLOTS`` is a constant of the package ``htp_pkg`` and is never overridden
+per instance. The specification allows 3 to 6; the index width is
+``$clog2(2048 * SLOTS)``, 13 bits at 3 and 4 slots and 14 at 5 and 6.
+
+Units
+~~~~~
+
+==================== ========= ==========================================================
+Unit                 Level     Function
+==================== ========= ==========================================================
+``htp_key_ingress``  top       K1 and K2, key-format table, byte muxes, operation insert
+``htp_stash``        top       eight stash entries and their compare at K2
+``htp_move_engine``  top       commands, move chains, drain, sweeps, BIST hand-over
+``htp_ahb_slave``    top       AHB-Lite registers and the command crossing
+``htp_cand_merge``   top       S2, S3 and E1, winner and index
+``htp_tap``          top       IEEE 1149.1 TAP with the MBIST data registers
+``htp_bist_ctrl``    top       BIST start, run and status across the eight partitions
+``htp_way``          partition one way
+``htp_hash``         partition CRC-32C row hash with seed and bit selects
+``htp_layout_table`` partition 16 word layouts
+``htp_sram``         partition macro wrapper with BIST mux and test bypass
+``htp_slot_align``   partition byte shifters of one slot
+``htp_slot_compare`` partition masked compare of the slots
+``htp_slot_select``  partition slot priority, free slot and victim flag, candidate data
+``htp_word_update``  partition 256-bit holding register for read-modify-write
+``htp_mbist``        partition March C- engine for the four macros
+==================== ========= ==========================================================
+
+The wrappers ``htp_sram``, ``htp_icg``, ``htp_sync``, ``htp_reset_sync``,
+``htp_clk_mux`` and ``htp_lockup`` hold every memory, clock gate, synchronizer,
+test clock mux and lockup latch, so the rest of the RTL contains no kit cell.
+
+Pipeline
+--------
+
+A key is captured at the west port by K1 and its result leaves the east port
+from E1. Each stage holds one slot, valid or empty, and nothing stalls. The
+latency is ten cycles for every key, two inside the specification's bound of
+twelve.
+
+====  =================================================================  ====================
+Edge  Stage                                                              Place
+====  =================================================================  ====================
+1     K1 input register                                                  top, west column
+2     K2 extracted key and format, or an engine operation; stash compare top, west column
+3     S1 broadcast register, one copy per column                         top, spine
+4     P1 partition input register                                        partition, spine edge
+5     P2 row address and layout                                          partition
+6     SRAM read or write                                                 macros
+7     P4 slot keys and actions aligned by the byte shifters              partition, centre
+8     P5 masked compare, slot priority, candidate register               partition, spine edge
+9     S2 stash and ways 0 to 3, S3 ways 4 to 7                           top, spine
+10    E1 result register                                                 top, east column
+====  =================================================================  ====================
+
+The two spare cycles are held in reserve for, in order, a register on the SRAM
+outputs, a K1b stage for the format lookup, and a split of compare and select.
+The broadcast runs east only, so no spine segment carries the key twice. The
+stash result is registered at edge 3 and delayed to S2, so the stash ranks ahead
+of every way.
+
+The insert engine sends its operations down the same broadcast bus in slots
+that carry no key. Every change it makes lands where lookups read that
+structure, in the operation's own slot: the memories at edge 6 and the stash at
+edge 2. A lookup therefore sees one consistent table, and an entry that moves
+between a way and the stash is found at every moment.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The clock period is 943 ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+derates and 28 ps setup uncertainty, so a flip-flop-to-flip-flop path has about
+915 ps less setup and clock-to-output. The stages with most logic are these:
+
+* K1 to K2: the format id selects one of 16 formats (182 bits), whose 14 byte
+  selects drive 18-to-1 byte muxes, ANDed with the mask. About ten logic levels.
+* P1 to P2: CRC-32C over 116 bits with the seed, an XOR network of depth about
+  eight, then the 32-to-1 row bit selects.
+* SRAM to P4: 218 ps clock-to-output of the macro, the test bypass mux, then a
+  five-level byte rotator for each slot.
+* P4 to P5: a 112-bit masked equality, slot priority and the candidate mux.
+
+The long wires are the broadcast from K2 to the four S1 copies (the longest
+about 540 um, to column 3) and the candidate hops from P5 to S2 and S3 (under
+320 um). Each has a full cycle with no logic.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  =======================  =========================================
+Clock       Port        Period                   Domain
+==========  ==========  =======================  =========================================
+``clk``     ``clk``     0.943 ns; 10 ns in test  pipeline, engine, stash, BIST, partitions
+``hclk``    ``hclk``    2.5 ns                   AHB-Lite slave and its registers
+``tck``     ``tck``     20 ns                    TAP
+==========  ==========  =======================  =========================================
+
+``hclk`` and ``tck`` are asynchronous to ``clk`` and to each other. Each domain
+has its own reset (``rst_n``, ``hresetn``, ``trst_n``), asserted asynchronously
+and released through a two-flop synchronizer. Flip-flops take the synchronized
+reset synchronously, because the kit's scan flip-flops have no asynchronous
+reset, and only control state is reset. The TAP, which stays off the scan
+chains, takes ``trst_n`` asynchronously.
+
+Crossings:
+
+* AHB commands reach the core by a four-phase request and acknowledge handshake
+  on held argument registers. The core copies every field in the cycle after its
+  synchronized request and answers with accept or refuse, then holds its
+  acknowledge until the command completes, with result and stash count held
+  stable. Only the request, acknowledge and flags are reset.
+* The AHB side's core-in-reset flag is a reset synchronizer on ``hclk`` driven
+  by the raw ``rst_n``, followed by two more flip-flops before any logic uses it.
+* STATUS.ready is a two-flop synchronized copy of the core's ready level.
+* The TAP's BIST start is a toggle synchronized into ``clk``; done and running
+  return through synchronizers, and the fail bits are taken only while the
+  synchronized done is high.
+
+==========  =============  ===========  =======================  ============================================
+Mode        ``test_mode``  ``scan_en``  Clocks (ns)              Purpose
+==========  =============  ===========  =======================  ============================================
+``func``    0              0            clk 0.943, hclk 2.5,     mission mode
+                                        tck 20
+``mbist``   0              0            clk 0.943, hclk 2.5,     at-speed memory BIST
+                                        tck 20
+``shift``   1              1            clk 10, tck 20           scan shift at 100 MHz on the ``clk`` pin
+``tap``     1              free         clk 10, tck 20           TAP operation, scan capture and shift
+==========  =============  ===========  =======================  ============================================
+
+In ``test_mode`` the test clock mux ``htp_clk_mux`` puts the AHB flip-flops on
+``clk`` and the reset synchronizers pass their reset input straight through.
+Clock gates are the kit's ICG cells behind ``htp_icg``, with the test enable
+driven by ``scan_en``, so capture observes every functional enable.
+``scan_en`` is left free in ``tap`` and in the flow's own constraints, so its
+tree is timed and shift paths get hold repair.
+
+Memories
+--------
+
+Every partition holds four ``fakeram_256x64`` macros (16.72 x 42 um, single
+port, pins on one edge on M4, 218 ps clock to output, 50 ps setup and hold).
+Each sits behind ``htp_sram``, which adds the BIST mux and a test bypass. In
+``test_mode`` the wrapper returns, in place of the read data, a word formed from
+the signals at the macro pins after the BIST mux, so scan observes every mission
+input of the mux and the macro, and controls the byte shifters behind it. The
+BIST comparator reads after the bypass mux, so its read-data input is tested
+by scan too.
+
+The kit's behavioural model of the macro ORs each write into the old word. The
+project simulates with its own model, which writes the word and otherwise
+follows the kit's.
+
+Test
+----
+
+* Full scan. Sixteen chains at the top ports. Each partition has two chains,
+  placement-ordered and of equal length, that leave through a lockup latch
+  (``htp_lockup``). Top chain ``n`` is chain ``n mod 2`` of way ``n / 2``
+  followed by an equal share of the top's flip-flops, so the sixteen chains are
+  within 2% of each other.
+* Memory BIST. One March C- engine in each partition tests its four macros in
+  parallel under seven data backgrounds (solid, then alternating groups of 1, 2,
+  4, 8, 16 and 32 bits), 17,920 operations a run. A single background would
+  leave a bridge between two bits of a word that always carry the same value
+  undetected. The TAP starts all eight engines and reads done, running and a
+  fail bit per macro. A control bit inverts the expected data, so a second run
+  must report every fail bit set, which tests the result path that scan does
+  not reach.
+* The production sequence is: start a run, read MBIST_STAT at once (done must
+  be 0), wait, read it (done 1, no fail bit); start an inverted run and read it
+  (done 1, every fail bit set). It takes under 40,000 core cycles with TAP
+  access, inside the specification's 50,000.
+
+Power
+-----
+
+Bumps at 50 um pitch over the whole block, VDD and VSS alternating, feed wide M9
+(north-south) and M8 (east-west) straps, which reach the partitions' M6 straps
+through M7. Each bump is modelled as feed points spread under its pad on the M9
+strap. Partitions use M1 and M2 rails, M5 and M6 straps, and macro grids that
+join the macros' M4 pins on M5.
+
+The static drop at full-rate lookups is shared out as 2.5% for the top (bumps
+to partition pins and top cells) and 0.5% inside a partition, 3.0% in all,
+since the drops of the two levels add. Each SRAM counts 3 mW, an estimate.
+
+Known limits
+------------
+
+* Two keys whose ``{format, key}`` vectors differ by a multiple of the CRC-32C
+  polynomial have equal CRCs, so they share a row in every way whatever the
+  seeds and bit selects. More than 40 such keys (eight ways of four slots and
+  the stash) cannot all be inserted. For random keys this is a 2^-32 chance per
+  pair. The insert that finds no room reports FULL and changes nothing.
+* The engine uses only slots that carry no key, so under a key in every cycle a
+  command waits without limit.
+* Timing figures that rest on the macro's typical-only Liberty view are
+  estimates.
