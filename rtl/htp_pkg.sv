@@ -2,7 +2,7 @@
 package htp_pkg;
 
   // SIZING
-  localparam int SLOTS       = 4;                      // entry slots per 256-bit word, 3 to 6
+  localparam int SLOTS       = 6;                      // entry slots per 256-bit word, 3 to 6
   localparam int SLOT_BITS   = (SLOTS > 4) ? 3 : 2;
   localparam int INDEX_BITS  = $clog2(2048 * SLOTS);   // 13 at 3 and 4 slots, 14 at 5 and 6
   localparam int WAYS        = 8;
@@ -33,6 +33,14 @@ package htp_pkg;
   localparam int KLEN_BITS   = 4;
   localparam int ALEN_BITS   = 4;
   localparam int LAYOUT_BITS = USED_BITS + KLEN_BITS + ALEN_BITS + 2 * OFFSET_BITS * SLOTS;
+
+  typedef struct packed {
+    logic [SLOTS-1:0][OFFSET_BITS-1:0] aoff;
+    logic [SLOTS-1:0][OFFSET_BITS-1:0] koff;
+    logic [ALEN_BITS-1:0]              alen;
+    logic [KLEN_BITS-1:0]              klen;
+    logic [USED_BITS-1:0]              used;
+  } layout_t;
 
   // HASH
   localparam int SEED_BITS   = 32;
