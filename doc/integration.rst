@@ -55,8 +55,10 @@ Software rules
 Index width
 -----------
 
-``res_index`` is 13 bits wide in this build (``SLOTS`` = 4). At 5 or 6 slots it
-would be 14 bits; the width follows ``SLOTS`` in ``htp_pkg``.
+``res_index`` is 14 bits wide in this build (``SLOTS`` = 6), not the 13 bits of a
+four-slot table; the width follows ``SLOTS`` in ``htp_pkg``. A way hit reports
+``(way * 256 + row) * 6 + slot``, 0 to 12,287, and a stash hit the entry number
+0 to 7 with ``res_stash`` set.
 
 Production test
 ---------------

@@ -4,7 +4,7 @@ Gifhorn-HTP interface
 Gifhorn-HTP is an exact-match cuckoo hash table. Every ``clk`` cycle it can take one
 144-bit key and, exactly ten cycles later, return hit, entry index and 64 bits of
 action data. Entries live in eight ways of 256 words; every way word holds up to
-``SLOTS`` entries (4 in this build). A stash of eight entries in flip-flops holds
+``SLOTS`` entries (6 in this build). A stash of eight entries in flip-flops holds
 entries that found no room in their ways. Software configures the table and
 inserts and deletes entries through commands written over AHB-Lite. A TAP starts
 the memory BIST.
@@ -29,7 +29,7 @@ Port                    Dir    Clock      Function
 ``res_valid``           out    clk        a result is presented
 ``res_hit``             out    clk        the key was found
 ``res_stash``           out    clk        the key was found in the stash
-``res_index[12:0]``     out    clk        entry index (stash entry number when ``res_stash``)
+``res_index[13:0]``     out    clk        entry index (stash entry number when ``res_stash``)
 ``res_action[63:0]``    out    clk        action data of the entry
 ``hclk``                in     --         AHB clock, 2.5 ns
 ``hresetn``             in     async      AHB reset, active low
@@ -54,9 +54,10 @@ Port                    Dir    Clock      Function
 ``scan_out[15:0]``      out    clk        scan chain outputs
 ======================  =====  =========  ===============================================
 
-``res_index`` is ``INDEX_BITS`` wide, which is 13 for 3 and 4 slots and 14 for 5 and
-6 slots. Scan ports have no function until scan chains are stitched, and the scan
-outputs are driven low in the RTL.
+``res_index`` is ``INDEX_BITS`` wide, which is 14 bits at the six slots of this
+build (13 at 3 and 4 slots). Until the scan chains are stitched, ``scan_out[n]`` follows ``scan_in[n]``
+through the lockup latch at the exit of chain ``n mod 2`` of way ``n / 2``, so
+the RTL carries the chains' entry and exit points.
 
 Lookups
 -------

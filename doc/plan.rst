@@ -2,9 +2,9 @@ Gifhorn-HTP specification
 =========================
 
 Gifhorn-HTP is the exact-match table of one match-action stage: a packed-entry
-cuckoo hash table of up to 8,192 entries that takes a 144-bit key in every cycle
-of a 943 ps clock and returns hit, a 13-bit entry index and 64 bits of action
-data ten cycles later. The switch ASIC places this hard macro 64 times, once
+cuckoo hash table of up to 12,288 entries that takes a 144-bit key in every
+cycle of a 943 ps clock and returns hit, a 14-bit entry index and 64 bits of
+action data ten cycles later. The switch ASIC places this hard macro 64 times, once
 in each of the 16 stages of its four pipelines, so a test escape costs 64 times
 over and production test is part of the design.
 
@@ -26,7 +26,7 @@ top            ``htp_top``  1       18,000 own       the eight partitions
 =============  ===========  ======  ===============  =======================
 
 Each partition reads its four 256 x 64 macros together as one 256-bit word.
-A word holds a header and up to ``SLOTS`` entries (4 in this build). Entries
+A word holds a header and up to ``SLOTS`` entries (6 in this build). Entries
 have variable width, keys of 1 to 14 bytes and actions of 0 to 8 bytes, laid out
 by one of 16 word layouts held in flip-flops in every partition. The top
 extracts the key, broadcasts it to all eight partitions, compares the stash,

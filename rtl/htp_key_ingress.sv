@@ -1,0 +1,150 @@
+// Key input register, key format table, key extraction and the K2 slot register.
+module htp_key_ingress
+  import htp_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // KEY PORT
+  input  logic                                   key_valid,
+  input  logic [BUS_BITS-1:0]                    key_data,
+
+  // ENGINE OPERATION
+  output logic                                   slot_free,
+  input  logic                                   op_valid,
+  input  op_t                                    op,
+  input  logic [WAYS-1:0]                        op_sel,
+  input  logic [FMT_BITS-1:0]                    op_fmt,
+  input  logic [2:0]                             op_slot,
+  input  logic [KEY_BITS-1:0]                    op_data,
+  input  logic                                   op_any_slot,
+  input  logic                                   force_miss,
+
+  // FORMAT TABLE WRITE
+  input  logic                                   fmt_we,
+  input  logic [FMT_BITS-1:0]                    fmt_index,
+  input  logic [KEY_BITS+KEY_BYTES*SEL_BITS-1:0] fmt_data,
+
+  // K2 SLOT
+  output logic                                   k2_lookup,
+  output logic                                   k2_engine,        // the slot carries an engine operation
+  output op_t                                    k2_op,
+  output logic [WAYS-1:0]                        k2_sel,
+  output logic [FMT_BITS-1:0]                    k2_fmt,
+  output logic [2:0]                             k2_slot,
+  output logic [KEY_BITS-1:0]                    k2_data,
+  output logic                                   k2_miss
+);
+
+  localparam int FORMAT_BITS = KEY_BITS + KEY_BYTES * SEL_BITS;   // {mask, sel13 .. sel0}
+  localparam int SEL_CODES   = 1 << SEL_BITS;
+
+  // K1
+  logic                k1_valid;
+  logic [BUS_BITS-1:0] k1_data;
+  logic [FMT_BITS-1:0] k1_fmt;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k1_valid <= 1'b0;
+    end else begin
+      k1_valid <= key_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k1_data <= key_data;
+  end
+
+  assign k1_fmt = k1_data[BUS_BITS-1 -: FMT_BITS];
+
+  // KEY FORMAT TABLE
+  logic [FORMAT_BITS-1:0] format_write_data;
+  logic [FORMAT_BITS-1:0] format_table [FORMATS];
+
+  // The core reset opens every bank and writes zeros through the shared data
+  // input, so the 2,912 table flops need no reset of their own.
+  assign format_write_data = rst_n ? fmt_data : '0;
+
+  for (genvar f = 0; f < FORMATS; f++) begin : g_format
+    logic                   bank_enable;
+    logic                   bank_clk;
+    logic [FORMAT_BITS-1:0] bank_q;
+
+    assign bank_enable = ~rst_n | (fmt_we & (fmt_index == FMT_BITS'(f)));
+
+    htp_icg u_icg (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q <= format_write_data;
+    end
+
+    assign format_table[f] = bank_q;
+  end
+
+  // EXTRACTION
+  logic [FORMAT_BITS-1:0] format;
+  logic [KEY_BITS-1:0]    mask;
+  logic [7:0]             bus_byte [SEL_CODES];
+  logic [KEY_BITS-1:0]    extracted;
+
+  assign format = format_table[k1_fmt];
+  assign mask   = format[FORMAT_BITS-1 -: KEY_BITS];
+
+  // Selects of 18 and above pick a zero byte.
+  for (genvar b = 0; b < SEL_CODES; b++) begin : g_bus_byte
+    if (b < BUS_BYTES) begin : g_byte
+      assign bus_byte[b] = k1_data[8*b +: 8];
+    end else begin : g_zero
+      assign bus_byte[b] = 8'd0;
+    end
+  end
+
+  for (genvar i = 0; i < KEY_BYTES; i++) begin : g_key_byte
+    logic [SEL_BITS-1:0] select;
+
+    assign select              = format[SEL_BITS*i +: SEL_BITS];
+    assign extracted[8*i +: 8] = bus_byte[select] & mask[8*i +: 8];
+  end
+
+  // K2
+  logic take_op;
+
+  assign slot_free = ~k1_valid;
+  assign take_op   = op_valid & (slot_free | op_any_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k2_lookup <= 1'b0;
+      k2_engine <= 1'b0;
+      k2_op     <= OP_NONE;
+      k2_miss   <= 1'b0;
+    end else begin
+      k2_lookup <= k1_valid;
+      k2_engine <= take_op;
+      k2_op     <= take_op ? op : OP_NONE;
+      k2_miss   <= force_miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_op) begin
+      k2_sel  <= op_sel;
+      k2_fmt  <= op_fmt;
+      k2_slot <= op_slot;
+      k2_data <= op_data;
+    end else begin
+      k2_sel  <= '0;
+      k2_fmt  <= k1_fmt;
+      k2_slot <= '0;
+      k2_data <= extracted;
+    end
+  end
+
+endmodule
