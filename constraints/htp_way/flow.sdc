@@ -1,0 +1,2 @@
+set htp_mode flow
+source [file join [file dirname [info script]] htp_way.sdc]

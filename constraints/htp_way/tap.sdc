@@ -1,0 +1,2 @@
+set htp_mode tap
+source [file join [file dirname [info script]] htp_way.sdc]

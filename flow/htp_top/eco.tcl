@@ -1,0 +1,2 @@
+# The top has no ECO open. A round is a script on the routed database, with its own sign-off
+# configuration, and goes here.

@@ -1,0 +1,75 @@
+# OUTLINE
+# Three times as wide as tall. The height is two rows of partitions with the south strip below them and
+# the spine between them, the width the four columns of partitions and five vertical channels.
+set die_width   578.34
+set die_height  192.78
+set core_margin 0
+
+# CHANNELS
+# Channel widths in um. The partitions' x origins are multiples of 0.432 um, which keeps their M5 pins
+# on the top's M5 tracks, and their y origins lie on rows. No top region may be wider than 10 um.
+set south_strip   9.99                    ;# 37 rows
+set spine         9.99                    ;# 37 rows
+set west_column   9.504
+set partition_gap 9.072
+set channel_limit 10.0
+
+# PARTITIONS
+# Way 2c lies below the spine in column c, way 2c+1 above it, mirrored about the x axis so that both
+# rows face the spine with their pin edge.
+set macro_master htp_way
+set macro_halo   0.27
+
+proc partition_place {inst} {
+  if {![regexp {^u_way([0-9]+)$} [$inst getName] -> way]} {
+    fail "[$inst getName] is no way partition"
+  }
+  list [expr {$way / 2}] [expr {$way % 2 ? "upper" : "lower"}]
+}
+
+# The edge that holds the partition's signal pins, north or south, from its LEF.
+proc partition_pin_edge {master} {
+  set middle [expr {[$master getHeight] / 2}]
+  set north 0
+  set south 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$mterm getBBox]
+    if {[$box yMin] + [$box yMax] > 2 * $middle} { incr north } else { incr south }
+  }
+  if {$north && $south} { fail "[$master getName] has pins on both its north and south edges" }
+  expr {$north ? "north" : "south"}
+}
+
+proc macro_orients {} {
+  set orients {}
+  foreach inst [block_instances $::macro_master] {
+    set row [lindex [partition_place $inst] 1]
+    set facing_north [expr {[partition_pin_edge [$inst getMaster]] eq "north"}]
+    set plain [expr {($row eq "lower") == $facing_north}]
+    dict set orients [$inst getName] [expr {$plain ? "R0" : "MX"}]
+  }
+  return $orients
+}
+
+# PINS
+# Key on the west edge, result on the east edge, the rest on the south edge with clk at its middle.
+set edge_pin_layer  M4
+set south_pin_layer M5
+
+# SCAN
+# Reset synchronizers and the TAP's flops with an asynchronous reset, and tdo's falling-edge flop, have
+# no scan twin and stay off the chains. The TAP keeps all its flops plain, so that it still controls
+# the part while the chains shift.
+set scan_exempt {DFFASRHQN* DFFLQN*}
+set scan_exempt_instances {u_tap.*}
+
+# LAYERS
+# The top routes signals over the partitions on M7 alone; M8 and M9 carry the supply.
+set signal_layers M2-M7
+
+# TAPS
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.65

@@ -1,0 +1,57 @@
+# OUTLINE
+# The height is the least that holds a stack of two macros, and the width follows from the top's
+# outline (three times as wide as tall, channels of at most 10 um). At SLOTS = 6 that gives 55%
+# utilization at the floorplan. Sizes are multiples of 8.64 um in y and 1.728 um in x, so that rows,
+# sites and the M4 to M6 tracks repeat exactly at the edges, also in the MX copies at the top.
+set die_width   133.056
+set die_height  86.4
+set core_margin 1.08
+
+# MACROS
+# Two stacks of two fakeram_256x64, west and east. Macros are taken in name order (macro m holds word
+# bits 64m to 64m+63) and go to these places. Their pins lie on the west edge at R0, so the west stack is
+# mirrored about the y axis to face the centre, and each upper macro about the x axis, so that the clock
+# and address pins of a stack meet at its middle and the read data leave at its top and bottom.
+set macro_master fakeram_256x64
+set macro_places {
+  {west upper R180}
+  {west lower MY}
+  {east lower R0}
+  {east upper MX}
+}
+set macro_halo 1.08
+set hold_room  3.0                        ;# band beside the macro inputs kept for hold buffers
+
+proc macro_orients {} {
+  set orients {}
+  foreach inst [block_instances $::macro_master] place $::macro_places {
+    dict set orients [$inst getName] [lindex $place 2]
+  }
+  return $orients
+}
+
+# PINS
+# All on the north edge, the spine edge, between the stacks: broadcast in the west half, candidates in
+# the east half, the clock between them.
+set pin_layer M5
+set pin_order {
+  scan_in* test_mode scan_en rst_n bist_run bist_invert
+  bc_lookup bc_op* bc_sel bc_fmt* bc_slot* bc_data*
+  clk
+  cand_hit cand_slot* cand_row* cand_data* cand_free cand_victim
+  bist_done bist_fail* scan_out*
+}
+
+# SCAN
+# Every flop of the partition is on a chain.
+set scan_exempt {}
+
+# LAYERS
+set signal_layers M2-M6
+
+# TAPS
+# Taps every 25 um in a row keep every cell well within sign-off's 30 um of one.
+set tap_distance 25
+
+# PLACEMENT
+set place_density 0.60

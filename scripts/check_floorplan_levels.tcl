@@ -1,0 +1,188 @@
+# MACRO ORIENTATION
+# Every macro stands as the flow's floorplan placed it.
+set orients [macro_orients]
+set turned {}
+foreach macro $macros {
+  set name [$macro getName]
+  if {![dict exists $orients $name] || [$macro getOrient] ne [dict get $orients $name]} {
+    lappend turned "$name [$macro getOrient]"
+  }
+}
+item macro-orientation [expr {[llength $macros] && ![llength $turned]}] \
+  "[llength $macros] macros, [llength $turned] not as the floorplan gives[expr {[llength $turned] ? ": [join $turned {, }]" : ""}]"
+
+if {$block eq "htp_way"} {
+  # MACRO STACKS
+  # Two stacks of two, against the west and east core edges, pins facing the centre.
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set centre [expr {($core_x0 + $core_x1) / 2}]
+  set west_edge $core_x0
+  set east_edge $core_x1
+  set faults {}
+  set stacks [dict create west 0 east 0]
+  foreach macro $macros {
+    lassign [box_of [$macro getBBox]] x0 y0 x1 y1
+    set side [expr {$x0 + $x1 < 2 * $centre ? "west" : "east"}]
+    dict incr stacks $side
+    set facing [expr {$side eq "west" ? "east" : "west"}]
+    if {[pin_side $macro] ne $facing} { lappend faults "[$macro getName] has its pins [pin_side $macro]" }
+    if {$side eq "west"} {
+      if {$x0 != $core_x0} { lappend faults "[$macro getName] is off the west edge" }
+      set west_edge [expr {max($west_edge, $x1)}]
+    } else {
+      if {$x1 != $core_x1} { lappend faults "[$macro getName] is off the east edge" }
+      set east_edge [expr {min($east_edge, $x0)}]
+    }
+  }
+  item macro-stacks [expr {[dict get $stacks west] == 2 && [dict get $stacks east] == 2 && ![llength $faults]}] \
+    "[dict get $stacks west] west, [dict get $stacks east] east[expr {[llength $faults] ? ", [join $faults {, }]" : ", pins facing the centre"}]"
+
+  # PIN SIDES
+  # Every signal pin on the north edge, which faces the top's spine, between the stacks.
+  set wrong {}
+  set count 0
+  foreach bterm [$db_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr count
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[port_edge $bterm] ne "north" || [$box xMin] < $west_edge || [$box xMax] > $east_edge} {
+      lappend wrong "[$bterm getName] ([port_edge $bterm])"
+    }
+  }
+  item pin-sides [expr {$count && ![llength $wrong]}] \
+    "$count pins, [llength $wrong] off the north edge between x [um $west_edge] and [um $east_edge] um[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}]"
+}
+
+if {$block eq "htp_top"} {
+  # OUTLINE RATIO
+  set ratio [expr {$width / $height}]
+  item outline-ratio [expr {abs($ratio - 3.0) < 0.001}] "width over height [format %.4f $ratio], three to one"
+
+  # PARTITIONS
+  # Column c, west to east, holds way 2c below the spine and way 2c+1 above it; both rows face the
+  # spine with their pin edge.
+  set partitions [block_instances htp_way]
+  set xs [lsort -integer -unique [lmap inst $partitions { lindex [box_of [$inst getBBox]] 0 }]]
+  set ys [lsort -integer -unique [lmap inst $partitions { lindex [box_of [$inst getBBox]] 1 }]]
+  set faults {}
+  if {[llength $partitions] != 8 || [llength $xs] != 4 || [llength $ys] != 2} {
+    lappend faults "[llength $partitions] partitions in [llength $xs] columns and [llength $ys] rows"
+  } else {
+    foreach inst $partitions {
+      regexp {(\d+)$} [$inst getName] -> way
+      lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+      set column [lsearch $xs $x0]
+      set row [expr {$y0 == [lindex $ys 0] ? "lower" : "upper"}]
+      set facing [expr {$row eq "lower" ? "north" : "south"}]
+      if {$column != $way / 2 || ($row eq "lower") != ($way % 2 == 0)} {
+        lappend faults "[$inst getName] in column $column $row"
+      }
+      if {[pin_side $inst] ne $facing} { lappend faults "[$inst getName] faces [pin_side $inst]" }
+    }
+  }
+  item partitions [expr {![llength $faults]}] \
+    "[llength $partitions] partitions[expr {[llength $faults] ? ", [join $faults {, }]" : " in place, pin edges facing the spine"}]"
+
+  # CHANNELS
+  # The top-only regions between the die edge and the partitions, and between the partitions.
+  set column_boxes {}
+  foreach inst $partitions {
+    dict set column_boxes [lindex [box_of [$inst getBBox]] 0] [box_of [$inst getBBox]]
+  }
+  set column_boxes [lmap x $xs { dict get $column_boxes $x }]
+  foreach inst $partitions {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    if {$y0 == [lindex $ys 0]} { set lower_y0 $y0; set lower_y1 $y1 } else { set upper_y0 $y0; set upper_y1 $y1 }
+  }
+  set bands [list [list $lower_y0 $lower_y1] [list $upper_y0 $upper_y1]]
+  set regions [dict create \
+    south [list [list $die_x0 $die_y0 $die_x1 $lower_y0]] \
+    spine [list [list $die_x0 $lower_y1 $die_x1 $upper_y0]]]
+  if {$upper_y1 < $die_y1} {
+    dict set regions north [list [list $die_x0 $upper_y1 $die_x1 $die_y1]]
+  }
+  set edges [list $die_x0]
+  foreach box $column_boxes { lappend edges [lindex $box 0] [lindex $box 2] }
+  lappend edges $die_x1
+  foreach {x0 x1} $edges name {west gap1 gap2 gap3 east} {
+    dict set regions $name [lmap band $bands { list $x0 [lindex $band 0] $x1 [lindex $band 1] }]
+  }
+
+  set widths {}
+  dict for {name boxes} $regions {
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    dict set widths $name [microns [expr {min($x1 - $x0, $y1 - $y0)}]]
+  }
+  set wide [dict filter $widths script {name value} { expr {$value > 10.0} }]
+  item channels [expr {![dict size $wide]}] \
+    "[join [lmap {name value} $widths { format "%s %.3f" $name $value }] {, }] um, at most 10"
+
+  # REGION UTILIZATION
+  # Each cell counts in the region that holds its centre.
+  set region_cells [dict map {name boxes} $regions { list }]
+  set stray 0
+  foreach inst $placed_cells {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set cx [expr {($x0 + $x1) / 2}]
+    set cy [expr {($y0 + $y1) / 2}]
+    set home ""
+    dict for {name boxes} $regions {
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$cx >= $bx0 && $cx < $bx1 && $cy >= $by0 && $cy < $by1} { set home $name }
+      }
+    }
+    if {$home eq ""} { incr stray; continue }
+    dict lappend region_cells $home $inst
+  }
+  set full {}
+  dict for {name boxes} $regions {
+    set rows 0.0
+    foreach box $boxes { set rows [expr {$rows + [row_area $box]}] }
+    set used [cell_area [dict get $region_cells $name]]
+    set share [expr {$rows > 0 ? 100.0 * $used / $rows : 0}]
+    set rows_um2 [expr {$rows / pow([$tech getDbUnitsPerMicron], 2)}]
+    set used_um2 [expr {$used / pow([$tech getDbUnitsPerMicron], 2)}]
+    item "region $name" [expr {$share <= $utilization_most}] \
+      "[format %.0f $used_um2] of [format %.0f $rows_um2] um2 of rows, [format %.1f $share]%, at most $utilization_most%"
+  }
+  placed_item "region stray" [expr {!$stray}] "$stray cells outside the channels"
+
+  # FENCES
+  # Members of each placement region lie inside its boxes.
+  foreach region [$db_block getRegions] {
+    set boxes [lmap box [$region getBoundaries] { box_of $box }]
+    set outside 0
+    set members [$region getRegionInsts]
+    foreach inst $members {
+      if {![$inst isPlaced]} continue
+      lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+      set inside 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} { set inside 1 }
+      }
+      if {!$inside} { incr outside }
+    }
+    item "fence [$region getName]" [expr {!$outside}] "[llength $members] members, $outside outside the fence"
+  }
+
+  # PIN SIDES
+  # Key on the west edge, result on the east edge, all else on the south edge, clk at its middle.
+  set wrong {}
+  set count 0
+  foreach bterm [$db_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr count
+    set name [$bterm getName]
+    set expected [expr {[string match key_* $name] ? "west" : ([string match res_* $name] ? "east" : "south")}]
+    if {[port_edge $bterm] ne $expected} { lappend wrong "$name ([port_edge $bterm], not $expected)" }
+  }
+  item pin-sides [expr {$count && ![llength $wrong]}] \
+    "$count pins, [llength $wrong] on the wrong edge[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}]"
+
+  set clock_box [[lindex [[$db_block findBTerm clk] getBPins] 0] getBBox]
+  set offset [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ($die_x0 + $die_x1) / 2}]]
+  item clock-pin [expr {[port_edge [$db_block findBTerm clk]] eq "south" && abs($offset) <= 1.0}] \
+    "clk [format %.3f $offset] um from the middle of the south edge, at most 1"
+}
