@@ -450,8 +450,8 @@ Op  Name              Target  Effect
 ==  ================  ======  =========================================================
 0   NONE              --      none
 1   PROBE             all     read the key's row; ``cand_hit``, ``cand_slot``, ``cand_free``, ``cand_victim``
-2   READ_KEY_LO       sel     ``cand_data`` = key bytes 0 to 7 of slot ``bc_slot``
-3   READ_KEY_HI       sel     ``cand_data`` = key bytes 8 to 13 of slot ``bc_slot``, zero above
+2   READ_KEY_LO       sel     ``cand_data`` = key bytes 0 to 7 of slot ``bc_slot``, zero from ``klen`` on
+3   READ_KEY_HI       sel     ``cand_data`` = key bytes 8 to 13 of slot ``bc_slot``, zero from ``klen`` on
 4   READ_ACT          sel     ``cand_data`` = action of slot ``bc_slot`` (``alen`` bytes, zero above)
 5   STAGE_KEY         sel     read the key's row into the holding register; set the header's
                               format to ``bc_fmt`` and valid bit ``bc_slot``; write the key bytes

@@ -1,0 +1,141 @@
+// Eight-entry stash in flip-flops with its lookup compare and the engine's ports.
+module htp_stash
+  import htp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      core_rst_n,
+  input  logic                      scan_en,
+
+  // WRITE PORT
+  input  logic                      stash_we,
+  input  logic [2:0]                stash_wr_index,
+  input  logic                      stash_wr_valid,
+  input  logic [FMT_BITS-1:0]       stash_wr_fmt,
+  input  logic [KEY_BITS-1:0]       stash_wr_key,
+  input  logic [ACT_BITS-1:0]       stash_wr_act,
+  input  logic                      stash_clear,
+
+  // READ PORT
+  input  logic [2:0]                stash_rd_index,
+  output logic [STASH_SIZE-1:0]     stash_valid,
+  output logic [FMT_BITS-1:0]       stash_rd_fmt,
+  output logic [KEY_BITS-1:0]       stash_rd_key,
+  output logic [ACT_BITS-1:0]       stash_rd_act,
+
+  // COMPARE ON THE K2 BUS
+  input  logic                      k2_lookup,
+  input  op_t                       k2_op,
+  input  logic [FMT_BITS-1:0]       k2_fmt,
+  input  logic [KEY_BITS-1:0]       k2_data,
+  input  logic                      k2_miss,
+  output logic                      stash_hit,
+  output logic [2:0]                stash_entry,
+  output logic [ACT_BITS-1:0]       stash_act
+);
+
+  logic [STASH_SIZE-1:0]            valid_q;
+  logic [STASH_SIZE-1:0]            write_entry;
+  logic [FMT_BITS-1:0]              entry_fmt [STASH_SIZE];
+  logic [KEY_BITS-1:0]              entry_key [STASH_SIZE];
+  logic [ACT_BITS-1:0]              entry_act [STASH_SIZE];
+
+  logic                             compare;
+  logic [STASH_SIZE-1:0]            match;
+  logic [STASH_SIZE-1:0]            first;
+  logic                             earlier;
+  logic                             hit_next;
+  logic [2:0]                       entry_next;
+  logic [ACT_BITS-1:0]              act_next;
+  logic                             hit_q;
+  logic [2:0]                       hit_entry_q;
+  logic [ACT_BITS-1:0]              hit_act_q;
+
+  // ENTRIES
+  for (genvar entry = 0; entry < STASH_SIZE; entry++) begin : g_entry
+    logic                           entry_clk;
+    logic [FMT_BITS-1:0]            fmt_q;
+    logic [KEY_BITS-1:0]            key_q;
+    logic [ACT_BITS-1:0]            act_q;
+
+    assign write_entry[entry] = stash_we & (stash_wr_index == 3'(entry));
+
+    htp_icg u_icg (
+      .clk         (clk),
+      .enable      (write_entry[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fmt_q <= stash_wr_fmt;
+      key_q <= stash_wr_key;
+      act_q <= stash_wr_act;
+    end
+
+    assign entry_fmt[entry] = fmt_q;
+    assign entry_key[entry] = key_q;
+    assign entry_act[entry] = act_q;
+  end
+
+  // Clear has priority. The engine never writes in the first sweep slot.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || stash_clear) begin
+      valid_q <= '0;
+    end else begin
+      for (int entry = 0; entry < STASH_SIZE; entry++) begin
+        if (write_entry[entry]) begin
+          valid_q[entry] <= stash_wr_valid;
+        end
+      end
+    end
+  end
+
+  // READ PORT
+  assign stash_valid = valid_q;
+  assign stash_rd_fmt = entry_fmt[stash_rd_index];
+  assign stash_rd_key = entry_key[stash_rd_index];
+  assign stash_rd_act = entry_act[stash_rd_index];
+
+  // COMPARE
+  assign compare = (k2_lookup || k2_op == OP_PROBE) && !k2_miss;
+
+  always_comb begin
+    for (int entry = 0; entry < STASH_SIZE; entry++) begin
+      match[entry] = compare && valid_q[entry] && entry_fmt[entry] == k2_fmt && entry_key[entry] == k2_data;
+    end
+  end
+
+  // Lowest matching entry wins
+  always_comb begin
+    earlier = 1'b0;
+    entry_next = '0;
+    act_next = '0;
+    for (int entry = 0; entry < STASH_SIZE; entry++) begin
+      first[entry] = match[entry] & ~earlier;
+      earlier = earlier | match[entry];
+      if (first[entry]) begin
+        entry_next = 3'(entry);
+      end
+      act_next = act_next | ({ACT_BITS{first[entry]}} & entry_act[entry]);
+    end
+  end
+
+  assign hit_next = |match;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hit_q <= 1'b0;
+      hit_entry_q <= '0;
+      hit_act_q <= '0;
+    end else begin
+      hit_q <= hit_next;
+      hit_entry_q <= entry_next;
+      hit_act_q <= act_next;
+    end
+  end
+
+  assign stash_hit = hit_q;
+  assign stash_entry = hit_entry_q;
+  assign stash_act = hit_act_q;
+
+endmodule
