@@ -1,0 +1,58 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, working concrete cases through it. A second reading
+of the plan and the requirements later added five cases (S1 to S5). Every
+finding below was checked against the plan and the plan fixed, except R16,
+which the requirements leave no fix for. Testbench runs are named by their
+``+test`` argument (see :doc:`plan`, "Verification").
+
+=====  ========  ===========================================================  ===============================================================  ==================================================
+ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by
+=====  ========  ===========================================================  ===============================================================  ==================================================
+R1     high      Ways 4 to 7 went from P5 straight into E1 a cycle ahead of   S3 registers ways 4 to 7 in step with S2; E1 takes S2 ahead      ``ways``: back-to-back lookups hitting each way in
+                 S2, so a key's result merged with the next key's candidate.  of S3.                                                           turn, each result and its latency checked
+R2     high      The commit of an eviction wrote the stash at the SRAM stage  Ordering rule: each change lands where lookups read that         ``moving``: lookups of the moving key in every slot
+                 while lookups read the stash four stages earlier, so the     structure, in the operation's own slot.                          around evictions and stash placements
+                 moving key missed for four slots.
+R3     high      A long-format entry evicted into a word of short-format      Victims only from words of the entry's own format; a word of     ``formats``: short-format words filled, long-format
+                 entries and destroyed three of them.                         another format is taken only when empty.                         keys hashed onto them, earlier keys still hit
+R4     medium    A full stash failed every later insert for ever.             Stash space checked only when an eviction is needed; drain       ``stash``: stash filled, deletes, inserts succeed,
+                                                                              pass after every delete; occupancy in STATUS.                    stash drains, occupancy read over AHB
+R5     medium    At 5 slots, index 8,192 wrapped to 0 in 13 bits.             Index width ``$clog2(2048 * SLOTS)``: 14 bits at the six slots   ``ways`` and ``random``: indexes against the model
+                                                                              of this build.                                                   over every way, row range and slot
+R6     high      Key formats, K1, K2 and the byte muxes filled 74% of the     Format table in the south strip; only the selected format        top placement, region utilization
+                 10 um west column before scan and repair.                    reaches the west column (registered at K1b since the first       (``runs/top-first-global``)
+                                                                              top placement).
+R7     medium    The spine carried the key twice in its west half.            Broadcast east only, one S1 copy per column.                     top global route: overflow and the K2 to column 3
+                                                                                                                                               slack
+R8     medium    A 2.2% top share of the IR drop was unsafe at 1.6 W/mm2.     Top 2.5%, partition 0.5%; bumps as spread feed points on wide    sign-off ``ir`` at both levels (after routing)
+                                                                              M9 straps.
+R9     medium    ``scan_en`` was constant in every mode, so its tree was      ``scan_en`` free in ``tap`` and in the flow's constraints.       sign-off ``slack`` and ``sdc`` in ``tap``
+                 never timed.
+R10    high      A clock gate's test enable tied to ``test_mode`` hid an      Test enable from ``scan_en``.                                    scan capture simulation through a gated register
+                 enable stuck at 0.                                                                                                            (after stitching); ``slack`` in ``shift``, ``tap``
+R11    high      The mission inputs of the SRAM BIST mux were unobservable.   Test bypass in ``htp_sram``; see S1 for where it taps.           scan capture simulation through the bypass (after
+                                                                                                                                               stitching); slack of the SRAM-to-shifter path
+R12    high      After ``rst_n`` SRAM entries survived, after BIST an all-    Sweep of zero headers after ``rst_n`` and after BIST; misses     ``resets`` and ``bist``
+                 ones word could hit, lookups compared March data.            during sweep and BIST; commands refused until the sweep ends.
+R13    medium    ``hresetn`` between two copies of a command gave an insert   Held data without reset, one copy of every field; four-phase     ``resets``: pulses of each reset at several cycles
+                 with action zero; AHB accepted commands after ``rst_n``.     handshake, core-in-reset flag set at once.                       of a command
+R14    medium    A stuck fail-bit synchronizer passed a bad macro.            Inverted-expectation run and an early status read.               ``bist`` (RTL); netlist BIST simulation (after
+                                                                                                                                               routing)
+R15    medium    An entry (up to 176 bits) exceeded the 112-bit payload.      Key and action staged by separate operations.                    ``formats``: 14-byte keys with 8-byte actions
+R16    medium    Keys that differ by a multiple of the CRC polynomial share   None: the requirements fix a CRC hash with per-way seeds.        ``collide``: 41 such keys, the 41st reports FULL
+                 a row in every way; more than 40 cannot all be stored.       Listed as a known limit.                                         and every earlier key still hits
+S1     high      The test bypass tapped the mission inputs ahead of the BIST  Bypass word formed from the macro pins after the BIST mux;       scan capture simulation (after stitching); ``bist``
+                 mux, so a stuck mission leg of the mux escaped scan and      the BIST comparator reads after the bypass mux.                  for the comparator path
+                 BIST.
+S2     medium    March C- with one background misses bridges between bits     Seven backgrounds: solid, then groups of 1, 2, 4, 8, 16 and 32   ``bist``: both runs within 50,000 cycles
+                 that always carry the same value.                            bits (17,920 operations).
+S3     medium    The asynchronously asserted core-in-reset flag fed the AHB   Two more ``hclk`` flip-flops before any use; CMD held in wait    ``resets`` (RTL); crossing check after layout
+                 response logic directly.                                     states until the core answers or the flag selects ERROR.
+S4     medium    After ``rst_n`` alone, AHB accepted an insert during the     The core itself accepts or refuses each command at its copy,     ``resets``: CMD in the first cycles after ``rst_n``
+                 sweep on a stale "not sweeping" status.                      and refuses during the sweep.                                    gets ERROR until the sweep ends
+S5     medium    An insert whose eight words all hold another format had no   Specified: the entry goes straight to the stash and the insert   ``stash``
+                 defined outcome.                                             succeeds; FULL only when the stash is full.
+=====  ========  ===========================================================  ===============================================================  ==================================================

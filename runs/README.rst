@@ -1,0 +1,21 @@
+Runs
+====
+
+One row per layout run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, hold at the
+fast corner, clocks ideal before the clock tree. Overflow is the global router's
+total; DRC is the detailed router's count. Cells and area leave out macros and
+taps.
+
+========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
+Run       Level       Commit    Stage        WNS (ps)   TNS (ps)  Hold      Overflow   DRC   Area (um2)   Record
+========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
+way-1     htp_way     (work)    place        0.0        0.0       -1.4      --         --    2,839.4      :doc:`way-first-place`
+way-2     htp_way     (work)    place        0.0        0.0       -1.4      --         --    2,720.9      :doc:`way-first-place`
+sizing    htp_way     c81f71c   synthesis    --         --        --        --         --    --           :doc:`way-sizing`
+way-3     htp_way     c81f71c   place        0.0        0.0       -1.5      --         --    3,561.2      :doc:`way-sizing`
+top-1     htp_top     (work)    global       -541       -152,000  +1        625,009    --    4,787        :doc:`top-first-global`
+========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
+
+"(work)" marks a run on RTL or scripts before they were committed; its record
+says what differed.
