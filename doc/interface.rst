@@ -389,9 +389,9 @@ synchronizer. No port takes a transfer while the logic behind it is in reset.
   cleared by the sweep that follows. Keys are ignored until the second rising edge
   of ``clk`` after ``rst_n`` rises; a key presented in the cycle after that edge is
   taken and misses (it falls in the sweep). On the AHB side the core-in-reset
-  state is seen at once: a waiting CMD write ends with ERROR, busy clears, result
-  and stash count read 0, and further CMD writes get ERROR until the core has
-  finished its sweep and reports ready.
+  state is seen within 4 ``hclk`` cycles of ``rst_n`` falling: a waiting CMD write
+  ends with ERROR, busy clears, result and stash count read 0, and further CMD
+  writes get ERROR until the core has finished its sweep and reports ready.
 ``hresetn`` alone
   The AHB slave is reset; during reset it drives ``ahb_hreadyout`` high and
   ``ahb_hresp`` low and takes no transfer. A command that the core had already

@@ -224,8 +224,9 @@ Known limits
 
 * Two keys whose ``{format, key}`` vectors differ by a multiple of the CRC-32C
   polynomial have equal CRCs, so they share a row in every way whatever the
-  seeds and bit selects. More than 40 such keys (eight ways of four slots and
-  the stash) cannot all be inserted. For random keys this is a 2^-32 chance per
+  seeds and bit selects. More than ``8 * used + 8`` such keys of one format
+  (eight ways of ``used`` slots and the stash, 40 for a four-slot layout) cannot
+  all be inserted. For random keys this is a 2^-32 chance per
   pair. The insert that finds no room reports FULL and changes nothing.
 * The engine uses only slots that carry no key, so under a key in every cycle a
   command waits without limit.
