@@ -7,6 +7,10 @@ TIMER  := /usr/bin/time -f '%e s wall, %M kB peak'
 LOG_DIR = $(BUILD_DIR)/logs
 STEP    = $(notdir $(basename $@))
 
+# Versions go into the stages' stamps, so that a new tool redoes its stages. Each is asked once a run.
+SYNTH_VERSION  = $(eval SYNTH_VERSION := $$(shell $(SYNTH) --version))$(SYNTH_VERSION)
+LAYOUT_VERSION = $(eval LAYOUT_VERSION := $$(shell $(LAYOUT) -version))$(LAYOUT_VERSION)
+
 # SYNTHESIS
 # Standard cells at the slow corner, the macros' views last.
 SYNTH_EFFORT ?= medium
@@ -18,6 +22,7 @@ run_synth = @echo "synthesis of $(BLOCK)" && mkdir -p $(LOG_DIR) && \
   SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_SDC=$(SDC_FILE) SYNTH_SDC_DIR=/opt/signoff \
   $(TIMER) -o $(LOG_DIR)/synth.time $(SYNTH) tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 \
   || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+SYNTH_COMMAND := $(value run_synth)
 
 # LAYOUT
 # Steps of laypnr's own are hooks that the flow sources where they exist.
@@ -29,11 +34,15 @@ run_layout = @echo "$(STEP) of $(BLOCK)" && mkdir -p $(LOG_DIR) && \
   $(2) $(TIMER) -o $(LOG_DIR)/$(STEP).time \
   $(LAYOUT) -exit -no_splash -threads $(THREADS) flow/lib/$(1).tcl > $(LOG_DIR)/$(STEP).log 2>&1 \
   || { tail -30 $(LOG_DIR)/$(STEP).log; exit 1; }
+LAYOUT_COMMAND := $(value run_layout)
+
+# A script outside the stages, such as the floorplan check, in the flow's settings.
+run_script = $(LAYOUT) -exit -no_splash -threads $(THREADS) $(1)
 
 # A script of one's own in the flow's settings, for a look at a saved stage: make layout-script SCRIPT=x.tcl
 .PHONY: layout-script
 layout-script:
-	$(LAYOUT) -exit -no_splash -threads $(THREADS) $(SCRIPT)
+	$(call run_script,$(SCRIPT))
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL in functional mode: scan_en is held low, and the scan
@@ -76,3 +85,10 @@ equiv: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	} > $(EQUIV_DIR)/job.yaml
 	@cd $(EQUIV_DIR) && $(TIMER) -o time.txt $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; cp equiv.log time.txt $(CURDIR)/$(LOG_DIR)/; tail -5 equiv.log; exit $$status
+
+# FOUR-STATE SIMULATION
+# $(call run_sim4,TOP,FILES,PLUSARGS) compiles and runs at once, and exits with 1 on an error or a
+# failed assertion.
+SIM4 ?= poppy
+
+run_sim4 = $(SIM4) sim --top $(1) --seed 1 --timescale 1ns/1ps --threads $(THREADS) $(2) $(3)
