@@ -13,6 +13,8 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 VTS          := LVT SLVT
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS      := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_SCRIPTS  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+SDC_HELPER   := /opt/signoff/sdc.tcl
 
 # Liberty of the standard cells at one corner (SS, TT or FF), for every flavour in VTS.
 cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
@@ -38,7 +40,7 @@ endif
 
 # The top takes the partition as a macro, by the views that 'make abstract BLOCK=htp_way' writes.
 ifeq ($(BLOCK),htp_top)
-  PARTITION          := build/htp_way
+  PARTITION          ?= build/htp_way
   CLOCKS             := clk hclk tck
   BLACKBOXES         := htp_way
   MACRO_LEFS         := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION)/htp_way.lef
@@ -52,8 +54,8 @@ SLOW_LIB_FILES    := $(call cell_libs,SS) $(MACRO_LIBS_slow)
 TYPICAL_LIB_FILES := $(call cell_libs,TT) $(MACRO_LIBS_typical)
 FAST_LIB_FILES    := $(call cell_libs,FF) $(MACRO_LIBS_fast)
 SDC_FILE          := constraints/$(BLOCK)/flow.sdc
-SDC_SOURCES       := $(wildcard constraints/$(BLOCK)/*.sdc)
-BLOCK_SCRIPTS     := $(wildcard flow/$(BLOCK)/*.tcl)
+SDC_SOURCES       := $(wildcard constraints/$(BLOCK)/*.sdc) $(SDC_HELPER)
+LEVEL_SCRIPTS     := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/clock.tcl
 LIB_SCRIPTS        = flow/lib/common.tcl flow/lib/checks.tcl flow/lib/report.tcl $(LAYOUT_HOOK_FILES)
 
 export BLOCK THREADS BUILD_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS SDC_FILE
@@ -61,9 +63,61 @@ export SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES
 
 include tools/tools.mk
 
+# CONTENT STAMPS
+# The checkout is laid anew for every session and CI run, so the dates of its files say nothing, while
+# the build folder survives. Every stage therefore waits on a stamp of its own in stamps/, which holds
+# the hashes of its input files and its settings and is rewritten only when they differ. Products of
+# the build itself are still compared by date.
+STAMPS := $(BUILD_DIR)/stamps
+
+define newline
+
+
+endef
+
+# $(call stamp,FILES,SETTINGS) writes the stamp $@ from the files' hashes and the named make variables.
+stamp = $(shell mkdir -p $(@D))$(file >$@.new,$(foreach name,$(2),$(name) = $($(name))$(newline)))\
+  @sha256sum $(1) >> $@.new && \
+  if cmp -s $@ $@.new; then rm $@.new; \
+  else echo "$@ changed: $$(if [ -f $@ ]; then diff $@ $@.new | \
+    awk '/^[<>] /{n = ($$3 == "=") ? $$2 : $$3; if (!(n in seen)) {seen[n]; printf "%s ", n}}'; else echo new; fi)"; \
+    mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# The kit, the macros' views and the SDC helper, hashed once for all stages.
+KIT_FILES = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(sort $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)) \
+  $(KIT_SCRIPTS)
+
+$(STAMPS)/kit: FORCE $(if $(MACRO_VIEWS),partition-views)
+	$(call stamp,$(KIT_FILES))
+
+$(STAMPS)/synth: $(STAMPS)/kit $(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),BLOCK BLACKBOXES DONT_USE_CELLS SYNTH_EFFORT SYNTH_VERSION SYNTH_COMMAND)
+
+LAYOUT_SETTINGS := BLOCK DONT_USE_CELLS LAYOUT_VERSION LAYOUT_COMMAND
+
+$(STAMPS)/floorplan: flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
+$(STAMPS)/abstract: ABSTRACT_SETTINGS = ABSTRACT_SOURCE
+$(STAMPS)/%: flow/lib/%.tcl $(STAMPS)/kit $(LIB_SCRIPTS) $(LEVEL_SCRIPTS) $(SDC_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(ABSTRACT_SETTINGS))
+
+# The top brings the partition's views up to date first, under a lock on the partition's build folder.
+# Variables given to the top's make on its command line stay with the top: make would pass them on
+# in MAKEFLAGS and in the environment.
+command_line_variables = $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+
+.PHONY: partition-views
+partition-views: MAKEOVERRIDES =
+partition-views:
+	@mkdir -p $(PARTITION)
+	@env $(addprefix -u ,$(command_line_variables)) flock $(PARTITION)/.lock \
+	  $(MAKE) --no-print-directory abstract BLOCK=htp_way BUILD_DIR=$(PARTITION) THREADS=$(THREADS)
+
 # STAGES
 # Every stage reads the database of the one before and writes its own, with a DEF beside it.
-.PHONY: synth floorplan scan global place abstract early clean-block
+.PHONY: synth floorplan scan global place abstract early check clean-block
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -71,23 +125,25 @@ scan:      $(BUILD_DIR)/2_scan.odb
 global:    $(BUILD_DIR)/3_global.odb
 place:     $(BUILD_DIR)/4_place.odb
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(SDC_SOURCES) $(MACRO_VIEWS) tools/synth.tcl
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth
 	$(call run_synth)
 
-$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/lib/floorplan.tcl $(LIB_SCRIPTS) $(BLOCK_SCRIPTS) $(SDC_SOURCES)
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan
 	$(call run_layout,floorplan)
 
-$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_floorplan.odb flow/lib/scan.tcl $(LIB_SCRIPTS)
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_floorplan.odb $(STAMPS)/scan
 	$(call run_layout,scan)
 
-$(BUILD_DIR)/3_global.odb: $(BUILD_DIR)/2_scan.odb flow/lib/global.tcl $(LIB_SCRIPTS) $(SDC_SOURCES)
+$(BUILD_DIR)/3_global.odb: $(BUILD_DIR)/2_scan.odb $(STAMPS)/global
 	$(call run_layout,global)
 
 # The netlist that CI proves against the RTL is written with the globally placed database.
-$(BUILD_DIR)/3_global.v: $(BUILD_DIR)/3_global.odb ;
+$(BUILD_DIR)/3_global.v $(BUILD_DIR)/3_global.def: $(BUILD_DIR)/3_global.odb ;
 
-$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_global.odb flow/lib/place.tcl $(LIB_SCRIPTS) $(SDC_SOURCES)
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_global.odb $(STAMPS)/place
 	$(call run_layout,place)
+
+$(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb ;
 
 # ABSTRACT
 # The partition's LEF and one Liberty view per corner, for the level above. Each corner is written in a
@@ -98,22 +154,103 @@ export ABSTRACT_SOURCE
 
 abstract: $(ABSTRACT_VIEWS)
 
-$(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/lib/abstract.tcl $(LIB_SCRIPTS) $(SDC_SOURCES)
+$(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(STAMPS)/abstract
 	$(call run_layout,abstract,CORNER=slow VIEW=lef)
 
-$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/lib/abstract.tcl $(LIB_SCRIPTS) $(SDC_SOURCES)
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(STAMPS)/abstract
 	$(call run_layout,abstract,CORNER=$* VIEW=lib)
 
-# The top's views of the partition come from the partition's own build.
-ifneq ($(MACRO_VIEWS),)
-$(MACRO_VIEWS) &:
-	$(MAKE) abstract BLOCK=htp_way BUILD_DIR=$(PARTITION)
-endif
+# FLOORPLAN CHECK
+# The placed layout and the flow's settings against the floorplan and scan targets. CHECK_STAGE picks
+# the globally placed layout (3_global) or the legalized one (4_place). Chains are judged once the flow
+# stitches them (CHAINS_EXPECTED=1), and at the top each partition adds PARTITION_CHAIN_LENGTH flops.
+CHECK_STAGE            ?= 3_global
+CHAINS_EXPECTED        ?= 0
+PARTITION_CHAIN_LENGTH ?= 0
+
+check: $(BUILD_DIR)/$(CHECK_STAGE).def
+	@echo "floorplan check of $<"
+	@mkdir -p $(LOG_DIR)
+	@DESIGN=$< CHAINS_EXPECTED=$(CHAINS_EXPECTED) PARTITION_CHAIN_LENGTH=$(PARTITION_CHAIN_LENGTH) \
+	  $(call run_script,scripts/check_floorplan.tcl) > $(LOG_DIR)/check_$(CHECK_STAGE).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|MISS|NOTE)  |items checked' $(LOG_DIR)/check_$(CHECK_STAGE).log \
+	  || tail -20 $(LOG_DIR)/check_$(CHECK_STAGE).log; exit $$status
 
 # EARLY SIGN-OFF
 # Constraints and taps of the globally placed layout against the level's limits.
-early: $(BUILD_DIR)/3_global.odb
-	signoff run signoff/$(BLOCK).toml --early $(BUILD_DIR)/3_global.def
+SIGNOFF_FLAGS ?= -j $(THREADS)
+
+early: $(BUILD_DIR)/3_global.def
+	signoff run signoff/$(BLOCK).toml $(SIGNOFF_FLAGS) --early $<
 
 clean-block:
 	rm -rf $(BUILD_DIR)
+
+# SIMULATION
+# The testbench and the RTL as design.json lists them, with models of the SRAM macro and of the kit
+# cells that the RTL instantiates. Each entry of the bench's plusargs is one run, with the first clock's
+# period added last, and a run passes when its last line is BENCH PASS.
+SIM_DIR    ?= build/sim
+SIM_MODELS := tb/fakeram_256x64.sv tb/asap7_cells.sv
+SIM_WALL   ?= 600
+SIM_4STATE ?= +test=resets
+
+design_json = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))')
+DESIGN_FILES = $(call design_json,["files"])
+BENCH_FILES  = $(call design_json,["bench"]["files"])
+BENCH_TOP    = $(call design_json,["bench"]["top"])
+BENCH_PERIOD = $(call design_json,["clocks"][0]["period_ns"])
+SIM_FILES    = $(SIM_MODELS) $(DESIGN_FILES) $(BENCH_FILES)
+SIM_BINARY   = $(SIM_DIR)/verilator/$(BENCH_TOP)
+
+VERILATOR         ?= verilator
+VERILATOR_VERSION  = $(shell $(VERILATOR) --version)
+VERILATOR_COMMAND := $(VERILATOR) --binary --timing --assert -Wno-fatal --timescale 1ns/1ps
+
+$(SIM_DIR)/stamps/bench: design.json FORCE
+	$(call stamp,$(SIM_FILES),BENCH_TOP VERILATOR_VERSION VERILATOR_COMMAND)
+
+$(SIM_DIR)/verilator/%: $(SIM_DIR)/stamps/bench
+	@echo "verilating $*"
+	@$(VERILATOR_COMMAND) -j $(THREADS) --top-module $* --Mdir $(@D) -o $* $(SIM_FILES) \
+	  > $(SIM_DIR)/verilate.log 2>&1 || { grep -m 20 '%Error' $(SIM_DIR)/verilate.log; exit 1; }
+
+# The bench prints BENCH PASS or BENCH FAIL last; lines of the simulator's own that follow are dropped.
+bench_verdict = grep -v '^- ' $(1) | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: sim sim-4state
+sim: $(SIM_BINARY)
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' | \
+	{ failed=0; \
+	  while read -r arguments; do \
+	    name=$$(echo $$arguments | tr -d + | tr ' ' ,); \
+	    start=$${EPOCHREALTIME/./}; \
+	    timeout $(SIM_WALL) $(SIM_BINARY) $$arguments +period_ns=$(BENCH_PERIOD) < /dev/null > $(SIM_DIR)/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && $(call bench_verdict,$(SIM_DIR)/$$name.log); then verdict=PASS; \
+	    else verdict=FAIL; failed=1; fi; \
+	    milliseconds=$$(( ($${EPOCHREALTIME/./} - start) / 1000 )); \
+	    echo "$$verdict $$name ($$milliseconds ms, exit $$status, $(SIM_DIR)/$$name.log)"; \
+	  done; exit $$failed; }
+
+sim-4state: $(SIM_DIR)/stamps/bench
+	@echo "four-state run $(SIM_4STATE)"
+	@$(call run_sim4,$(BENCH_TOP),$(SIM_FILES),$(SIM_4STATE) +period_ns=$(BENCH_PERIOD)) \
+	  > $(SIM_DIR)/4state.log 2>&1; status=$$?; tail -3 $(SIM_DIR)/4state.log; \
+	  [ $$status -eq 0 ] && $(call bench_verdict,$(SIM_DIR)/4state.log)
+
+# CI
+# The partition through global placement with its proof and floorplan check, its early sign-off, then
+# the top's synthesis and early sign-off on that netlist. The first failure stops the rest.
+WAY_BUILD ?= build/htp_way
+TOP_BUILD ?= build/htp_top
+
+ci_step = @echo "CI $(1)"; start=$$SECONDS; $(1) && echo "CI done in $$((SECONDS - start)) s: $(1)"
+
+.PHONY: ci
+ci:
+	$(call ci_step,$(MAKE) --no-print-directory global equiv check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD))
+	$(call ci_step,$(MAKE) --no-print-directory early BLOCK=htp_way BUILD_DIR=$(WAY_BUILD))
+	$(call ci_step,$(MAKE) --no-print-directory synth BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD))
+	@test -f signoff/htp_top.toml || { echo "CI signoff/htp_top.toml is missing"; exit 1; }
+	$(call ci_step,signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS) --early $(TOP_BUILD)/synth.v)

@@ -29,8 +29,8 @@ name = "tap"
 sdc = ["constraints/htp_way/tap.sdc"]
 
 # PORTS
-# The partition's budgets are its share of the top's register-to-register hops: the top keeps 40% of
-# the period for the spine wires from S1 and to S2 and S3, the partition 60% for its own pins.
+# The partition's budgets are its share of the top's register-to-register hops: the top takes 60% of
+# the period for its S1, S2 and S3 registers and the spine wires, the partition 40% for its own pins.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
@@ -38,18 +38,32 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n", "bc_*", "bist_run", "bist_invert"]
-modes = ["func", "mbist"]
 input_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["cand_*", "bist_done", "bist_fail*"]
-modes = ["func", "mbist"]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
+input_pct = [0.0, 40.0]
+
+# test_mode is held through a test; at speed its budget only bounds the bypass select tree. scan_out
+# leaves a lockup latch that opens on the falling edge, so at speed half the period is shared.
+[[timing.port]]
+name = ["test_mode"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = ["test_mode"]
 modes = ["shift", "tap"]
 input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = ["scan_out*"]

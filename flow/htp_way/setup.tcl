@@ -45,6 +45,11 @@ set pin_order {
 # SCAN
 # Every flop of the partition is on a chain.
 set scan_exempt {}
+set scan_exempt_instances {}
+
+# CONSTRAINT CHECKS
+# Findings of check_setup that the constraints cause on purpose: kind, object patterns and reason.
+set expected_setup_checks {}
 
 # LAYERS
 set signal_layers M2-M6

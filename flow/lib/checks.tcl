@@ -1,15 +1,69 @@
 # CONSTRAINTS
-# Each check writes what it found to reports/ before it stops the flow. Unconstrained endpoints,
-# inputs or outputs without a delay, unclocked registers, loops and clocks that reach a register
-# twice all count.
+# Each check writes what it found to reports/ before it stops the flow. check_setup runs once for each
+# kind of finding: inputs or outputs without a delay, clock pins that several clocks or none reach,
+# unconstrained endpoints, loops, generated clocks without a master and ungated clock gates. A level
+# accepts a kind that its constraints cause on purpose by listing it in expected_setup_checks, with
+# patterns of the objects that it may name and the reason. Any other finding, or an object that no
+# pattern matches, stops the flow.
+set setup_check_kinds {
+  no_input_delay no_output_delay multiple_clock no_clock unconstrained_endpoints loops generated_clocks
+  clock_gating
+}
+
 proc check_constraints {stage} {
-  tee -variable text -quiet {check_setup -verbose}
+  set expected {}
+  if {[info exists ::expected_setup_checks]} {
+    foreach {kind patterns reason} $::expected_setup_checks {
+      if {$kind ni $::setup_check_kinds} { fail "expected_setup_checks: $kind is no kind of check_setup" }
+      if {[string trim $reason] eq ""} { fail "expected_setup_checks: $kind has no reason" }
+      dict set expected $kind [list $patterns $reason]
+    }
+  }
+
   set file $::build_dir/reports/$stage.check_setup.txt
   set out [open $file w]
-  puts -nonewline $out $text
+  set faults {}
+  foreach kind $::setup_check_kinds {
+    tee -variable text -quiet [list check_setup -verbose -$kind]
+    set found [string trim $text]
+    if {$found eq ""} {
+      if {[dict exists $expected $kind]} {
+        puts $out "$kind: expected, none found"
+        puts "CONSTRAINTS $kind is expected by the level but was not found"
+      }
+      continue
+    }
+    if {![dict exists $expected $kind]} {
+      puts $out "$kind:\n$found\n"
+      lappend faults $kind
+      continue
+    }
+
+    # The objects of a finding are its indented lines.
+    lassign [dict get $expected $kind] patterns reason
+    set objects 0
+    set strays {}
+    foreach line [split $text \n] {
+      if {![regexp {^\s+(\S.*)$} $line -> object]} continue
+      incr objects
+      set name [string map {\\ {}} $object]
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set matched 1 }
+      }
+      if {!$matched} { lappend strays $object }
+    }
+    if {[llength $strays]} {
+      puts $out "$kind: [llength $strays] of $objects objects outside $patterns:\n  [join $strays "\n  "]\n"
+      lappend faults "$kind outside $patterns"
+    } else {
+      puts $out "$kind: $objects objects, expected ($reason)"
+      puts "CONSTRAINTS $kind accepted for $objects objects: $reason"
+    }
+  }
   close $out
-  if {[string trim $text] ne ""} {
-    fail "the timing setup is incomplete, see $file"
+  if {[llength $faults]} {
+    fail "the timing setup is incomplete ([join $faults {, }]), see $file"
   }
 }
 

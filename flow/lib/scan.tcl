@@ -14,11 +14,26 @@ set tie [odb::dbInst_create $db_block [$db findMaster $tie_low_cell] scan_tie_lo
 set tie_net [odb::dbNet_create $db_block scan_tie_low]
 [$tie findITerm $tie_low_pin] connect $tie_net
 
+# Instances that the level keeps off the chains (scan_exempt_instances) are matched by their names as
+# synthesis wrote them, without the database's escapes.
+proc off_chain {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $::scan_exempt_instances {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 set swapped 0
 set kept {}
+set unchained 0
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock]} continue
+  if {[off_chain $inst]} {
+    incr unchained
+    continue
+  }
   if {![regsub {^DFFHQN(x[0-9]+_ASAP7_75t_)} [$master getName] {SDFH\1} twin_name]} {
     lappend kept [$master getName]
     continue
@@ -31,9 +46,12 @@ foreach inst [$db_block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  # Destroying the flop takes it out of its placement region (fence), so the twin is added back.
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
 
   set scan [odb::dbInst_create $db_block $twin $name]
+  if {$region ne "NULL"} { $region addInst $scan }
   dict for {pin net} $nets {
     if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
   }
@@ -43,7 +61,7 @@ foreach inst [$db_block getInsts] {
 }
 $tie_net setDoNotTouch 1
 
-# Latches, clock gates and the block's exempt flops (scan_exempt) stay as they are. Any other flop
+# Latches, clock gates and flops of the masters in scan_exempt stay as they are. Any other flop
 # without a scan twin is an error.
 set missing {}
 foreach name $kept {
@@ -54,7 +72,11 @@ foreach name $kept {
   if {!$exempt} { lappend missing $name }
 }
 if {[llength $missing]} { fail "flops without a scan twin: [lsort -unique $missing]" }
-puts "SCAN swapped $swapped flops, kept [llength $kept] latches, clock gates and exempt flops"
+if {[llength $scan_exempt_instances] && !$unchained} {
+  fail "no flop matches scan_exempt_instances ($scan_exempt_instances)"
+}
+puts "SCAN swapped $swapped flops, kept [llength $kept] latches, clock gates and exempt flops,\
+  and $unchained flops off the chains"
 
 global_connect
 check_supplies 2_scan 1
