@@ -24,7 +24,7 @@ Clocks and timing
   the ports: the key input may arrive 425 ps after the clock edge, the result
   is valid 380 ps before the next one, and AHB-Lite has 1.25 ns each way. Scan
   and TAP ports take 40% of their period.
-* The result follows its key by exactly ten cycles of ``clk``. There is no
+* The result follows its key by exactly eleven cycles of ``clk``. There is no
   backpressure in either direction.
 
 Resets

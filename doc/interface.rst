@@ -2,7 +2,7 @@ Gifhorn-HTP interface
 =====================
 
 Gifhorn-HTP is an exact-match cuckoo hash table. Every ``clk`` cycle it can take one
-144-bit key and, exactly ten cycles later, return hit, entry index and 64 bits of
+144-bit key and, exactly eleven cycles later, return hit, entry index and 64 bits of
 action data. Entries live in eight ways of 256 words; every way word holds up to
 ``SLOTS`` entries (6 in this build). A stash of eight entries in flip-flops holds
 entries that found no room in their ways. Software configures the table and
@@ -125,7 +125,7 @@ Result
 ~~~~~~
 
 A key presented with ``key_valid`` high in cycle ``c`` (sampled by the rising edge at
-its end) gives ``res_valid`` high in cycle ``c + 10``, for every key. The winner is the
+its end) gives ``res_valid`` high in cycle ``c + 11``, for every key. The winner is the
 first hit in this order: stash entries 0 to 7, then way 0 to way 7, inside a way the
 lowest slot.
 

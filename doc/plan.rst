@@ -4,7 +4,7 @@ Gifhorn-HTP specification
 Gifhorn-HTP is the exact-match table of one match-action stage: a packed-entry
 cuckoo hash table of up to 12,288 entries that takes a 144-bit key in every
 cycle of a 943 ps clock and returns hit, a 14-bit entry index and 64 bits of
-action data ten cycles later. The switch ASIC places this hard macro 64 times, once
+action data eleven cycles later. The switch ASIC places this hard macro 64 times, once
 in each of the 16 stages of its four pipelines, so a test escape costs 64 times
 over and production test is part of the design.
 
@@ -70,35 +70,43 @@ Pipeline
 
 A key is captured at the west port by K1 and its result leaves the east port
 from E1. Each stage holds one slot, valid or empty, and nothing stalls. The
-latency is ten cycles for every key, two inside the specification's bound of
+latency is eleven cycles for every key, one inside the specification's bound of
 twelve.
 
 ====  =================================================================  ====================
 Edge  Stage                                                              Place
 ====  =================================================================  ====================
 1     K1 input register                                                  top, west column
-2     K2 extracted key and format, or an engine operation; stash compare top, west column
-3     S1 broadcast register, one copy per column                         top, spine
-4     P1 partition input register                                        partition, spine edge
-5     P2 row address and layout                                          partition
-6     SRAM read or write                                                 macros
-7     P4 slot keys and actions aligned by the byte shifters              partition, centre
-8     P5 masked compare, slot priority, candidate register               partition, spine edge
-9     S2 stash and ways 0 to 3, S3 ways 4 to 7                           top, spine
-10    E1 result register                                                 top, east column
+2     K1b selected key format beside the format table; key copy          top, south strip and
+                                                                         west column
+3     K2 extracted key and format, or an engine operation                top, west column
+4     S1 broadcast register, one copy per column; stash key copy,        top, spine and
+      stash writes                                                       south strip
+5     P1 partition input register; stash hit register                    partition, spine edge
+6     P2 row address and layout                                          partition
+7     SRAM read or write                                                 macros
+8     P4 slot keys and actions aligned by the byte shifters              partition, centre
+9     P5 masked compare, slot priority, candidate register               partition, spine edge
+10    S2 stash and ways 0 to 3, S3 ways 4 to 7                           top, spine
+11    E1 result register                                                 top, east column
 ====  =================================================================  ====================
 
-The two spare cycles are held in reserve for, in order, a register on the SRAM
-outputs, a K1b stage for the format lookup, and a split of compare and select.
-The broadcast runs east only, so no spine segment carries the key twice. The
-stash result is registered at edge 3 and delayed to S2, so the stash ranks ahead
-of every way.
+The plan held two cycles in reserve against the bound of twelve. The first top
+placement spent one of them on K1b: the format id of K1 selects the format at
+the table in the south strip, and only the selected 182 bits travel to the byte
+muxes in the west column, each trip with a cycle of its own (see
+``runs/top-first-global``). The remaining cycle is held for a register on the
+SRAM outputs or a split of compare and select. The broadcast runs east only, so
+no spine segment carries the key twice. The stash compares a registered copy of
+the K2 key beside the stash, and its result is delayed to S2, so the stash ranks
+ahead of every way.
 
 The insert engine sends its operations down the same broadcast bus in slots
 that carry no key. Every change it makes lands where lookups read that
-structure, in the operation's own slot: the memories at edge 6 and the stash at
-edge 2. A lookup therefore sees one consistent table, and an entry that moves
-between a way and the stash is found at every moment.
+structure, in the operation's own slot: the memories at edge 7 and the stash at
+edge 4, where the stash's key copy is taken. A lookup therefore sees one
+consistent table, and an entry that moves between a way and the stash is found
+at every moment.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -107,8 +115,8 @@ The clock period is 943 ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 derates and 28 ps setup uncertainty, so a flip-flop-to-flip-flop path has about
 915 ps less setup and clock-to-output. The stages with most logic are these:
 
-* K1 to K2: the format id selects one of 16 formats (182 bits), whose 14 byte
-  selects drive 18-to-1 byte muxes, ANDed with the mask. About ten logic levels.
+* K1 to K1b: the format id selects one of 16 formats (182 bits) at the table.
+* K1b to K2: the 14 byte selects drive 18-to-1 byte muxes, ANDed with the mask.
 * P1 to P2: CRC-32C over 116 bits with the seed, an XOR network of depth about
   eight, then the 32-to-1 row bit selects.
 * SRAM to P4: 218 ps clock-to-output of the macro, the test bypass mux, then a

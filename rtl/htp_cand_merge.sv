@@ -11,12 +11,12 @@ module htp_cand_merge
   input  logic                               k2_miss,
   input  logic                               k2_engine,
 
-  // STASH COMPARE, EDGE 3
+  // STASH COMPARE, EDGE 5
   input  logic                               stash_hit,
   input  logic [2:0]                         stash_entry,
   input  logic [ACT_BITS-1:0]                stash_act,
 
-  // WAY CANDIDATES, EDGE 8
+  // WAY CANDIDATES, EDGE 9
   input  logic [WAYS-1:0]                    cand_hit,
   input  logic [WAYS-1:0][SLOT_BITS-1:0]     cand_slot,
   input  logic [WAYS-1:0][ROW_BITS-1:0]      cand_row,
@@ -42,8 +42,8 @@ module htp_cand_merge
   output logic [ACT_BITS-1:0]                ret_data
 );
 
-  localparam int FLAG_STAGES  = 6;   // edges 3 to 8
-  localparam int STASH_STAGES = 5;   // edges 4 to 8
+  localparam int FLAG_STAGES  = 6;   // edges 4 to 9
+  localparam int STASH_STAGES = 4;   // edges 6 to 9
   localparam int HALF         = WAYS / 2;
 
   function automatic logic [INDEX_BITS-1:0] entry_index(
@@ -60,9 +60,9 @@ module htp_cand_merge
   logic [FLAG_STAGES-1:0] lookup_pipe;   // a lookup rides in the slot
   logic [FLAG_STAGES-1:0] enable_pipe;   // the lookup may hit
   logic [FLAG_STAGES-1:0] op_pipe;       // an engine operation rides in the slot
-  logic                   lookup_d8;
-  logic                   enable_d8;
-  logic                   op_d8;
+  logic                   lookup_p5;
+  logic                   enable_p5;
+  logic                   op_p5;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,17 +76,17 @@ module htp_cand_merge
     end
   end
 
-  assign lookup_d8 = lookup_pipe[FLAG_STAGES-1];
-  assign enable_d8 = enable_pipe[FLAG_STAGES-1];
-  assign op_d8     = op_pipe[FLAG_STAGES-1];
+  assign lookup_p5 = lookup_pipe[FLAG_STAGES-1];
+  assign enable_p5 = enable_pipe[FLAG_STAGES-1];
+  assign op_p5     = op_pipe[FLAG_STAGES-1];
 
   // STASH DELAY
   logic                stash_hit_pipe   [STASH_STAGES];
   logic [2:0]          stash_entry_pipe [STASH_STAGES];
   logic [ACT_BITS-1:0] stash_act_pipe   [STASH_STAGES];
-  logic                stash_hit_d8;
-  logic [2:0]          stash_entry_d8;
-  logic [ACT_BITS-1:0] stash_act_d8;
+  logic                stash_hit_p5;
+  logic [2:0]          stash_entry_p5;
+  logic [ACT_BITS-1:0] stash_act_p5;
 
   always_ff @(posedge clk) begin
     stash_hit_pipe[0]   <= stash_hit;
@@ -99,9 +99,9 @@ module htp_cand_merge
     end
   end
 
-  assign stash_hit_d8   = stash_hit_pipe[STASH_STAGES-1];
-  assign stash_entry_d8 = stash_entry_pipe[STASH_STAGES-1];
-  assign stash_act_d8   = stash_act_pipe[STASH_STAGES-1];
+  assign stash_hit_p5   = stash_hit_pipe[STASH_STAGES-1];
+  assign stash_entry_p5 = stash_entry_pipe[STASH_STAGES-1];
+  assign stash_act_p5   = stash_act_pipe[STASH_STAGES-1];
 
   // S2: STASH AHEAD OF WAYS 0 TO 3
   logic                  s2_hit_next;
@@ -121,11 +121,11 @@ module htp_cand_merge
         s2_action_next = cand_data[way];
       end
     end
-    if (stash_hit_d8) begin
+    if (stash_hit_p5) begin
       s2_hit_next    = 1'b1;
       s2_stash_next  = 1'b1;
-      s2_index_next  = INDEX_BITS'(stash_entry_d8);
-      s2_action_next = stash_act_d8;
+      s2_index_next  = INDEX_BITS'(stash_entry_p5);
+      s2_action_next = stash_act_p5;
     end
   end
 
@@ -141,8 +141,8 @@ module htp_cand_merge
       s2_valid  <= 1'b0;
       s2_enable <= 1'b0;
     end else begin
-      s2_valid  <= lookup_d8;
-      s2_enable <= enable_d8;
+      s2_valid  <= lookup_p5;
+      s2_enable <= enable_p5;
     end
   end
 
@@ -220,14 +220,14 @@ module htp_cand_merge
 
   htp_icg u_return_icg (
     .clk         (clk),
-    .enable      (op_d8),
+    .enable      (op_p5),
     .test_enable (scan_en),
     .gated_clk   (return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    ret_stash_hit   <= stash_hit_d8;
-    ret_stash_entry <= stash_entry_d8;
+    ret_stash_hit   <= stash_hit_p5;
+    ret_stash_entry <= stash_entry_p5;
     ret_hit         <= cand_hit;
     ret_slot        <= cand_slot;
     ret_free        <= cand_free;
@@ -239,7 +239,7 @@ module htp_cand_merge
     if (!rst_n) begin
       ret_valid <= 1'b0;
     end else begin
-      ret_valid <= op_d8;
+      ret_valid <= op_p5;
     end
   end
 

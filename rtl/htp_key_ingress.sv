@@ -2,39 +2,39 @@
 module htp_key_ingress
   import htp_pkg::*;
 (
-  input  logic                                   clk,
-  input  logic                                   rst_n,
-  input  logic                                   scan_en,
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // KEY PORT
-  input  logic                                   key_valid,
-  input  logic [BUS_BITS-1:0]                    key_data,
+  input  logic                          key_valid,
+  input  logic [BUS_BITS-1:0]           key_data,
 
   // ENGINE OPERATION
-  output logic                                   slot_free,
-  input  logic                                   op_valid,
-  input  op_t                                    op,
-  input  logic [WAYS-1:0]                        op_sel,
-  input  logic [FMT_BITS-1:0]                    op_fmt,
-  input  logic [2:0]                             op_slot,
-  input  logic [KEY_BITS-1:0]                    op_data,
-  input  logic                                   op_any_slot,
-  input  logic                                   force_miss,
+  input  logic                          op_valid,
+  input  op_t                           op,
+  input  logic [WAYS-1:0]               op_sel,
+  input  logic [FMT_BITS-1:0]           op_fmt,
+  input  logic [2:0]                    op_slot,
+  input  logic [KEY_BITS-1:0]           op_data,
+  input  logic                          op_any_slot,
+  input  logic                          force_miss,
 
   // FORMAT TABLE WRITE
-  input  logic                                   fmt_we,
-  input  logic [FMT_BITS-1:0]                    fmt_index,
-  input  logic [KEY_BITS+KEY_BYTES*SEL_BITS-1:0] fmt_data,
+  // The mask arrives on op_data, which passes the table on its way to K2.
+  input  logic                          fmt_we,
+  input  logic [FMT_BITS-1:0]           fmt_index,
+  input  logic [KEY_BYTES*SEL_BITS-1:0] fmt_selects,
 
   // K2 SLOT
-  output logic                                   k2_lookup,
-  output logic                                   k2_engine,        // the slot carries an engine operation
-  output op_t                                    k2_op,
-  output logic [WAYS-1:0]                        k2_sel,
-  output logic [FMT_BITS-1:0]                    k2_fmt,
-  output logic [2:0]                             k2_slot,
-  output logic [KEY_BITS-1:0]                    k2_data,
-  output logic                                   k2_miss
+  output logic                          k2_lookup,
+  output logic                          k2_engine,   // the slot took the engine's operation
+  output op_t                           k2_op,
+  output logic [WAYS-1:0]               k2_sel,
+  output logic [FMT_BITS-1:0]           k2_fmt,
+  output logic [2:0]                    k2_slot,
+  output logic [KEY_BITS-1:0]           k2_data,
+  output logic                          k2_miss
 );
 
   localparam int FORMAT_BITS = KEY_BITS + KEY_BYTES * SEL_BITS;   // {mask, sel13 .. sel0}
@@ -65,7 +65,7 @@ module htp_key_ingress
 
   // The core reset opens every bank and writes zeros through the shared data
   // input, so the 2,912 table flops need no reset of their own.
-  assign format_write_data = rst_n ? fmt_data : '0;
+  assign format_write_data = rst_n ? {op_data, fmt_selects} : '0;
 
   for (genvar f = 0; f < FORMATS; f++) begin : g_format
     logic                   bank_enable;
@@ -88,19 +88,37 @@ module htp_key_ingress
     assign format_table[f] = bank_q;
   end
 
-  // EXTRACTION
-  logic [FORMAT_BITS-1:0] format;
-  logic [KEY_BITS-1:0]    mask;
-  logic [7:0]             bus_byte [SEL_CODES];
-  logic [KEY_BITS-1:0]    extracted;
+  // K1B
+  // The format is read at the table and registered beside it, while the key
+  // moves on to a second register in the west column.
+  logic                   k1b_valid;
+  logic [BUS_BITS-1:0]    k1b_key;
+  logic [FORMAT_BITS-1:0] k1b_format;
 
-  assign format = format_table[k1_fmt];
-  assign mask   = format[FORMAT_BITS-1 -: KEY_BITS];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k1b_valid <= 1'b0;
+    end else begin
+      k1b_valid <= k1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    k1b_key    <= k1_data;
+    k1b_format <= format_table[k1_fmt];
+  end
+
+  // EXTRACTION
+  logic [KEY_BITS-1:0] mask;
+  logic [7:0]          bus_byte [SEL_CODES];
+  logic [KEY_BITS-1:0] extracted;
+
+  assign mask = k1b_format[FORMAT_BITS-1 -: KEY_BITS];
 
   // Selects of 18 and above pick a zero byte.
   for (genvar b = 0; b < SEL_CODES; b++) begin : g_bus_byte
     if (b < BUS_BYTES) begin : g_byte
-      assign bus_byte[b] = k1_data[8*b +: 8];
+      assign bus_byte[b] = k1b_key[8*b +: 8];
     end else begin : g_zero
       assign bus_byte[b] = 8'd0;
     end
@@ -109,15 +127,17 @@ module htp_key_ingress
   for (genvar i = 0; i < KEY_BYTES; i++) begin : g_key_byte
     logic [SEL_BITS-1:0] select;
 
-    assign select              = format[SEL_BITS*i +: SEL_BITS];
+    assign select              = k1b_format[SEL_BITS*i +: SEL_BITS];
     assign extracted[8*i +: 8] = bus_byte[select] & mask[8*i +: 8];
   end
 
   // K2
+  // An operation is taken in a slot that K1b leaves empty, or in any slot of a
+  // sweep. k2_engine tells the engine that it was taken, and blocks a second
+  // take of the same operation in the cycle before the engine drops it.
   logic take_op;
 
-  assign slot_free = ~k1_valid;
-  assign take_op   = op_valid & (slot_free | op_any_slot);
+  assign take_op = op_valid & (op_any_slot | (~k1b_valid & ~k2_engine));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,10 +146,10 @@ module htp_key_ingress
       k2_op     <= OP_NONE;
       k2_miss   <= 1'b0;
     end else begin
-      k2_lookup <= k1_valid;
+      k2_lookup <= k1b_valid;
       k2_engine <= take_op;
       k2_op     <= take_op ? op : OP_NONE;
-      k2_miss   <= force_miss;
+      k2_miss   <= force_miss & k1b_valid;
     end
   end
 
@@ -141,7 +161,7 @@ module htp_key_ingress
       k2_data <= op_data;
     end else begin
       k2_sel  <= '0;
-      k2_fmt  <= k1_fmt;
+      k2_fmt  <= k1b_key[BUS_BITS-1 -: FMT_BITS];
       k2_slot <= '0;
       k2_data <= extracted;
     end

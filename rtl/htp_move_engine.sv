@@ -4,7 +4,6 @@ module htp_move_engine
 (
   input  logic                                   clk,
   input  logic                                   core_rst_n,
-  input  logic                                   slot_free,
 
   // COMMAND CROSSING
   input  logic                                   cmd_req_hclk,
@@ -24,6 +23,7 @@ module htp_move_engine
   output logic [KEY_BITS-1:0]                    op_data,
   output logic                                   op_any_slot,
   output logic                                   force_miss,
+  input  logic                                   op_taken,
 
   // RETURNED RESULTS
   input  logic                                   ret_valid,
@@ -37,28 +37,30 @@ module htp_move_engine
 
   // STASH
   input  logic [STASH_SIZE-1:0]                  stash_valid,
+  input  logic                                   stash_rd_valid,
   input  logic [FMT_BITS-1:0]                    stash_rd_fmt,
   input  logic [KEY_BITS-1:0]                    stash_rd_key,
   input  logic [ACT_BITS-1:0]                    stash_rd_act,
+  output logic                                   stash_rd_request,
   output logic [2:0]                             stash_rd_index,
-  output logic                                   stash_we,
+  output logic                                   stash_wr_pending,
   output logic [2:0]                             stash_wr_index,
   output logic                                   stash_wr_valid,
   output logic [FMT_BITS-1:0]                    stash_wr_fmt,
   output logic [KEY_BITS-1:0]                    stash_wr_key,
   output logic [ACT_BITS-1:0]                    stash_wr_act,
-  output logic                                   stash_clear,
+  output logic                                   stash_clear_pending,
 
   // KEY FORMAT TABLE
+  // The mask goes out on op_data.
   output logic                                   fmt_we,
   output logic [FMT_BITS-1:0]                    fmt_index,
-  output logic [KEY_BITS+KEY_BYTES*SEL_BITS-1:0] fmt_data,
+  output logic [KEY_BYTES*SEL_BITS-1:0]          fmt_selects,
 
   // BIST
   input  logic                                   bist_request,
   input  logic                                   bist_finished,
   output logic                                   core_ready,
-  output logic                                   engine_idle,
   output logic                                   bist_grant
 );
 
@@ -68,6 +70,7 @@ module htp_move_engine
     SEND,
     WAIT,
     DECIDE,
+    DRAIN_READ,
     DRAIN_SCAN,
     SWEEP,
     SETTLE,
@@ -118,14 +121,15 @@ module htp_move_engine
   op_t                          send_op;
   logic [2:0]                   send_way;
   logic [2:0]                   send_slot;
-  logic [WAYS-1:0]              send_sel;
-  logic [KEY_BITS-1:0]          send_data;
   logic                         stash_write;
   logic [2:0]                   stash_write_index;
   logic                         stash_write_valid;
   logic                         stash_write_victim;
 
   // OPERATION REGISTERS
+  logic                         issue_q;                  // the wide operation fields load in this cycle
+  logic [WAYS-1:0]              issue_sel;
+  logic [KEY_BITS-1:0]          issue_data;
   logic                         op_valid_q;
   op_t                          op_q;
   logic [WAYS-1:0]              op_sel_q;
@@ -171,10 +175,7 @@ module htp_move_engine
 
   // LAYOUT COPY
   logic [USED_BITS-1:0]         used_table_q [FORMATS];
-  logic [KLEN_BITS-1:0]         klen_table_q [FORMATS];
   logic [USED_BITS-1:0]         cur_used;
-  logic [KLEN_BITS-1:0]         cur_klen;
-  logic [KEY_BITS-1:0]          key_keep;
 
   // PROBE DECODE
   logic [2:0]                   hit_way;
@@ -245,7 +246,6 @@ module htp_move_engine
 
   // PROBE DECODE
   assign cur_used = used_table_q[cur_fmt_q];
-  assign cur_klen = klen_table_q[cur_fmt_q];
 
   always_comb begin
     hit_way = '0;
@@ -298,14 +298,6 @@ module htp_move_engine
       3'd6:    victim_slot = evict_count_q % 3'd6;
       default: victim_slot = '0;
     endcase
-  end
-
-  // Key bytes at and above klen are cleared on the way back, so a victim's
-  // stash copy compares equal to the extracted key of a lookup.
-  always_comb begin
-    for (int index = 0; index < KEY_BYTES; index++) begin
-      key_keep[8*index +: 8] = {8{4'(index) < cur_klen}};
-    end
   end
 
   // SEQUENCER
@@ -378,7 +370,7 @@ module htp_move_engine
       end
 
       SEND: begin
-        if (slot_free) begin
+        if (op_taken) begin
           state_next = WAIT;
         end
       end
@@ -548,8 +540,13 @@ module htp_move_engine
         endcase
       end
 
+      // The stash registers the entry in this cycle.
+      DRAIN_READ: begin
+        state_next = DRAIN_SCAN;
+      end
+
       DRAIN_SCAN: begin
-        if (stash_valid[cur_entry_q]) begin
+        if (stash_rd_valid) begin
           load_stash = 1'b1;
           evicting_next = 1'b0;
           send = 1'b1;
@@ -590,7 +587,7 @@ module htp_move_engine
 
     if (drain_start) begin
       job_next = JOB_DRAIN;
-      state_next = DRAIN_SCAN;
+      state_next = DRAIN_READ;
     end
 
     if (drain_step) begin
@@ -598,7 +595,7 @@ module htp_move_engine
         finish = 1'b1;
       end else begin
         entry_advance = 1'b1;
-        state_next = DRAIN_SCAN;
+        state_next = DRAIN_READ;
       end
     end
 
@@ -632,12 +629,11 @@ module htp_move_engine
   end
 
   assign core_ready = core_ready_q;
-  assign engine_idle = (state_q == IDLE);
   assign bist_grant = (state_q == BIST);
 
-  // Lookups must miss in sweep slots and while BIST is wanted or running. A
-  // free slot carries no lookup, and an engine probe in it must see the stash.
-  assign force_miss = (state_q == SWEEP) | ((bist_request | (state_q == BIST)) & ~slot_free);
+  // Lookups must miss in sweep slots and while BIST is wanted or running. K2
+  // applies this to lookups only, so an engine probe still sees the stash.
+  assign force_miss = (state_q == SWEEP) | bist_request | (state_q == BIST);
 
   // MOVE CHAIN AND DRAIN COUNTERS
   always_ff @(posedge clk) begin
@@ -728,8 +724,8 @@ module htp_move_engine
       probe_free_q <= ret_free;
       probe_victim_q <= ret_victim;
       case (op_q)
-        OP_READ_KEY_LO: victim_key_q[63:0] <= ret_data & key_keep[63:0];
-        OP_READ_KEY_HI: victim_key_q[KEY_BITS-1:64] <= ret_data[KEY_BITS-65:0] & key_keep[KEY_BITS-1:64];
+        OP_READ_KEY_LO: victim_key_q[63:0] <= ret_data;
+        OP_READ_KEY_HI: victim_key_q[KEY_BITS-1:64] <= ret_data[KEY_BITS-65:0];
         OP_READ_ACT:    victim_act_q <= ret_data;
         default:        ;
       endcase
@@ -741,11 +737,9 @@ module htp_move_engine
     if (!core_rst_n) begin
       for (int format = 0; format < FORMATS; format++) begin
         used_table_q[format] <= '0;
-        klen_table_q[format] <= '0;
       end
     end else if (state_q == START && opcode_q == CMD_WRITE_LAYOUT) begin
       used_table_q[cur_fmt_q] <= cur_act_q[2:0];
-      klen_table_q[cur_fmt_q] <= cur_act_q[7:4];
     end
   end
 
@@ -757,56 +751,80 @@ module htp_move_engine
                         cur_act_q[2:0]};
   assign hash_word = {arg7_q[9:0], cur_act_q[61:32], cur_act_q[31:0]};
 
+  // The decision loads the operation code, slot and stash write at its edge,
+  // and the wide fields follow one cycle later from the entry registers. This
+  // keeps the sequencer's decode off the 112-bit payload.
   always_comb begin
-    case (send_op)
-      OP_STAGE_ACT:    send_data = {{(KEY_BITS-ACT_BITS){1'b0}}, cur_act_q};
-      OP_WRITE_LAYOUT: send_data = {{(KEY_BITS-LAYOUT_BITS){1'b0}}, layout_word};
-      OP_WRITE_HASH:   send_data = {{(KEY_BITS-72){1'b0}}, hash_word};
-      default:         send_data = cur_key_next;
+    case (op_q)
+      OP_STAGE_ACT:    issue_data = {{(KEY_BITS-ACT_BITS){1'b0}}, cur_act_q};
+      OP_WRITE_LAYOUT: issue_data = {{(KEY_BITS-LAYOUT_BITS){1'b0}}, layout_word};
+      OP_WRITE_HASH:   issue_data = {{(KEY_BITS-72){1'b0}}, hash_word};
+      default:         issue_data = cur_key_q;
     endcase
   end
 
   always_comb begin
-    case (send_op)
-      OP_PROBE, OP_WRITE_LAYOUT: send_sel = '1;
-      OP_NONE:                   send_sel = '0;
-      default:                   send_sel = WAYS'(1) << send_way;
+    case (op_q)
+      OP_PROBE, OP_WRITE_LAYOUT: issue_sel = '1;
+      OP_NONE:                   issue_sel = '0;
+      default:                   issue_sel = WAYS'(1) << target_way_q;
     endcase
   end
 
   // The sweep after reset starts with these values, so its first slot is
-  // the first one after the reset ends.
+  // the first one after the reset ends. An operation stays valid, with its
+  // stash write or clear pending, until the engine sees that K2 took it.
   always_ff @(posedge clk) begin
     if (!core_rst_n || sweep_start) begin
-      op_valid_q <= 1'b1;
+      issue_q <= 1'b0;
       op_q <= OP_CLEAR_ROW;
-      op_sel_q <= '1;
-      op_fmt_q <= '0;
       op_slot_q <= '0;
-      op_data_q <= '0;
       op_any_slot_q <= 1'b1;
       stash_clear_q <= 1'b1;
       stash_pending_q <= 1'b0;
     end else if (send) begin
-      op_valid_q <= 1'b1;
+      issue_q <= 1'b1;
       op_q <= send_op;
-      op_sel_q <= send_sel;
-      op_fmt_q <= cur_fmt_next;
       op_slot_q <= send_slot;
-      op_data_q <= send_data;
       op_any_slot_q <= 1'b0;
       stash_clear_q <= 1'b0;
       stash_pending_q <= stash_write;
+    end else begin
+      issue_q <= 1'b0;
+      if (state_q == SWEEP && op_taken) begin
+        stash_clear_q <= 1'b0;
+      end
+      if (state_q == SWEEP && op_data_q[ROW_BITS-1:0] == 8'hFF) begin
+        op_any_slot_q <= 1'b0;
+      end
+      if (state_q == SEND && op_taken) begin
+        stash_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  // Wide fields, loaded without the sequencer's decode
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || sweep_start) begin
+      op_valid_q <= 1'b1;
+      op_sel_q <= '1;
+      op_fmt_q <= '0;
+      op_data_q <= '0;
+    end else if (issue_q) begin
+      op_valid_q <= 1'b1;
+      op_sel_q <= issue_sel;
+      op_fmt_q <= cur_fmt_q;
+      op_data_q <= issue_data;
+    end else if (load_args) begin
+      // A format's mask reaches the table on the operation bus.
+      op_data_q <= cmd_args[KEY_BITS-1:0];
     end else if (state_q == SWEEP) begin
-      stash_clear_q <= 1'b0;
       op_data_q[ROW_BITS-1:0] <= op_data_q[ROW_BITS-1:0] + 8'd1;
       if (op_data_q[ROW_BITS-1:0] == 8'hFF) begin
         op_valid_q <= 1'b0;
-        op_any_slot_q <= 1'b0;
       end
-    end else if (state_q == SEND && slot_free) begin
+    end else if (state_q == SEND && op_taken) begin
       op_valid_q <= 1'b0;
-      stash_pending_q <= 1'b0;
     end
   end
 
@@ -828,17 +846,18 @@ module htp_move_engine
   assign op_any_slot = op_any_slot_q;
 
   // STASH AND FORMAT PORTS
+  assign stash_rd_request = (state_q == DRAIN_READ);
   assign stash_rd_index = cur_entry_q;
-  assign stash_we = stash_pending_q & slot_free;
+  assign stash_wr_pending = stash_pending_q;
   assign stash_wr_index = stash_index_q;
   assign stash_wr_valid = stash_valid_bit_q;
   assign stash_wr_fmt = cur_fmt_q;
   assign stash_wr_key = stash_from_victim_q ? victim_key_q : cur_key_q;
   assign stash_wr_act = stash_from_victim_q ? victim_act_q : cur_act_q;
-  assign stash_clear = stash_clear_q;
+  assign stash_clear_pending = stash_clear_q;
 
   assign fmt_we = (state_q == START) && (opcode_q == CMD_WRITE_FORMAT);
   assign fmt_index = cur_fmt_q;
-  assign fmt_data = {cur_key_q, arg7_q[9:0], cur_act_q[61:32], cur_act_q[29:0]};
+  assign fmt_selects = {arg7_q[9:0], cur_act_q[61:32], cur_act_q[29:0]};
 
 endmodule

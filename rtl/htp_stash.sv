@@ -7,17 +7,21 @@ module htp_stash
   input  logic                      scan_en,
 
   // WRITE PORT
-  input  logic                      stash_we,
+  // A pending write or clear lands at the edge after K2 takes its operation.
+  input  logic                      op_taken,
+  input  logic                      stash_wr_pending,
   input  logic [2:0]                stash_wr_index,
   input  logic                      stash_wr_valid,
   input  logic [FMT_BITS-1:0]       stash_wr_fmt,
   input  logic [KEY_BITS-1:0]       stash_wr_key,
   input  logic [ACT_BITS-1:0]       stash_wr_act,
-  input  logic                      stash_clear,
+  input  logic                      stash_clear_pending,
 
   // READ PORT
+  input  logic                      stash_rd_request,
   input  logic [2:0]                stash_rd_index,
   output logic [STASH_SIZE-1:0]     stash_valid,
+  output logic                      stash_rd_valid,
   output logic [FMT_BITS-1:0]       stash_rd_fmt,
   output logic [KEY_BITS-1:0]       stash_rd_key,
   output logic [ACT_BITS-1:0]       stash_rd_act,
@@ -35,11 +39,14 @@ module htp_stash
 
   logic [STASH_SIZE-1:0]            valid_q;
   logic [STASH_SIZE-1:0]            write_entry;
+  logic                             clear;
   logic [FMT_BITS-1:0]              entry_fmt [STASH_SIZE];
   logic [KEY_BITS-1:0]              entry_key [STASH_SIZE];
   logic [ACT_BITS-1:0]              entry_act [STASH_SIZE];
 
-  logic                             compare;
+  logic                             search_q;       // the slot compares against the stash
+  logic [FMT_BITS-1:0]              search_fmt_q;
+  logic [KEY_BITS-1:0]              search_key_q;
   logic [STASH_SIZE-1:0]            match;
   logic [STASH_SIZE-1:0]            first;
   logic                             earlier;
@@ -57,7 +64,7 @@ module htp_stash
     logic [KEY_BITS-1:0]            key_q;
     logic [ACT_BITS-1:0]            act_q;
 
-    assign write_entry[entry] = stash_we & (stash_wr_index == 3'(entry));
+    assign write_entry[entry] = op_taken & stash_wr_pending & (stash_wr_index == 3'(entry));
 
     htp_icg u_icg (
       .clk         (clk),
@@ -78,8 +85,10 @@ module htp_stash
   end
 
   // Clear has priority. The engine never writes in the first sweep slot.
+  assign clear = op_taken & stash_clear_pending;
+
   always_ff @(posedge clk) begin
-    if (!core_rst_n || stash_clear) begin
+    if (!core_rst_n || clear) begin
       valid_q <= '0;
     end else begin
       for (int entry = 0; entry < STASH_SIZE; entry++) begin
@@ -90,18 +99,47 @@ module htp_stash
     end
   end
 
-  // READ PORT
   assign stash_valid = valid_q;
-  assign stash_rd_fmt = entry_fmt[stash_rd_index];
-  assign stash_rd_key = entry_key[stash_rd_index];
-  assign stash_rd_act = entry_act[stash_rd_index];
+
+  // READ PORT
+  // The engine asks for an entry one cycle before it uses it.
+  logic read_clk;
+
+  htp_icg u_read_icg (
+    .clk         (clk),
+    .enable      (stash_rd_request),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    stash_rd_valid <= valid_q[stash_rd_index];
+    stash_rd_fmt   <= entry_fmt[stash_rd_index];
+    stash_rd_key   <= entry_key[stash_rd_index];
+    stash_rd_act   <= entry_act[stash_rd_index];
+  end
+
+  // KEY COPY
+  // The K2 slot is registered here, one edge after K2, and compared in the
+  // cycle after. Writes land at that same edge, so every slot sees the stash
+  // as the slots ahead of it left it.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      search_q <= 1'b0;
+    end else begin
+      search_q <= (k2_lookup || k2_op == OP_PROBE) && !k2_miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_fmt_q <= k2_fmt;
+    search_key_q <= k2_data;
+  end
 
   // COMPARE
-  assign compare = (k2_lookup || k2_op == OP_PROBE) && !k2_miss;
-
   always_comb begin
     for (int entry = 0; entry < STASH_SIZE; entry++) begin
-      match[entry] = compare && valid_q[entry] && entry_fmt[entry] == k2_fmt && entry_key[entry] == k2_data;
+      match[entry] = search_q && valid_q[entry] && entry_fmt[entry] == search_fmt_q && entry_key[entry] == search_key_q;
     end
   end
 
@@ -125,13 +163,14 @@ module htp_stash
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       hit_q <= 1'b0;
-      hit_entry_q <= '0;
-      hit_act_q <= '0;
     end else begin
       hit_q <= hit_next;
-      hit_entry_q <= entry_next;
-      hit_act_q <= act_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_entry_q <= entry_next;
+    hit_act_q <= act_next;
   end
 
   assign stash_hit = hit_q;

@@ -65,8 +65,7 @@ module htp_top
     .clk_out (ahb_clk)
   );
 
-  // KEY INGRESS, K1 AND K2
-  logic                                   slot_free;
+  // KEY INGRESS, K1, K1B AND K2
   logic                                   op_valid;
   op_t                                    op;
   logic [WAYS-1:0]                        op_sel;
@@ -77,7 +76,7 @@ module htp_top
   logic                                   force_miss;
   logic                                   fmt_we;
   logic [FMT_BITS-1:0]                    fmt_index;
-  logic [KEY_BITS+KEY_BYTES*SEL_BITS-1:0] fmt_data;
+  logic [KEY_BYTES*SEL_BITS-1:0]          fmt_selects;
 
   logic                                   k2_lookup;
   logic                                   k2_engine;
@@ -94,7 +93,6 @@ module htp_top
     .scan_en     (scan_en),
     .key_valid   (key_valid),
     .key_data    (key_data),
-    .slot_free   (slot_free),
     .op_valid    (op_valid),
     .op          (op),
     .op_sel      (op_sel),
@@ -105,7 +103,7 @@ module htp_top
     .force_miss  (force_miss),
     .fmt_we      (fmt_we),
     .fmt_index   (fmt_index),
-    .fmt_data    (fmt_data),
+    .fmt_selects (fmt_selects),
     .k2_lookup   (k2_lookup),
     .k2_engine   (k2_engine),
     .k2_op       (k2_op),
@@ -117,15 +115,17 @@ module htp_top
   );
 
   // STASH
-  logic                  stash_we;
+  logic                  stash_wr_pending;
   logic [2:0]            stash_wr_index;
   logic                  stash_wr_valid;
   logic [FMT_BITS-1:0]   stash_wr_fmt;
   logic [KEY_BITS-1:0]   stash_wr_key;
   logic [ACT_BITS-1:0]   stash_wr_act;
-  logic                  stash_clear;
+  logic                  stash_clear_pending;
+  logic                  stash_rd_request;
   logic [2:0]            stash_rd_index;
   logic [STASH_SIZE-1:0] stash_valid;
+  logic                  stash_rd_valid;
   logic [FMT_BITS-1:0]   stash_rd_fmt;
   logic [KEY_BITS-1:0]   stash_rd_key;
   logic [ACT_BITS-1:0]   stash_rd_act;
@@ -134,29 +134,32 @@ module htp_top
   logic [ACT_BITS-1:0]   stash_act;
 
   htp_stash u_stash (
-    .clk            (clk),
-    .core_rst_n     (core_rst_n),
-    .scan_en        (scan_en),
-    .stash_we       (stash_we),
-    .stash_wr_index (stash_wr_index),
-    .stash_wr_valid (stash_wr_valid),
-    .stash_wr_fmt   (stash_wr_fmt),
-    .stash_wr_key   (stash_wr_key),
-    .stash_wr_act   (stash_wr_act),
-    .stash_clear    (stash_clear),
-    .stash_rd_index (stash_rd_index),
-    .stash_valid    (stash_valid),
-    .stash_rd_fmt   (stash_rd_fmt),
-    .stash_rd_key   (stash_rd_key),
-    .stash_rd_act   (stash_rd_act),
-    .k2_lookup      (k2_lookup),
-    .k2_op          (k2_op),
-    .k2_fmt         (k2_fmt),
-    .k2_data        (k2_data),
-    .k2_miss        (k2_miss),
-    .stash_hit      (stash_hit),
-    .stash_entry    (stash_entry),
-    .stash_act      (stash_act)
+    .clk                 (clk),
+    .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
+    .op_taken            (k2_engine),
+    .stash_wr_pending    (stash_wr_pending),
+    .stash_wr_index      (stash_wr_index),
+    .stash_wr_valid      (stash_wr_valid),
+    .stash_wr_fmt        (stash_wr_fmt),
+    .stash_wr_key        (stash_wr_key),
+    .stash_wr_act        (stash_wr_act),
+    .stash_clear_pending (stash_clear_pending),
+    .stash_rd_request    (stash_rd_request),
+    .stash_rd_index      (stash_rd_index),
+    .stash_valid         (stash_valid),
+    .stash_rd_valid      (stash_rd_valid),
+    .stash_rd_fmt        (stash_rd_fmt),
+    .stash_rd_key        (stash_rd_key),
+    .stash_rd_act        (stash_rd_act),
+    .k2_lookup           (k2_lookup),
+    .k2_op               (k2_op),
+    .k2_fmt              (k2_fmt),
+    .k2_data             (k2_data),
+    .k2_miss             (k2_miss),
+    .stash_hit           (stash_hit),
+    .stash_entry         (stash_entry),
+    .stash_act           (stash_act)
   );
 
   // AHB SLAVE
@@ -208,52 +211,53 @@ module htp_top
   logic                              bist_grant;
 
   htp_move_engine u_move_engine (
-    .clk             (clk),
-    .core_rst_n      (core_rst_n),
-    .slot_free       (slot_free),
-    .cmd_req_hclk    (cmd_req_hclk),
-    .cmd_opcode      (cmd_opcode),
-    .cmd_args        (cmd_args),
-    .ret_valid       (ret_valid),
-    .ret_stash_hit   (ret_stash_hit),
-    .ret_stash_entry (ret_stash_entry),
-    .ret_hit         (ret_hit),
-    .ret_slot        (ret_slot),
-    .ret_free        (ret_free),
-    .ret_victim      (ret_victim),
-    .ret_data        (ret_data),
-    .stash_valid     (stash_valid),
-    .stash_rd_fmt    (stash_rd_fmt),
-    .stash_rd_key    (stash_rd_key),
-    .stash_rd_act    (stash_rd_act),
-    .bist_request    (bist_request),
-    .bist_finished   (bist_finished),
-    .op_valid        (op_valid),
-    .op              (op),
-    .op_sel          (op_sel),
-    .op_fmt          (op_fmt),
-    .op_slot         (op_slot),
-    .op_data         (op_data),
-    .force_miss      (force_miss),
-    .op_any_slot     (op_any_slot),
-    .stash_rd_index  (stash_rd_index),
-    .stash_we        (stash_we),
-    .stash_wr_index  (stash_wr_index),
-    .stash_wr_valid  (stash_wr_valid),
-    .stash_wr_fmt    (stash_wr_fmt),
-    .stash_wr_key    (stash_wr_key),
-    .stash_wr_act    (stash_wr_act),
-    .stash_clear     (stash_clear),
-    .fmt_we          (fmt_we),
-    .fmt_index       (fmt_index),
-    .fmt_data        (fmt_data),
-    .cmd_ack         (cmd_ack),
-    .cmd_refused     (cmd_refused),
-    .cmd_result      (cmd_result),
-    .cmd_stash       (cmd_stash),
-    .core_ready      (core_ready),
-    .engine_idle     (),
-    .bist_grant      (bist_grant)
+    .clk                 (clk),
+    .core_rst_n          (core_rst_n),
+    .cmd_req_hclk        (cmd_req_hclk),
+    .cmd_opcode          (cmd_opcode),
+    .cmd_args            (cmd_args),
+    .ret_valid           (ret_valid),
+    .ret_stash_hit       (ret_stash_hit),
+    .ret_stash_entry     (ret_stash_entry),
+    .ret_hit             (ret_hit),
+    .ret_slot            (ret_slot),
+    .ret_free            (ret_free),
+    .ret_victim          (ret_victim),
+    .ret_data            (ret_data),
+    .stash_valid         (stash_valid),
+    .stash_rd_valid      (stash_rd_valid),
+    .stash_rd_fmt        (stash_rd_fmt),
+    .stash_rd_key        (stash_rd_key),
+    .stash_rd_act        (stash_rd_act),
+    .bist_request        (bist_request),
+    .bist_finished       (bist_finished),
+    .op_valid            (op_valid),
+    .op                  (op),
+    .op_sel              (op_sel),
+    .op_fmt              (op_fmt),
+    .op_slot             (op_slot),
+    .op_data             (op_data),
+    .force_miss          (force_miss),
+    .op_any_slot         (op_any_slot),
+    .op_taken            (k2_engine),
+    .stash_rd_request    (stash_rd_request),
+    .stash_rd_index      (stash_rd_index),
+    .stash_wr_pending    (stash_wr_pending),
+    .stash_wr_index      (stash_wr_index),
+    .stash_wr_valid      (stash_wr_valid),
+    .stash_wr_fmt        (stash_wr_fmt),
+    .stash_wr_key        (stash_wr_key),
+    .stash_wr_act        (stash_wr_act),
+    .stash_clear_pending (stash_clear_pending),
+    .fmt_we              (fmt_we),
+    .fmt_index           (fmt_index),
+    .fmt_selects         (fmt_selects),
+    .cmd_ack             (cmd_ack),
+    .cmd_refused         (cmd_refused),
+    .cmd_result          (cmd_result),
+    .cmd_stash           (cmd_stash),
+    .core_ready          (core_ready),
+    .bist_grant          (bist_grant)
   );
 
   // S1 COLUMN REGISTERS
