@@ -240,17 +240,23 @@ sim-4state: $(SIM_DIR)/stamps/bench
 	  [ $$status -eq 0 ] && $(call bench_verdict,$(SIM_DIR)/4state.log)
 
 # CI
-# The partition through global placement with its proof and floorplan check, its early sign-off, then
-# the top's synthesis and early sign-off on that netlist. The first failure stops the rest.
+# Lock, design, testbench and mutants at both levels, then the partition through global placement
+# with its proof and floorplan check, its early sign-off, then the top's synthesis and early sign-off
+# on that netlist. The first failure stops the rest.
 WAY_BUILD ?= build/htp_way
 TOP_BUILD ?= build/htp_top
+
+CI_FUNCTION ?= lock,design,bench,mutants
 
 ci_step = @echo "CI $(1)"; start=$$SECONDS; $(1) && echo "CI done in $$((SECONDS - start)) s: $(1)"
 
 .PHONY: ci
 ci:
+	$(call ci_step,signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS) --only $(CI_FUNCTION) --out build/signoff/htp_top.function)
+	$(call ci_step,signoff run signoff/htp_way.toml $(SIGNOFF_FLAGS) --only $(CI_FUNCTION) --out build/signoff/htp_way.function)
 	$(call ci_step,$(MAKE) --no-print-directory global equiv check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD))
 	$(call ci_step,$(MAKE) --no-print-directory early BLOCK=htp_way BUILD_DIR=$(WAY_BUILD))
 	$(call ci_step,$(MAKE) --no-print-directory synth BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD))
 	@test -f signoff/htp_top.toml || { echo "CI signoff/htp_top.toml is missing"; exit 1; }
 	$(call ci_step,signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS) --early $(TOP_BUILD)/synth.v)
+	@echo "ci: 6 passed, 0 failed"
