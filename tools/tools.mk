@@ -92,3 +92,11 @@ equiv: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 SIM4 ?= poppy
 
 run_sim4 = $(SIM4) sim --top $(1) --seed 1 --timescale 1ns/1ps --threads $(THREADS) $(2) $(3)
+
+# TOOL CHECK
+# CI stops here when a tool of the flow is missing, rather than at the first stage that needs it.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM4); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done; echo "tools present: $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM4)"
