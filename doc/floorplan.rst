@@ -56,54 +56,126 @@ The width is then W = 3 H = 578.34 um (10,710 sites). The four columns take
 row would widen every vertical channel by 0.6 times its own height, so it could be
 at most 1.3 um before the gaps passed 10 um, too little to hold anything.
 
-Regions
--------
+Routing in the channels
+-----------------------
 
-The area estimate is taken from the synthesized netlist: each register with the
-logic in its fan-in cone, scan flip-flops a quarter larger than the plain ones
-(the TAP and the reset synchronizers stay plain), before buffering and the clock
-tree. Rows are the placeable area after the 0.27 um halos.
+A partition's view blocks M1 to M6 over its whole area, so over a partition the top
+has only M7, which runs north-south. East-west wires of the top run in the south
+strip and the spine alone, and a vertical wire can cross a partition anywhere on
+M7. We checked that the global router sees it so: it counts no horizontal track
+over a partition, uses M7 across them (about 110 mm of M7 over the partitions in
+the first trial) and applies no layer adjustment.
 
-============  ================================  ======  ==========================================  =========  =====  ========
-Region        Box (um)                          Width   Holds                                       Cells um2  Rows   Estimate
-============  ================================  ======  ==========================================  =========  =====  ========
-south strip   (0, 0) to (578.34, 9.99)          9.99    key formats and their read mux, stash,      2,960      5,633  52%
-                                                        insert engine, AHB slave, TAP and BIST
-                                                        control
-spine         (0, 96.39) to (578.34, 106.38)    9.99    S1 of each column, S2, S3, stash and flag   540        5,489  10%
-                                                        delay lines, repeaters
-west column   (0, 9.99) to (9.504, 192.78)      9.504   K1, byte muxes, K2                          300        1,596  19%
-gaps 1 to 3   both rows between the columns     9.072   clock trunk, repeaters                      --         1,474  --
-east column   (568.944, 9.99) to (578.34, top)  9.396   E1                                          40         1,577  3%
-============  ================================  ======  ==========================================  =========  =====  ========
+In a channel 9.99 um tall M2, M4 and M6 give 256, 208 and 156 tracks, 620 in all.
+The rails on M1 and M2 and the via stacks from the rails to the M7 straps take
+about a third of them, and the global router counts 20 to 29 horizontal tracks in
+each 0.57 um of channel height, about 430 for the whole channel. Every net of the
+top that crosses a given x in the south strip needs one of these 430 tracks, so
+the order of the units along the strip is chosen to keep that count low. A net
+that does not fit is routed over a partition, where it can only overflow.
 
-The key-format table alone (2,912 flip-flops) needs about 1,060 um2 as scan
-flip-flops, which is why it sits in the south strip: in the west column it would
-fill 73% of the rows before the byte muxes, and 85% with them. The top has 18,600 cells and
-3,280 um2 after synthesis, 7,100 of them registers.
+With the floorplan below, the global route of the globally placed top still
+finds up to about 510 nets across the strip between x = 320 and 400 um (the AHB
+slave and the west end of the datapath, where the argument registers meet the
+engine's entry registers), up to about 535 across the spine between x = 320 and
+420 um (S2, S1 of column 2 and the candidates of columns 2 and 3) and about 635
+at the west end of S1 of column 3. These places hold most of the remaining
+overflow. Detailed routing has not been run on this floorplan.
 
-Fences
-------
+South strip
+-----------
 
-The registers of each unit are fenced into their region with placement regions
-(inclusive: other cells may use the space too). Their logic and the buffers that
-later steps add are not members and follow them by wire length. The south strip
-fences are sized for their registers at half the rows, from the west end.
+The south strip holds, from west to east:
 
-=========  ===========================================  ==========================================
-Fence      Members                                      Box
-=========  ===========================================  ==========================================
-key        K1 and K2 registers                          the west column, above the south strip
-formats    the 16 key formats and their clock gates     south strip from x = 0, sized by area
-stash      the stash                                    south strip east of the formats, by area
-control    insert engine, AHB slave, TAP, BIST          south strip east of the stash, by area
-           control, reset synchronizers
-s1_0..3    each column's S1 registers                   spine over the column's ``bc_*`` pins
-s2         S2                                           spine from column 1's ``cand_*`` pins to
-                                                        column 2's ``bc_*`` pins
-s3         S3                                           spine from column 3's ``cand_*`` pins east
-e1         E1                                           the east column, above the south strip
-=========  ===========================================  ==========================================
+==========  ==================================================  ========  ========  ======================
+Fence       Holds                                               Cells     Length    Box x (um)
+                                                                (um2)     (um)
+==========  ==================================================  ========  ========  ======================
+formats     the 16 key formats, their read mux and K1b's        1,138     239.5     0 to 239.5
+            format registers
+tap         the TAP                                             34        10.6      239.5 to 250.1
+engine      the insert engine's control and its operation       195       61.7      250.1 to 311.8
+            registers
+ahb         the AHB slave's control                             17        5.2       311.8 to 317.0
+datapath    the stash with its key copy and read registers,     1,242     261.3     317.0 to 578.34
+            the engine's entry registers, the AHB argument
+            registers and the AHB read data register
+==========  ==================================================  ========  ========  ======================
+
+Cells are those of the synthesized netlist, before the scan flip-flops and
+buffers. The strip is shared out in proportion to them, with 1.5 times the share
+for the TAP, the engine and the AHB slave, whose control logic is wired more
+densely than the register banks. That puts the fences at 49% of their rows after
+synthesis and at about 61% after global placement (scan flip-flops and the
+timing-driven buffers).
+
+The order follows the buses:
+
+==============================  ======  ===============================================
+Bus                             Nets    Path
+==============================  ======  ===============================================
+selected format (K1b)           182     formats to the byte muxes in the west column
+engine operation                134     engine to K2 in the west column, past the
+                                        formats, whose mask it writes
+format selects and write        75      engine to formats
+stash read and write ports      370     inside the datapath
+command arguments               261     inside the datapath, and to the engine next
+                                        to it
+argument read-back              256     inside the datapath
+K2 key copy for the stash       116     down from the spine's broadcast on M7
+returned candidates             117     down from the spine on M7
+stash result                    68      up to the spine on M7
+==============================  ======  ===============================================
+
+The key formats lie next to the west column, so the selected format takes the
+shortest way to the byte muxes. The engine sits between the formats and the
+datapath, next to both. Its entry registers (current and victim key and action)
+are fenced with the stash and the argument registers, and global placement lines
+their bits up with the stash's, so the stash's two ports and the command
+arguments, together over 600 nets, never leave the datapath. The AHB read data
+register is fenced there too, so the read mux of the argument registers follows
+their bits instead of drawing all 256 of them to the AHB slave. The BIST control
+and the core reset synchronizer reach all eight partitions and are left to global
+placement, which puts them in the lower gaps 1 and 2.
+
+Each fence takes its registers and every combinational cell whose loads all lie
+in the fence, so the read mux of the format table sits with the table and the
+byte muxes with K2. The floorplan stops if a register that reads the format table
+lies outside the formats fence, which would mean the table's output register is
+not named as the script expects.
+
+Other regions
+-------------
+
+==========  ============================================  =================================
+Fence       Holds                                         Box
+==========  ============================================  =================================
+key         K1, K1b's key register, the byte muxes and    the west column above the south
+            K2, with their logic                          strip
+s1_0..3     each column's S1 registers                    spine over the column's ``bc_*``
+                                                          pins
+s2          S2                                            spine from column 1's ``cand_*``
+                                                          pins to column 2's ``bc_*`` pins
+s3          S3                                            spine from column 3's ``cand_*``
+                                                          pins east
+e1          E1                                            the east column, above the south
+                                                          strip
+==========  ============================================  =================================
+
+After global placement the channels are filled as follows (cells and taps over
+the rows, as the floorplan check counts them):
+
+=============  ===========  ===========
+Channel        Rows (um2)   Filled
+=============  ===========  ===========
+south strip    5,633        58%
+spine          5,489        11%
+west column    1,596        24%
+gap 1          1,474        7%
+gap 2          1,474        14%
+gap 3          1,474        5%
+east column    1,577        4%
+=============  ===========  ===========
 
 Pins
 ----
@@ -117,11 +189,13 @@ key                    ``key_data[143:0]``, ``key_valid``     west    evenly fro
 result                 ``res_*``                              east    evenly from y = 11 to 191.8                   M4
 scan chains            ``scan_in``, ``scan_out`` of a         south   under the column's west end, x + 2 to x + 20  M5
                        column's two ways
-AHB-Lite               ``ahb_*``                              south   under column 1, x + 24 to x + 125             M5
 clocks, resets, test   ``clk``, ``hclk``, ``hresetn``,        south   ``clk`` at x = 289.17, the middle of the      M5
                        ``rst_n``, ``test_mode``, ``scan_en``          edge, below the middle gap; the others
                                                                       within 4 um of it
-TAP                    ``tck``, ``trst_n``, ``tap_*``         south   under column 2, x + 24 to x + 32              M5
+AHB-Lite               ``ahb_*``                              south   from x = 315.2 to 359.2, east of column 2's   M5
+                                                                      scan pins, under the AHB slave and the
+                                                                      datapath's argument registers
+TAP                    ``tck``, ``trst_n``, ``tap_*``         south   from x = 231.2 to 237.2, next to the TAP      M5
 =====================  =====================================  ======  ============================================  =====
 
 Keep-outs and layers
@@ -129,9 +203,7 @@ Keep-outs and layers
 
 * Each partition has a halo of 0.27 um (one row) in which the rows are cut, so no
   top cell touches a partition.
-* Signals route on M2 to M7, clocks on M4 to M7. Over a partition only M7 is
-  free, and M7 runs north-south, so every east-west net of the top runs in the
-  south strip or the spine, on M2, M4 and M6.
+* Signals route on M2 to M7, clocks on M4 to M7 (see "Routing in the channels").
 * M8 and M9 carry only the supply.
 
 Power grid
@@ -155,10 +227,16 @@ Checks
 
 ``scripts/check_floorplan.tcl`` holds a placed layout and the flow's settings to
 this floorplan and to the scan targets. It reads a DEF, with the LEFs that the
-``Makefile`` exports, or the layout tool's database, and runs from the project's
-root::
+``Makefile`` exports, or the layout tool's database. ``make check`` runs it on the
+level's globally placed DEF (``CHECK_STAGE=4_place`` for the legalized one)::
 
-    BLOCK=htp_top DESIGN=build/htp_top/3_global.def openroad -exit scripts/check_floorplan.tcl
+    make check BLOCK=htp_top
+
+To see it fail, move the west edge's pins to the east edge of a copy of the DEF and
+check that copy, which misses ``pin-sides`` and ``pin-spacing`` and ends with 1::
+
+    sed 's/+ FIXED ( 42 /+ FIXED ( 578298 /' build/htp_top/3_global.def > /tmp/west_pins_east.def
+    DESIGN=/tmp/west_pins_east.def make layout-script BLOCK=htp_top SCRIPT=scripts/check_floorplan.tcl
 
 It prints one line per item and ends with 1 if any item is missed:
 
@@ -178,12 +256,15 @@ partitions             top: way 2c below and way 2c+1 above the spine in column 
                        edges facing the spine
 channels               top: every region at most 10 um wide
 region NAME            top: cells and taps at most 70% of the region's rows
-fence NAME             every member of a fence inside it
+fence NAME             every member of a fence inside it, and the cells in the fence at
+                       most 70% of its rows
 pin-sides              partition: all pins on the north edge between the stacks; top:
                        key west, result east, all else south
+pin-spacing            top: pins on one edge and layer at least the layer's spacing apart
 clock-pin              top: ``clk`` within 1 um of the middle of the south edge
 scan-flops             every flip-flop a scan flip-flop, but for ``scan_exempt``
-off-chain              no scan flip-flop among ``scan_exempt_instances`` (the TAP)
+off-chain              no scan flip-flop among ``scan_exempt_instances`` (the TAP and the
+                       reset synchronizers)
 chains, chain-balance  each ``scan_in[n]`` reaches ``scan_out[n]``, lengths within 2%
 layer-settings         the flow's signal and clock layers against the limits' top layer
 pin-layers             no pin above the top layer

@@ -149,7 +149,8 @@ if {$block eq "htp_top"} {
   placed_item "region stray" [expr {!$stray}] "$stray cells outside the channels"
 
   # FENCES
-  # Members of each placement region lie inside its boxes.
+  # Members of each placement region lie inside its boxes, and the cells that stand in the boxes fill no
+  # more of their rows than a channel may.
   foreach region [$db_block getRegions] {
     set boxes [lmap box [$region getBoundaries] { box_of $box }]
     set outside 0
@@ -164,7 +165,24 @@ if {$block eq "htp_top"} {
       }
       if {!$inside} { incr outside }
     }
-    item "fence [$region getName]" [expr {!$outside}] "[llength $members] members, $outside outside the fence"
+    set used 0.0
+    foreach inst $placed_cells {
+      lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$cx >= $bx0 && $cx < $bx1 && $cy >= $by0 && $cy < $by1} {
+          set used [expr {$used + [cell_area [list $inst]]}]
+          break
+        }
+      }
+    }
+    set rows 0.0
+    foreach box $boxes { set rows [expr {$rows + [row_area $box]}] }
+    set fill [expr {$rows > 0 ? 100.0 * $used / $rows : 0}]
+    item "fence [$region getName]" [expr {!$outside && $fill <= $utilization_most}] \
+      "[llength $members] members, $outside outside the fence, cells fill [format %.1f $fill]% of its rows, at most $utilization_most%"
   }
 
   # PIN SIDES
@@ -180,6 +198,30 @@ if {$block eq "htp_top"} {
   }
   item pin-sides [expr {$count && ![llength $wrong]}] \
     "$count pins, [llength $wrong] on the wrong edge[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}]"
+
+  # PIN SPACING
+  # Pins on one edge and layer keep at least the layer's spacing between their shapes.
+  set shapes {}
+  foreach bterm [$db_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set edge [port_edge $bterm]
+        set along [expr {$edge in {west east} ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+        dict lappend shapes [list $edge [[$box getTechLayer] getName]] [list {*}$along [$bterm getName]]
+      }
+    }
+  }
+  set close {}
+  dict for {key list} $shapes {
+    set spacing [[$tech findLayer [lindex $key 1]] getSpacing]
+    set sorted [lsort -integer -index 0 $list]
+    foreach a [lrange $sorted 0 end-1] b [lrange $sorted 1 end] {
+      if {[lindex $b 0] - [lindex $a 1] < $spacing} { lappend close "[lindex $a 2] and [lindex $b 2]" }
+    }
+  }
+  item pin-spacing [expr {![llength $close]}] \
+    "[llength $close] pairs of pins closer than their layer's spacing[expr {[llength $close] ? ", such as [lindex $close 0]" : ""}]"
 
   set clock_box [[lindex [[$db_block findBTerm clk] getBPins] 0] getBBox]
   set offset [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ($die_x0 + $die_x1) / 2}]]

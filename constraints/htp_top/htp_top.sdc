@@ -115,6 +115,11 @@ if {$htp_mode ni {func mbist}} {
   set_output_delay {*}$core_clock -max $chain_budget [get_ports scan_out[*]]
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out[*]]
 }
+if {$htp_mode eq "flow"} {
+  # Chain pins only move in shift, at the tester's 10 ns, which the shift and tap modes time. At the
+  # flow's 943 ps the exit latch of a partition would make repair chase a cycle that never happens.
+  set_max_delay -ignore_clock_latency -to [get_ports scan_out[*]] [expr {(1.0 - $test_share) * 10000}]   ;# shift-only chain exit
+}
 
 # IDLE PINS
 # A pin without a budget in the mode gets a bound of one core cycle instead: the scan chain pins in
@@ -150,6 +155,13 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period      ;#
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hreset_period  ;# asynchronous AHB reset
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] 20000            ;# asynchronous TAP reset
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]                 ;# released through synchronizers
+
+# With test_mode free, rst_n and hresetn also pass the synchronizers' test bypass to the synchronous
+# resets of every register and partition. That path exists only in test, so it gets the test period.
+if {$htp_mode eq "flow"} {
+  set reset_loads [concat [all_registers -data_pins] [get_pins u_way*/rst_n]]
+  set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_loads 10000   ;# test bypass only
+}
 
 # CROSSINGS
 # hclk, tck and clk are asynchronous. Every crossing ends in a two-flop synchronizer, or in a held

@@ -35,17 +35,16 @@ foreach inst $partitions {
 }
 
 # REGIONS
-# The registers of each top unit are fenced into the channel where the data flow puts them. Their logic
-# and the buffers that later steps add are free to follow them. The units at the west end of the south
-# strip are sized for their registers at half the rows, which leaves room for the scan flip-flops
-# (a quarter larger), the units' own logic and hold buffers.
-set fence_fill 0.5
-set strip_rows [expr {$south_strip - $macro_halo}]
+# Each top unit is fenced into the channel where the data flow puts it, with its registers and the logic
+# that feeds only them, so that its wide buses stay inside the fence. Buffers that later steps add are
+# free to follow them. A cell belongs to the first unit that takes it.
+set claimed [dict create]
 
 # Names are matched as synthesis wrote them, without the database's escapes.
-proc fence_members {patterns} {
+proc registers {patterns} {
   set members {}
   foreach inst [$::db_block getInsts] {
+    if {![[$inst getMaster] isSequential] || [dict exists $::claimed $inst]} continue
     set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
@@ -54,8 +53,95 @@ proc fence_members {patterns} {
       }
     }
   }
-  if {![llength $members]} { fail "no instance matches $patterns" }
+  if {![llength $members]} { fail "no register matches $patterns" }
   return $members
+}
+
+# The registers and every combinational cell whose loads all lie among them, found backwards from the
+# registers' inputs. Supply and clock nets, ports, macros and other registers end the search.
+proc unit_cells {patterns} {
+  set inside [dict create]
+  foreach inst [registers $patterns] { dict set inside $inst 1 }
+  set frontier [dict keys $inside]
+  while {[llength $frontier]} {
+    set candidates [dict create]
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set cell [$driver getInst]
+          set master [$cell getMaster]
+          if {[$master isSequential] || [$master isBlock]} continue
+          if {[dict exists $inside $cell] || [dict exists $::claimed $cell]} continue
+          dict set candidates $cell 1
+        }
+      }
+    }
+    set frontier {}
+    foreach cell [dict keys $candidates] {
+      if {[loads_inside $cell $inside]} {
+        dict set inside $cell 1
+        lappend frontier $cell
+      }
+    }
+  }
+  foreach inst [dict keys $inside] { dict set ::claimed $inst 1 }
+  dict keys $inside
+}
+
+proc loads_inside {cell inside} {
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && ![dict exists $inside [$load getInst]]} { return 0 }
+    }
+  }
+  return 1
+}
+
+# The registers that the outputs of some cells reach through combinational logic.
+proc readers {cells} {
+  set seen [dict create]
+  set found {}
+  set frontier $cells
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} continue
+          set inst [$load getInst]
+          if {[dict exists $seen $inst]} continue
+          dict set seen $inst 1
+          if {[[$inst getMaster] isSequential]} {
+            lappend found $inst
+          } elseif {![[$inst getMaster] isBlock]} {
+            lappend next $inst
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
 }
 
 proc fence {name box members} {
@@ -66,18 +152,8 @@ proc fence {name box members} {
   foreach inst $members {
     $region addInst $inst
   }
-  puts [format "FENCE %-10s %4d members in %.1f x %.1f um at (%.1f, %.1f)" $name [llength $members] \
-    [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
-}
-
-# Length of south strip that holds a unit's registers at the fill above.
-proc strip_length {members} {
-  set area 0.0
-  foreach inst $members {
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  expr {$area / ($::fence_fill * $::strip_rows)}
+  puts [format "FENCE %-9s %5d cells, %6.1f um2 in %5.1f x %5.1f um at (%.1f, %.1f)" $name [llength $members] \
+    [cell_area $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
 }
 
 # Span in x of a partition's pins that match a pattern, in um.
@@ -91,24 +167,49 @@ proc pin_span {inst pattern} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
 }
 
-# West column: K1, the byte muxes and K2.
-set spine_y0 [expr {$lower_y + $partition_height}]
-fence key [list 0 $south_strip $west_column $die_height] [fence_members {u_key_ingress.k1_* u_key_ingress.k2_*}]
+# South strip, west to east: the key formats with K1b, the TAP, the insert engine, the AHB slave and the
+# datapath. The datapath holds the stash, the engine's entry registers and the AHB argument registers,
+# whose bits global placement lines up, so that the stash's read and write ports and the command
+# arguments stay inside it. The AHB read data register goes with them, so that the read mux of the
+# argument registers follows their bits. The engine keeps its operation registers, which drive the
+# table's write port and K2 to the west. Each unit gets a length of strip in proportion to its cells, the engine,
+# the AHB slave and the TAP control_room times theirs since their logic is wired more densely. The BIST
+# control and the core reset synchronizer reach every partition and are left to global placement.
+set table [registers {u_key_ingress.g_format*}]
+set formats [unit_cells {u_key_ingress.g_format* u_key_ingress.k1b_format*}]
+set stray [lmap inst [readers $table] {
+  expr {[dict exists $::claimed $inst] ? [continue] : [string map {\\ {}} [$inst getName]]}
+}]
+if {[llength $stray]} {
+  fail "[llength $stray] registers read the key formats outside the formats fence, such as [lindex $stray 0]"
+}
+set datapath [unit_cells {u_stash.* u_move_engine.*key_q* u_move_engine.*act_q* u_move_engine.cur_fmt_q*
+  u_move_engine.arg7_q* u_ahb_slave.arg_q* u_ahb_slave.hrdata_q*}]
+set control_room 1.5
+set controls [dict create tap [unit_cells {u_tap.*}] engine [unit_cells {u_move_engine.*}] ahb [unit_cells {u_ahb_slave.*}]]
 
-# South strip, west to east: the key formats next to the byte muxes, the stash, then the insert engine,
-# the AHB slave, the TAP and the BIST control above their pins.
-set formats [fence_members {u_key_ingress.g_format*}]
-set stash [fence_members {u_stash.*}]
-set control [fence_members {u_move_engine.* u_ahb_slave.* u_tap.* u_bist_ctrl.* u_core_reset.* u_ahb_reset.*}]
-set x 0
-foreach {name members} [list formats $formats stash $stash control $control] {
-  set length [strip_length $members]
-  fence $name [list $x 0 [expr {$x + $length}] $south_strip] $members
+set strip_area [expr {[cell_area $formats] + [cell_area $datapath]}]
+dict for {name cells} $controls {
+  set strip_area [expr {$strip_area + $control_room * [cell_area $cells]}]
+}
+proc strip_length {cells {room 1.0}} {
+  expr {$::die_width * $room * [cell_area $cells] / $::strip_area}
+}
+set x [strip_length $formats]
+fence formats [list 0 0 $x $south_strip] $formats
+dict for {name cells} $controls {
+  set length [strip_length $cells $control_room]
+  fence $name [list $x 0 [expr {$x + $length}] $south_strip] $cells
   set x [expr {$x + $length}]
 }
+fence datapath [list $x 0 $die_width $south_strip] $datapath
+
+# West column: K1, K1b's copy of the key, the byte muxes and K2.
+fence key [list 0 $south_strip $west_column $die_height] [unit_cells {u_key_ingress.*}]
 
 # Spine: each column's S1 registers over its partitions' broadcast pins, S2 between the candidate pins
 # of column 1 and the broadcast pins of column 2, S3 from the candidate pins of column 3 to the east end.
+set spine_y0 [expr {$lower_y + $partition_height}]
 foreach inst $partitions {
   lassign [partition_place $inst] column row
   if {$row ne "lower"} continue
@@ -117,13 +218,13 @@ foreach inst $partitions {
 }
 for {set column 0} {$column < 4} {incr column} {
   lassign $broadcast($column) x0 x1
-  fence s1_$column [list $x0 $spine_y0 $x1 $upper_y] [fence_members [list "u_column\\\[$column\\\].*"]]
+  fence s1_$column [list $x0 $spine_y0 $x1 $upper_y] [registers [list "u_column\\\[$column\\\].*"]]
 }
-fence s2 [list [lindex $candidates(1) 0] $spine_y0 [lindex $broadcast(2) 0] $upper_y] [fence_members {u_cand_merge.s2_*}]
-fence s3 [list [lindex $candidates(3) 0] $spine_y0 $die_width $upper_y] [fence_members {u_cand_merge.s3_*}]
+fence s2 [list [lindex $candidates(1) 0] $spine_y0 [lindex $broadcast(2) 0] $upper_y] [registers {u_cand_merge.s2_*}]
+fence s3 [list [lindex $candidates(3) 0] $spine_y0 $die_width $upper_y] [registers {u_cand_merge.s3_*}]
 
 # East column: E1.
-fence e1 [list [expr {$die_width - $east_column}] $south_strip $die_width $die_height] [fence_members {u_cand_merge.res_*}]
+fence e1 [list [expr {$die_width - $east_column}] $south_strip $die_width $die_height] [registers {u_cand_merge.res_*}]
 
 # PINS
 # Each group is spread evenly over its stretch of an edge, on the tracks of the edge's pin layer.
@@ -165,9 +266,9 @@ place_pin_row $key_ports west [expr {$south_strip + 1}] [expr {$die_height - 1}]
 place_pin_row [port_names {res_valid res_hit res_stash res_index[*] res_action[*]}] east \
   [expr {$south_strip + 1}] [expr {$die_height - 1}]
 
-# On the south edge each column's scan pins lie under its west end, the AHB slave's pins under
-# column 1 and the TAP's under column 2. clk enters at the middle of the edge, below the middle gap,
-# with the other clocks, resets and test pins beside it.
+# On the south edge each column's scan pins lie under its west end. clk enters at the middle of the edge,
+# below the middle gap, with the other clocks, resets and test pins beside it. The TAP's pins lie west
+# of them, the AHB slave's east of column 2's scan pins, both near their units.
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$west_column + $column * $column_pitch}]
   set chains {}
@@ -177,14 +278,13 @@ for {set column 0} {$column < 4} {incr column} {
   place_pin_row $chains south [expr {$x + 2}] [expr {$x + 20}]
 }
 
-set column_1 [expr {$west_column + $column_pitch}]
-set column_2 [expr {$west_column + 2 * $column_pitch}]
+set middle [expr {$die_width / 2}]
 place_pin_row [port_names {ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_haddr[*] ahb_hwdata[*]
-                           ahb_hreadyout ahb_hresp ahb_hrdata[*]}] south [expr {$column_1 + 24}] [expr {$column_1 + $partition_width - 8}]
-place_pin_row {hresetn hclk} south [expr {$die_width / 2 - 4}] [expr {$die_width / 2 - 2}]
-place_pin_row {clk} south [expr {$die_width / 2}] [expr {$die_width / 2}]
-place_pin_row {rst_n test_mode scan_en} south [expr {$die_width / 2 + 2}] [expr {$die_width / 2 + 4}]
-place_pin_row {tck trst_n tap_tms tap_tdi tap_tdo} south [expr {$column_2 + 24}] [expr {$column_2 + 32}]
+                           ahb_hreadyout ahb_hresp ahb_hrdata[*]}] south [expr {$middle + 26}] [expr {$middle + 70}]
+place_pin_row {hresetn hclk} south [expr {$middle - 4}] [expr {$middle - 2}]
+place_pin_row {clk} south $middle $middle
+place_pin_row {rst_n test_mode scan_en} south [expr {$middle + 2}] [expr {$middle + 4}]
+place_pin_row {tck trst_n tap_tms tap_tdi tap_tdo} south [expr {$middle - 58}] [expr {$middle - 52}]
 
 set unplaced [lmap bterm [$db_block getBTerms] {
   expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]}

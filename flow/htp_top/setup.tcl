@@ -58,11 +58,18 @@ set edge_pin_layer  M4
 set south_pin_layer M5
 
 # SCAN
-# Reset synchronizers and the TAP's flops with an asynchronous reset, and tdo's falling-edge flop, have
-# no scan twin and stay off the chains. The TAP keeps all its flops plain, so that it still controls
-# the part while the chains shift.
+# Flops with an asynchronous reset and tdo's falling-edge flop have no scan twin. The TAP keeps all its
+# flops plain, so that it still controls the part while the chains shift, and the reset synchronizers
+# stay off the chains, so that scan patterns reach the resets only through their test bypass.
 set scan_exempt {DFFASRHQN* DFFLQN*}
-set scan_exempt_instances {u_tap.*}
+set scan_exempt_instances {u_tap.* u_core_reset.* u_ahb_slave.u_hreset_sync.* u_ahb_slave.u_core_reset_sync.*}
+
+# CONSTRAINT CHECKS
+# The flow's mode leaves test_mode free, so both clocks of the AHB clock mux reach the AHB slave's flops
+# as two exclusive clocks.
+set expected_setup_checks {
+  multiple_clock {u_ahb_slave.*} "hclk and clk through the AHB clock mux, exclusive while test_mode is free"
+}
 
 # LAYERS
 # The top routes signals over the partitions on M7 alone; M8 and M9 carry the supply.
