@@ -15,6 +15,8 @@ way-2     htp_way     (work)    place        0.0        0.0       -1.4      --  
 sizing    htp_way     c81f71c   synthesis    --         --        --        --         --    --           :doc:`way-sizing`
 way-3     htp_way     c81f71c   place        0.0        0.0       -1.5      --         --    3,561.2      :doc:`way-sizing`
 top-1     htp_top     (work)    global       -541       -152,000  +1        625,009    --    4,787        :doc:`top-first-global`
+top-2     htp_top     edebb72   global       -22.1      -648      +1.9      50,687     --    4,545        :doc:`top-second-place`
+top-2     htp_top     edebb72   place        -73.1      -2,150    +2.1      --         --    4,606        :doc:`top-second-place`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record

@@ -9,29 +9,31 @@ keeps an eight-entry stash, runs the cuckoo insert engine behind an AHB-Lite
 slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 1149.1 TAP.
 
-![The way partition after detailed placement](doc/images/htp_way_placed.png)
+![The top after detailed placement](doc/images/htp_top_placed.png)
 
-The partition after detailed placement (run way-3, commit c81f71c): four macros
-in two stacks facing the byte shifters in the centre, pins on the north edge,
-which faces the top's spine.
+The top after detailed placement (run top-2, commit edebb72): eight partitions in
+two rows of four, the lower row facing up and the upper row mirrored so that
+both face the spine between them, and the top's logic in channels of at most
+10 um (red) around them. `doc/images/htp_way_placed.png` shows the partition.
 
 ## Status
 
 The design is **not signed off**. The RTL is complete and passes its testbench;
 the partition is placed at full size and meets the clock at placement; the top
-is through its first global placement, which missed timing and overflowed in
-routing, and its RTL and floorplan have been changed for that since. Clock
-trees, routing, scan stitching, GDS and a full sign-off run have not been done.
+is placed at full size within 8% of the clock, and its global route still
+overflows in the south strip. Clock trees, routing, scan stitching, GDS and a
+full sign-off run have not been done.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | worst slack +47.9 ps at placement, ideal clocks | way-3, c81f71c |
-| Clock, top | 943 ps | -541 ps at first global placement; RTL since changed | top-1, before 550f443 |
+| Clock, top | 943 ps | -22.1 ps at global placement, -73.1 ps after detailed placement, ideal clocks | top-2, edebb72 |
+| Top global route | no overflow | 50,687 (10% of the die over capacity) | top-2 floorplan, 550f443 |
 | Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload`, 550f443 |
 | Lookup rate, sustained | one per cycle | 100.0% over 2,400 cycles | bench `workload`, 550f443 |
 | Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,227 (SLOTS = 6) | sizing, c81f71c |
-| Top cells of its own (synthesis) | planned 18,000, at most 36,000 | 19,232 | `make synth BLOCK=htp_top`, 550f443 |
-| SLVT share | at most 35% | 2.9% (partition, placed) | way-3, c81f71c |
+| Top cells of its own | planned 18,000, at most 36,000 | 19,232 at synthesis, 26,456 placed | top-2, edebb72 |
+| SLVT share | at most 35% | 2.9% partition, 6.2% top (placed) | way-3, top-2 |
 | Partition utilization at start | 54% | 54.5% | way-3, c81f71c |
 | Outline | 3:1 rectangle | 578.34 x 192.78 um | floorplan, c81f71c |
 | Top channels | at most 10 um | 9.07 to 9.99 um | floorplan, c81f71c |
