@@ -48,7 +48,7 @@ Port                    Dir    Clock      Function
 ``tap_tms``             in     tck        test mode select
 ``tap_tdi``             in     tck        test data in
 ``tap_tdo``             out    tck (fall) test data out; 0 outside Shift-IR and Shift-DR
-``test_mode``           in     static     1 in scan and TAP test; 0 in mission mode and BIST
+``test_mode``           in     static     1 in scan and TAP test (AHB slave on ``clk``, memory read data bypassed); 0 in mission mode and BIST
 ``scan_en``             in     clk        scan shift enable
 ``scan_in[15:0]``       in     clk        scan chain inputs
 ``scan_out[15:0]``      out    clk        scan chain outputs
