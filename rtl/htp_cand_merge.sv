@@ -104,6 +104,9 @@ module htp_cand_merge
   assign stash_act_p5   = stash_act_pipe[STASH_STAGES-1];
 
   // S2: STASH AHEAD OF WAYS 0 TO 3
+  // An engine read hits no slot and only the addressed way returns data, so
+  // without a hit the action field takes the OR of the ways' data. The engine
+  // reads its data from S2 and S3 instead of a return bus of its own.
   logic                  s2_hit_next;
   logic                  s2_stash_next;
   logic [INDEX_BITS-1:0] s2_index_next;
@@ -114,6 +117,9 @@ module htp_cand_merge
     s2_stash_next  = 1'b0;
     s2_index_next  = '0;
     s2_action_next = '0;
+    for (int way = 0; way < HALF; way++) begin
+      s2_action_next = s2_action_next | cand_data[way];
+    end
     for (int way = HALF - 1; way >= 0; way--) begin
       if (cand_hit[way]) begin
         s2_hit_next    = 1'b1;
@@ -162,6 +168,9 @@ module htp_cand_merge
     s3_hit_next    = 1'b0;
     s3_index_next  = '0;
     s3_action_next = '0;
+    for (int way = HALF; way < WAYS; way++) begin
+      s3_action_next = s3_action_next | cand_data[way];
+    end
     for (int way = WAYS - 1; way >= HALF; way--) begin
       if (cand_hit[way]) begin
         s3_hit_next    = 1'b1;
@@ -208,15 +217,9 @@ module htp_cand_merge
 
   // ENGINE RETURN
   // The return bank is clocked only in operation slots and holds between them.
-  logic                return_clk;
-  logic [ACT_BITS-1:0] data_any;
-
-  always_comb begin
-    data_any = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      data_any = data_any | cand_data[way];
-    end
-  end
+  // The read data comes from S2 and S3 at the same edge and holds only for the
+  // cycle in which the engine takes it.
+  logic return_clk;
 
   htp_icg u_return_icg (
     .clk         (clk),
@@ -232,8 +235,9 @@ module htp_cand_merge
     ret_slot        <= cand_slot;
     ret_free        <= cand_free;
     ret_victim      <= cand_victim;
-    ret_data        <= data_any;
   end
+
+  assign ret_data = s2_action | s3_action;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -43,7 +43,6 @@ module htp_key_ingress
   // K1
   logic                k1_valid;
   logic [BUS_BITS-1:0] k1_data;
-  logic [FMT_BITS-1:0] k1_fmt;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,11 +56,10 @@ module htp_key_ingress
     k1_data <= key_data;
   end
 
-  assign k1_fmt = k1_data[BUS_BITS-1 -: FMT_BITS];
-
   // KEY FORMAT TABLE
   logic [FORMAT_BITS-1:0] format_write_data;
   logic [FORMAT_BITS-1:0] format_table [FORMATS];
+  logic [FORMATS-1:0]     format_chosen;             // K1, one-hot
 
   // The core reset opens every bank and writes zeros through the shared data
   // input, so the 2,912 table flops need no reset of their own.
@@ -71,6 +69,7 @@ module htp_key_ingress
     logic                   bank_enable;
     logic                   bank_clk;
     logic [FORMAT_BITS-1:0] bank_q;
+    logic                   chosen_q;
 
     assign bank_enable = ~rst_n | (fmt_we & (fmt_index == FMT_BITS'(f)));
 
@@ -86,6 +85,14 @@ module htp_key_ingress
     end
 
     assign format_table[f] = bank_q;
+
+    // Each bank takes its own K1 flag from the format id at the port, so the
+    // select starts at the table and not at K1 in the west column.
+    always_ff @(posedge clk) begin
+      chosen_q <= key_data[BUS_BITS-1 -: FMT_BITS] == FMT_BITS'(f);
+    end
+
+    assign format_chosen[f] = chosen_q;
   end
 
   // K1B
@@ -94,6 +101,14 @@ module htp_key_ingress
   logic                   k1b_valid;
   logic [BUS_BITS-1:0]    k1b_key;
   logic [FORMAT_BITS-1:0] k1b_format;
+  logic [FORMAT_BITS-1:0] format_read;
+
+  always_comb begin
+    format_read = '0;
+    for (int f = 0; f < FORMATS; f++) begin
+      format_read = format_read | (format_table[f] & {FORMAT_BITS{format_chosen[f]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +120,7 @@ module htp_key_ingress
 
   always_ff @(posedge clk) begin
     k1b_key    <= k1_data;
-    k1b_format <= format_table[k1_fmt];
+    k1b_format <= format_read;
   end
 
   // EXTRACTION

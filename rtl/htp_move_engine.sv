@@ -42,7 +42,8 @@ module htp_move_engine
   input  logic [KEY_BITS-1:0]                    stash_rd_key,
   input  logic [ACT_BITS-1:0]                    stash_rd_act,
   output logic                                   stash_rd_request,
-  output logic [2:0]                             stash_rd_index,
+  output logic                                   stash_rd_index_load,
+  output logic [2:0]                             stash_rd_index_next,
   output logic                                   stash_wr_pending,
   output logic [2:0]                             stash_wr_index,
   output logic                                   stash_wr_valid,
@@ -155,6 +156,8 @@ module htp_move_engine
   logic [OFFSET_BITS*SLOTS-1:0] arg7_q;                   // offsets and high selects of ARG7
   logic                         cur_in_stash_q;
   logic [2:0]                   cur_entry_q;
+  logic                         entry_load;
+  logic [2:0]                   entry_next;
   logic [KEY_BITS-1:0]          victim_key_q;
   logic [ACT_BITS-1:0]          victim_act_q;
 
@@ -636,6 +639,19 @@ module htp_move_engine
   assign force_miss = (state_q == SWEEP) | bist_request | (state_q == BIST);
 
   // MOVE CHAIN AND DRAIN COUNTERS
+  // Entry index, copied by the stash for its read port
+  assign entry_load = chain_step | drain_start | entry_advance;
+
+  always_comb begin
+    if (drain_start) begin
+      entry_next = '0;
+    end else if (entry_advance) begin
+      entry_next = cur_entry_q + 3'd1;
+    end else begin
+      entry_next = stash_index_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cur_in_stash_q <= 1'b0;
@@ -654,7 +670,6 @@ module htp_move_engine
 
       if (chain_step) begin
         cur_in_stash_q <= 1'b1;
-        cur_entry_q <= stash_index_q;
         exclude_valid_q <= 1'b1;
         exclude_way_q <= target_way_q;
         move_count_q <= move_count_q + 4'd1;
@@ -665,10 +680,8 @@ module htp_move_engine
         cur_in_stash_q <= 1'b1;
       end
 
-      if (drain_start) begin
-        cur_entry_q <= '0;
-      end else if (entry_advance) begin
-        cur_entry_q <= cur_entry_q + 3'd1;
+      if (entry_load) begin
+        cur_entry_q <= entry_next;
       end
 
       if (sweep_start) begin
@@ -847,7 +860,8 @@ module htp_move_engine
 
   // STASH AND FORMAT PORTS
   assign stash_rd_request = (state_q == DRAIN_READ);
-  assign stash_rd_index = cur_entry_q;
+  assign stash_rd_index_load = entry_load;
+  assign stash_rd_index_next = entry_next;
   assign stash_wr_pending = stash_pending_q;
   assign stash_wr_index = stash_index_q;
   assign stash_wr_valid = stash_valid_bit_q;

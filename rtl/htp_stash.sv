@@ -19,7 +19,8 @@ module htp_stash
 
   // READ PORT
   input  logic                      stash_rd_request,
-  input  logic [2:0]                stash_rd_index,
+  input  logic                      stash_rd_index_load,
+  input  logic [2:0]                stash_rd_index_next,
   output logic [STASH_SIZE-1:0]     stash_valid,
   output logic                      stash_rd_valid,
   output logic [FMT_BITS-1:0]       stash_rd_fmt,
@@ -102,8 +103,19 @@ module htp_stash
   assign stash_valid = valid_q;
 
   // READ PORT
-  // The engine asks for an entry one cycle before it uses it.
-  logic read_clk;
+  // The engine asks for an entry one cycle before it uses it. The entry index
+  // is a copy of the engine's own, loaded with it, so that the select of the
+  // read mux starts here and not in the engine's fence.
+  logic [2:0] read_index_q;
+  logic       read_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      read_index_q <= '0;
+    end else if (stash_rd_index_load) begin
+      read_index_q <= stash_rd_index_next;
+    end
+  end
 
   htp_icg u_read_icg (
     .clk         (clk),
@@ -113,10 +125,10 @@ module htp_stash
   );
 
   always_ff @(posedge read_clk) begin
-    stash_rd_valid <= valid_q[stash_rd_index];
-    stash_rd_fmt   <= entry_fmt[stash_rd_index];
-    stash_rd_key   <= entry_key[stash_rd_index];
-    stash_rd_act   <= entry_act[stash_rd_index];
+    stash_rd_valid <= valid_q[read_index_q];
+    stash_rd_fmt   <= entry_fmt[read_index_q];
+    stash_rd_key   <= entry_key[read_index_q];
+    stash_rd_act   <= entry_act[read_index_q];
   end
 
   // KEY COPY

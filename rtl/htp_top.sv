@@ -123,7 +123,8 @@ module htp_top
   logic [ACT_BITS-1:0]   stash_wr_act;
   logic                  stash_clear_pending;
   logic                  stash_rd_request;
-  logic [2:0]            stash_rd_index;
+  logic                  stash_rd_index_load;
+  logic [2:0]            stash_rd_index_next;
   logic [STASH_SIZE-1:0] stash_valid;
   logic                  stash_rd_valid;
   logic [FMT_BITS-1:0]   stash_rd_fmt;
@@ -146,7 +147,8 @@ module htp_top
     .stash_wr_act        (stash_wr_act),
     .stash_clear_pending (stash_clear_pending),
     .stash_rd_request    (stash_rd_request),
-    .stash_rd_index      (stash_rd_index),
+    .stash_rd_index_load (stash_rd_index_load),
+    .stash_rd_index_next (stash_rd_index_next),
     .stash_valid         (stash_valid),
     .stash_rd_valid      (stash_rd_valid),
     .stash_rd_fmt        (stash_rd_fmt),
@@ -241,7 +243,8 @@ module htp_top
     .op_any_slot         (op_any_slot),
     .op_taken            (k2_engine),
     .stash_rd_request    (stash_rd_request),
-    .stash_rd_index      (stash_rd_index),
+    .stash_rd_index_load (stash_rd_index_load),
+    .stash_rd_index_next (stash_rd_index_next),
     .stash_wr_pending    (stash_wr_pending),
     .stash_wr_index      (stash_wr_index),
     .stash_wr_valid      (stash_wr_valid),
