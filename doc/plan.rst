@@ -76,7 +76,8 @@ twelve.
 ====  =================================================================  ====================
 Edge  Stage                                                              Place
 ====  =================================================================  ====================
-1     K1 input register                                                  top, west column
+1     K1 input register; one-hot format flags beside the format table    top, west column and
+                                                                         south strip
 2     K1b selected key format beside the format table; key copy          top, south strip and
                                                                          west column
 3     K2 extracted key and format, or an engine operation                top, west column
@@ -115,7 +116,8 @@ The clock period is 943 ps at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
 derates and 28 ps setup uncertainty, so a flip-flop-to-flip-flop path has about
 915 ps less setup and clock-to-output. The stages with most logic are these:
 
-* K1 to K1b: the format id selects one of 16 formats (182 bits) at the table.
+* K1 to K1b: the format flags, loaded at K1 from the port's format id beside
+  the table, select one of 16 formats (182 bits) by an AND-OR.
 * K1b to K2: the 14 byte selects drive 18-to-1 byte muxes, ANDed with the mask.
 * P1 to P2: CRC-32C over 116 bits with the seed, an XOR network of depth about
   eight, then the 32-to-1 row bit selects.
