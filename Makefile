@@ -100,8 +100,9 @@ LAYOUT_SETTINGS := BLOCK DONT_USE_CELLS LAYOUT_VERSION LAYOUT_COMMAND
 
 $(STAMPS)/floorplan: flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
 $(STAMPS)/abstract: ABSTRACT_SETTINGS = ABSTRACT_SOURCE
+$(STAMPS)/groute: GROUTE_SETTINGS = GROUTE_OVERFLOW_LIMIT
 $(STAMPS)/%: flow/lib/%.tcl $(STAMPS)/kit $(LIB_SCRIPTS) $(LEVEL_SCRIPTS) $(SDC_SOURCES) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(ABSTRACT_SETTINGS))
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(ABSTRACT_SETTINGS) $(GROUTE_SETTINGS))
 
 # The top brings the partition's views up to date first, under a lock on the partition's build folder.
 # Variables given to the top's make on its command line stay with the top: make would pass them on
@@ -117,13 +118,14 @@ partition-views:
 
 # STAGES
 # Every stage reads the database of the one before and writes its own, with a DEF beside it.
-.PHONY: synth floorplan scan global place abstract early check clean-block
+.PHONY: synth floorplan scan global place groute abstract early check clean-block
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan:      $(BUILD_DIR)/2_scan.odb
 global:    $(BUILD_DIR)/3_global.odb
 place:     $(BUILD_DIR)/4_place.odb
+groute:    $(BUILD_DIR)/5_groute.odb
 
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth
 	$(call run_synth)
@@ -144,6 +146,15 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_global.odb $(STAMPS)/place
 	$(call run_layout,place)
 
 $(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb ;
+
+# Global route of the placed layout. The stage fails when the overflow, in tracks over all layers, is
+# above GROUTE_OVERFLOW_LIMIT, after its reports are written.
+GROUTE_OVERFLOW_LIMIT ?= 0
+
+$(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/4_place.odb $(STAMPS)/groute
+	$(call run_layout,groute,GROUTE_OVERFLOW_LIMIT=$(GROUTE_OVERFLOW_LIMIT))
+
+$(BUILD_DIR)/5_groute.def: $(BUILD_DIR)/5_groute.odb ;
 
 # ABSTRACT
 # The partition's LEF and one Liberty view per corner, for the level above. Each corner is written in a

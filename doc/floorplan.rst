@@ -74,13 +74,25 @@ top that crosses a given x in the south strip needs one of these 430 tracks, so
 the order of the units along the strip is chosen to keep that count low. A net
 that does not fit is routed over a partition, where it can only overflow.
 
-With the floorplan below, the global route of the globally placed top still
-finds up to about 510 nets across the strip between x = 320 and 400 um (the AHB
-slave and the west end of the datapath, where the argument registers meet the
-engine's entry registers), up to about 535 across the spine between x = 320 and
-420 um (S2, S1 of column 2 and the candidates of columns 2 and 3) and about 635
-at the west end of S1 of column 3. These places hold most of the remaining
-overflow. Detailed routing has not been run on this floorplan.
+``make groute`` routes the placed top globally and reports the overflow from the
+router's own grid (see ``flow/README.rst``). With the floorplan below it finds about
+12,000 tracks of overflow, with 2.5% of the die over capacity, against 71,000 tracks
+and 11% before the room for buffers, the gap fences and the fenced selects. Over
+four placements that differ only in their random seed the overflow lies between
+9,800 and 13,100 tracks (1.9% to 2.8%). Most of what remains lies in three
+places:
+
+* the spine at the west end of each S1 fence (x = 175, 365 and 460 um), where the
+  broadcast bus arrives, the S1 registers turn to their pins, and the candidates of
+  the column before pass on their way to S2 or S3. The router detours some of these
+  nets over the partitions, out on M7 and back, and their short horizontal steps
+  there show as narrow bands of overflow across the partitions;
+* the strip between x = 320 and 420 um, where the datapath's argument and entry
+  registers meet the engine, and the nets that the strip cannot hold above it over
+  column 2;
+* the entry of the stash chain into gap 3.
+
+Detailed routing has not been run on this floorplan.
 
 South strip
 -----------
@@ -91,23 +103,24 @@ The south strip holds, from west to east:
 Fence       Holds                                               Cells     Length    Box x (um)
                                                                 (um2)     (um)
 ==========  ==================================================  ========  ========  ======================
-formats     the 16 key formats, their read mux and K1b's        1,138     239.5     0 to 239.5
+formats     the 16 key formats, their read mux and K1b's        1,148     244.0     0 to 244.0
             format registers
-tap         the TAP                                             34        10.6      239.5 to 250.1
-engine      the insert engine's control and its operation       195       61.7      250.1 to 311.8
-            registers
-ahb         the AHB slave's control                             17        5.2       311.8 to 317.0
-datapath    the stash with its key copy and read registers,     1,242     261.3     317.0 to 578.34
-            the engine's entry registers, the AHB argument
-            registers and the AHB read data register
+tap         the TAP                                             34        10.7      244.0 to 254.7
+engine      the insert engine's control and its operation       122       39.0      254.7 to 293.7
+            registers but the operation data
+ahb         the AHB slave's control                             17        5.3       293.7 to 299.0
+datapath    the stash with its key copy and read registers,     1,315     279.4     299.0 to 578.34
+            the engine's entry registers and operation data
+            register, the AHB argument registers and the AHB
+            read data register
 ==========  ==================================================  ========  ========  ======================
 
 Cells are those of the synthesized netlist, before the scan flip-flops and
 buffers. The strip is shared out in proportion to them, with 1.5 times the share
 for the TAP, the engine and the AHB slave, whose control logic is wired more
-densely than the register banks. That puts the fences at 49% of their rows after
-synthesis and at about 61% after global placement (scan flip-flops and the
-timing-driven buffers).
+densely than the register banks. Every fence leaves the two lowest rows of the strip
+free (see "Room for buffers"). After global placement the formats and the datapath
+fill 63% of their rows, the three control fences 35% to 39%.
 
 The order follows the buses:
 
@@ -115,16 +128,16 @@ The order follows the buses:
 Bus                             Nets    Path
 ==============================  ======  ===============================================
 selected format (K1b)           182     formats to the byte muxes in the west column
-engine operation                134     engine to K2 in the west column, past the
-                                        formats, whose mask it writes
+engine operation                134     engine and the datapath's west end to K2 in
+                                        the west column, past the formats, whose
+                                        mask it writes
 format selects and write        75      engine to formats
 stash read and write ports      370     inside the datapath
-command arguments               261     inside the datapath, and to the engine next
-                                        to it
+command arguments               261     inside the datapath
 argument read-back              256     inside the datapath
 K2 key copy for the stash       116     down from the spine's broadcast on M7
-returned candidates             117     down from the spine on M7
-stash result                    68      up to the spine on M7
+returned candidates             117     down from the spine on M7 and in gap 2
+stash result                    68      up gap 3 to the spine
 ==============================  ======  ===============================================
 
 The key formats lie next to the west column, so the selected format takes the
@@ -134,8 +147,13 @@ are fenced with the stash and the argument registers, and global placement lines
 their bits up with the stash's, so the stash's two ports and the command
 arguments, together over 600 nets, never leave the datapath. The AHB read data
 register is fenced there too, so the read mux of the argument registers follows
-their bits instead of drawing all 256 of them to the AHB slave. The BIST control
-and the core reset synchronizer reach all eight partitions and are left to global
+their bits instead of drawing all 256 of them to the AHB slave. The operation data
+register goes with them as well. Its mux reads the current key, the current action
+and the command arguments, and in the engine fence it drew all three buses, about
+290 nets, across the crowded west end of the datapath, where only its own 112 bits
+now cross. Moved back into the engine in a trial, the overflow rose from about
+12,500 to about 19,800 tracks (the mean of four seeds each). The BIST control and
+the core reset synchronizer reach all eight partitions and are left to global
 placement, which puts them in the lower gaps 1 and 2.
 
 Each fence takes its registers and every combinational cell whose loads all lie
@@ -144,6 +162,39 @@ byte muxes with K2. The floorplan stops if a register that reads the format tabl
 lies outside the formats fence, which would mean the table's output register is
 not named as the script expects.
 
+Room for buffers
+----------------
+
+A fence keeps out every cell that is not its member. The buffers that port
+buffering, repair and the clock tree add are members of no fence, and with the
+whole strip and both end columns fenced they had nowhere to go near their loads:
+the scan_en tree of the strip's 5,900 scan flip-flops was built entirely in the
+gaps and the spine, the key's input buffers stood 52 um from their pins on average
+and the result's output buffers 127 to 205 um, most of them in the spine. Each fence
+along a die edge therefore stops short of it, and the floorplan script sizes the
+room from the cells that it must hold:
+
+* one buffer (``BUFx4``, 0.102 um2) for each port on the edge, and one for every ten
+  registers of the fences along it, for the scan_en and clock trees, which take
+  about one buffer in 20 loads each;
+* at 35% of the room's rows, since the room also takes logic that no fence claims;
+* in whole rows along the south edge, in whole sites along the columns, and there at
+  least a tap cell and two buffers wide (0.864 um), since placement spreads cells
+  poorly into a narrower strip.
+
+==============  =========  =====  ========  ========  ==================
+Edge            Registers  Ports  Needed    Room      Filled after
+                                  (um)      (um)      detailed placement
+==============  =========  =====  ========  ========  ==================
+south           6,003      129    0.37      0.54      39%
+west            424        145    0.30      0.864     24%
+east            81         81     0.14      0.864     21%
+==============  =========  =====  ========  ========  ==================
+
+The key, result and AHB buffers now stand 5 to 30 um from their pins on average,
+and the scan_en tree drives 5,019 of the strip's 5,944 scan enables from buffers
+inside the strip.
+
 Other regions
 -------------
 
@@ -151,16 +202,39 @@ Other regions
 Fence       Holds                                         Box
 ==========  ============================================  =================================
 key         K1, K1b's key register, the byte muxes and    the west column above the south
-            K2, with their logic                          strip
+            K2, with their logic                          strip, but the room at the edge
 s1_0..3     each column's S1 registers                    spine over the column's ``bc_*``
                                                           pins
-s2          S2                                            spine from column 1's ``cand_*``
+s2          S2, with its selects                          spine from column 1's ``cand_*``
                                                           pins to column 2's ``bc_*`` pins
-s3          S3                                            spine from column 3's ``cand_*``
-                                                          pins east
-e1          E1                                            the east column, above the south
-                                                          strip
+s3          S3, with its selects                          spine from column 3's ``cand_*``
+                                                          pins to the east column
+e1          E1, with its selects                          the east column above the south
+                                                          strip, but the room at the edge
+stash_0..3  one stage each of the stash result's delay    gap 3, a quarter of its height
+            chain (action, entry and hit)                 each, stage 0 at the strip
+ret         the engine's returned flags and their clock   the lower gap 2
+            gate
 ==========  ============================================  =================================
+
+The selects of S2, S3 and E1 (the logic that feeds only their registers) are fenced
+with them. Left free, global placement spread them along the spine, and E1's landed
+between S2 and S3, so that both results and E1's output crossed the spine around
+column 3.
+
+The stash result leaves the stash's action bits, which placement puts mostly
+between x = 350 and 560 um in the datapath, and joins S2 four cycles later. Its 68 bits must
+travel about 150 um west along the strip or the spine. The strip between gaps 2 and
+3 is the most crowded stretch of the top, while the spine above it is filled to
+about 80%, so the chain climbs gap 3, one stage above the other, and runs west
+along the spine only from its last stage. In a trial at gap 2 the chain had to
+cross that stretch of the strip, and the overflow grew from about 25,000 to about
+34,000 tracks, against about 21,000 in gap 3 (one placement each).
+
+The returned flags take the candidate pins of all eight ways along the spine and
+load the engine's probe registers in the strip right below gap 2. Left free, they
+were spread from gap 1 to gap 3 before the strip had room, and placement now puts
+them in gap 2 on its own, so the fence holds them there.
 
 After global placement the channels are filled as follows (cells and taps over
 the rows, as the floorplan check counts them):
@@ -168,12 +242,12 @@ the rows, as the floorplan check counts them):
 =============  ===========  ===========
 Channel        Rows (um2)   Filled
 =============  ===========  ===========
-south strip    5,633        58%
+south strip    5,633        59%
 spine          5,489        11%
-west column    1,596        24%
-gap 1          1,474        7%
-gap 2          1,474        14%
-gap 3          1,474        5%
+west column    1,596        25%
+gap 1          1,474        6%
+gap 2          1,474        7%
+gap 3          1,474        10%
 east column    1,577        4%
 =============  ===========  ===========
 
@@ -258,6 +332,8 @@ channels               top: every region at most 10 um wide
 region NAME            top: cells and taps at most 70% of the region's rows
 fence NAME             every member of a fence inside it, and the cells in the fence at
                        most 70% of its rows
+room EDGE              top: the fences leave room along the south edge and along the
+                       west and east edges above the strip, filled at most 70%
 pin-sides              partition: all pins on the north edge between the stacks; top:
                        key west, result east, all else south
 pin-spacing            top: pins on one edge and layer at least the layer's spacing apart

@@ -185,6 +185,45 @@ if {$block eq "htp_top"} {
       "[llength $members] members, $outside outside the fence, cells fill [format %.1f $fill]% of its rows, at most $utilization_most%"
   }
 
+  # ROOM AT THE EDGES
+  # Along the south edge, and the west and east edges above the strip, the fences stop short of the die
+  # edge and leave rows to the pin buffers and the buffer trees, which belong to no fence. The room
+  # reaches from the edge to the nearest fence of its channel, and its cells fill at most as much of its
+  # rows as a channel's.
+  set west_x [lindex $column_boxes 0 0]
+  set east_x [lindex $column_boxes end 2]
+  set depths [dict create south $lower_y0 west $west_x east [expr {$die_x1 - $east_x}]]
+  foreach region [$db_block getRegions] {
+    foreach box [lmap rect [$region getBoundaries] { box_of $rect }] {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $lower_y0} { dict set depths south [expr {min([dict get $depths south], $y0 - $die_y0)}] }
+      if {$y1 > $lower_y0 && $x0 < $west_x} { dict set depths west [expr {min([dict get $depths west], $x0 - $die_x0)}] }
+      if {$y1 > $lower_y0 && $x1 > $east_x} { dict set depths east [expr {min([dict get $depths east], $die_x1 - $x1)}] }
+    }
+  }
+  foreach edge {south west east} {
+    set depth [dict get $depths $edge]
+    switch $edge {
+      south { set room [list $die_x0 $die_y0 $die_x1 [expr {$die_y0 + $depth}]] }
+      west  { set room [list $die_x0 $lower_y0 [expr {$die_x0 + $depth}] $die_y1] }
+      east  { set room [list [expr {$die_x1 - $depth}] $lower_y0 $die_x1 $die_y1] }
+    }
+    lassign $room rx0 ry0 rx1 ry1
+    set used 0.0
+    foreach inst $placed_cells {
+      lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      if {$cx >= $rx0 && $cx < $rx1 && $cy >= $ry0 && $cy < $ry1} {
+        set used [expr {$used + [cell_area [list $inst]]}]
+      }
+    }
+    set rows [expr {$depth > 0 ? [row_area $room] : 0}]
+    set fill [expr {$rows > 0 ? 100.0 * $used / $rows : 0}]
+    item "room $edge" [expr {$depth > 0 && $fill <= $utilization_most}] \
+      "[um $depth] um between the $edge edge and its fences, cells fill [format %.1f $fill]% of its rows, at most $utilization_most%"
+  }
+
   # PIN SIDES
   # Key on the west edge, result on the east edge, all else on the south edge, clk at its middle.
   set wrong {}

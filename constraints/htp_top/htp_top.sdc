@@ -101,8 +101,8 @@ set_input_delay {*}$tap_clock -min 0 [get_ports {tap_tms tap_tdi}]
 set_output_delay {*}$tap_clock -max $tap_budget [get_ports tap_tdo]
 set_output_delay {*}$tap_clock -min 0 [get_ports tap_tdo]
 
-# Test pins. test_mode and scan_en keep the budget where case analysis holds them too. In the flow they
-# get the whole period, since they change only between patterns and the test modes time them at 10 ns.
+# Test pins. test_mode and scan_en keep the budget where case analysis holds them too. The flow bounds
+# them by their shift allowance below instead.
 set static_budget [expr {$htp_mode eq "flow" ? 0 : $test_budget}]
 set_input_delay {*}$core_clock -max $static_budget [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_clock -min 0 [get_ports {test_mode scan_en}]
@@ -116,9 +116,15 @@ if {$htp_mode ni {func mbist}} {
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out[*]]
 }
 if {$htp_mode eq "flow"} {
+  set shift_allowance [expr {(1.0 - $test_share) * 10000}]
   # Chain pins only move in shift, at the tester's 10 ns, which the shift and tap modes time. At the
   # flow's 943 ps the exit latch of a partition would make repair chase a cycle that never happens.
-  set_max_delay -ignore_clock_latency -to [get_ports scan_out[*]] [expr {(1.0 - $test_share) * 10000}]   ;# shift-only chain exit
+  set_max_delay -ignore_clock_latency -to [get_ports scan_out[*]] $shift_allowance   ;# shift-only chain exit
+  # scan_en and test_mode are set between patterns, with clk at the tester's 10 ns. The tap mode times
+  # scan_en there, and every signed-off mode holds test_mode constant. At 943 ps the scan_en tree to
+  # every scan flip-flop, and test_mode to the partitions, would be repaired for a cycle that never
+  # happens.
+  set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] $shift_allowance   ;# set between patterns
 }
 
 # IDLE PINS

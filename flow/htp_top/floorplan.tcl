@@ -36,8 +36,9 @@ foreach inst $partitions {
 
 # REGIONS
 # Each top unit is fenced into the channel where the data flow puts it, with its registers and the logic
-# that feeds only them, so that its wide buses stay inside the fence. Buffers that later steps add are
-# free to follow them. A cell belongs to the first unit that takes it.
+# that feeds only them, so that its wide buses stay inside the fence. A cell belongs to the first unit
+# that takes it. A fence also keeps out every cell that is not its member, and the buffers that later
+# steps add are members of none, so the fences along the die edges leave room there (see ROOM).
 set claimed [dict create]
 
 # Names are matched as synthesis wrote them, without the database's escapes.
@@ -167,14 +168,37 @@ proc pin_span {inst pattern} {
   list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
 }
 
-# South strip, west to east: the key formats with K1b, the TAP, the insert engine, the AHB slave and the
-# datapath. The datapath holds the stash, the engine's entry registers and the AHB argument registers,
-# whose bits global placement lines up, so that the stash's read and write ports and the command
-# arguments stay inside it. The AHB read data register goes with them, so that the read mux of the
-# argument registers follows their bits. The engine keeps its operation registers, which drive the
-# table's write port and K2 to the west. Each unit gets a length of strip in proportion to its cells, the engine,
-# the AHB slave and the TAP control_room times theirs since their logic is wired more densely. The BIST
-# control and the core reset synchronizer reach every partition and are left to global placement.
+# ROOM
+# The depth of the room that a fence leaves along a die edge of a given length, in whole rows or sites
+# (step) and at least the given least depth. It holds one buffer for each port on the edge and
+# buffers_per_register for each register of the fences along it, at room_fill.
+proc room_depth {registers ports length step least} {
+  set master [[ord::get_db] findMaster $::room_buffer]
+  set buffers [expr {$registers * $::buffers_per_register + $ports}]
+  set area [expr {$buffers * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set depth [expr {max($area / ($::room_fill * $length), $least)}]
+  expr {ceil($depth / $step - 1e-6) * $step}
+}
+
+proc register_count {cells} {
+  llength [lmap inst $cells { expr {[[$inst getMaster] isSequential] ? $inst : [continue]} }]
+}
+
+set row_site [[lindex [$db_block getRows] 0] getSite]
+set row_height [microns [$row_site getHeight]]
+set site_width [microns [$row_site getWidth]]
+
+# SOUTH STRIP
+# West to east: the key formats with K1b, the TAP, the insert engine, the AHB slave and the datapath.
+# The datapath holds the stash, the engine's entry registers and the AHB argument registers, whose bits
+# global placement lines up, so that the stash's read and write ports and the command arguments stay
+# inside it. The AHB read data register goes with them, so that the read mux of the argument registers
+# follows their bits. The engine's operation data register goes with them too, since its mux reads the
+# entry registers and the command arguments, three buses that would otherwise all cross to the engine.
+# The engine keeps the rest of its operation registers. Each unit gets a length of strip in proportion
+# to its cells, the engine, the AHB slave and the TAP control_room times theirs since their logic is
+# wired more densely. The BIST control and the core reset synchronizer reach every partition and are left
+# to global placement.
 set table [registers {u_key_ingress.g_format*}]
 set formats [unit_cells {u_key_ingress.g_format* u_key_ingress.k1b_format*}]
 set stray [lmap inst [readers $table] {
@@ -184,9 +208,18 @@ if {[llength $stray]} {
   fail "[llength $stray] registers read the key formats outside the formats fence, such as [lindex $stray 0]"
 }
 set datapath [unit_cells {u_stash.* u_move_engine.*key_q* u_move_engine.*act_q* u_move_engine.cur_fmt_q*
-  u_move_engine.arg7_q* u_ahb_slave.arg_q* u_ahb_slave.hrdata_q*}]
+  u_move_engine.arg7_q* u_move_engine.op_data_q* u_ahb_slave.arg_q* u_ahb_slave.hrdata_q*}]
 set control_room 1.5
 set controls [dict create tap [unit_cells {u_tap.*}] engine [unit_cells {u_move_engine.*}] ahb [unit_cells {u_ahb_slave.*}]]
+
+# Every fence of the strip leaves whole rows free along the south edge, for the pin buffers and the
+# scan_en and clock trees of its registers.
+set strip_registers [register_count [concat $formats $datapath {*}[dict values $controls]]]
+set south_ports [llength [lmap port [get_ports *] {
+  expr {[string match key_* [get_name $port]] || [string match res_* [get_name $port]] ? [continue] : $port}
+}]]
+set strip_room [room_depth $strip_registers $south_ports $die_width $row_height $row_height]
+puts [format "ROOM south strip %.2f um for %d registers and %d ports" $strip_room $strip_registers $south_ports]
 
 set strip_area [expr {[cell_area $formats] + [cell_area $datapath]}]
 dict for {name cells} $controls {
@@ -196,19 +229,39 @@ proc strip_length {cells {room 1.0}} {
   expr {$::die_width * $room * [cell_area $cells] / $::strip_area}
 }
 set x [strip_length $formats]
-fence formats [list 0 0 $x $south_strip] $formats
+fence formats [list 0 $strip_room $x $south_strip] $formats
 dict for {name cells} $controls {
   set length [strip_length $cells $control_room]
-  fence $name [list $x 0 [expr {$x + $length}] $south_strip] $cells
+  fence $name [list $x $strip_room [expr {$x + $length}] $south_strip] $cells
   set x [expr {$x + $length}]
 }
-fence datapath [list $x 0 $die_width $south_strip] $datapath
+fence datapath [list $x $strip_room $die_width $south_strip] $datapath
 
-# West column: K1, K1b's copy of the key, the byte muxes and K2.
-fence key [list 0 $south_strip $west_column $die_height] [unit_cells {u_key_ingress.*}]
+# COLUMNS
+# K1, K1b's copy of the key, the byte muxes and K2 in the west column, E1 with its selects in the east
+# column, each with room along its die edge for the pin buffers. A row of a column ends in a tap cell at
+# the die edge, and the room holds at least two buffers beside it, since placement spreads cells poorly
+# into anything narrower.
+set column_length [expr {$die_height - $south_strip}]
+set column_least [expr {[microns [[[ord::get_db] findMaster $tap_cell] getWidth]] + \
+  2 * [microns [[[ord::get_db] findMaster $room_buffer] getWidth]]}]
 
-# Spine: each column's S1 registers over its partitions' broadcast pins, S2 between the candidate pins
-# of column 1 and the broadcast pins of column 2, S3 from the candidate pins of column 3 to the east end.
+set key [unit_cells {u_key_ingress.*}]
+set key_ports [llength [get_ports key_*]]
+set west_room [room_depth [register_count $key] $key_ports $column_length $site_width $column_least]
+puts [format "ROOM west column %.3f um for %d registers and %d ports" $west_room [register_count $key] $key_ports]
+fence key [list $west_room $south_strip $west_column $die_height] $key
+
+set e1 [unit_cells {u_cand_merge.res_*}]
+set result_ports [llength [get_ports res_*]]
+set east_room [room_depth [register_count $e1] $result_ports $column_length $site_width $column_least]
+puts [format "ROOM east column %.3f um for %d registers and %d ports" $east_room [register_count $e1] $result_ports]
+fence e1 [list [expr {$die_width - $east_column}] $south_strip [expr {$die_width - $east_room}] $die_height] $e1
+
+# SPINE
+# Each column's S1 registers over its partitions' broadcast pins. S2 between the candidate pins of
+# column 1 and the broadcast pins of column 2, S3 from the candidate pins of column 3 to the east column,
+# each with its selects, which would otherwise spread along the spine.
 set spine_y0 [expr {$lower_y + $partition_height}]
 foreach inst $partitions {
   lassign [partition_place $inst] column row
@@ -220,11 +273,30 @@ for {set column 0} {$column < 4} {incr column} {
   lassign $broadcast($column) x0 x1
   fence s1_$column [list $x0 $spine_y0 $x1 $upper_y] [registers [list "u_column\\\[$column\\\].*"]]
 }
-fence s2 [list [lindex $candidates(1) 0] $spine_y0 [lindex $broadcast(2) 0] $upper_y] [registers {u_cand_merge.s2_*}]
-fence s3 [list [lindex $candidates(3) 0] $spine_y0 $die_width $upper_y] [registers {u_cand_merge.s3_*}]
+fence s2 [list [lindex $candidates(1) 0] $spine_y0 [lindex $broadcast(2) 0] $upper_y] [unit_cells {u_cand_merge.s2_*}]
+fence s3 [list [lindex $candidates(3) 0] $spine_y0 [expr {$die_width - $east_column}] $upper_y] [unit_cells {u_cand_merge.s3_*}]
 
-# East column: E1.
-fence e1 [list [expr {$die_width - $east_column}] $south_strip $die_width $die_height] [registers {u_cand_merge.res_*}]
+# GAPS
+# Gap g lies between columns g-1 and g, below the spine.
+proc gap_box {gap y0 y1} {
+  set x0 [expr {$::west_column + $gap * $::partition_width + ($gap - 1) * $::partition_gap}]
+  list $x0 $y0 [expr {$x0 + $::partition_gap}] $y1
+}
+
+# The stash result's delay chain climbs gap 3, one stage above the other, from the stash's action bits
+# in the strip to the spine, and runs west along the spine to S2. Gap 2 would be nearer S2, but the
+# strip between the two gaps is the most crowded stretch of the top, and the spine above it is not.
+set stash_stages [llength [registers {u_cand_merge.stash_hit_pipe*}]]
+set stage_height [expr {$partition_height / $stash_stages}]
+for {set stage 0} {$stage < $stash_stages} {incr stage} {
+  set y0 [expr {$lower_y + $stage * $stage_height}]
+  fence stash_$stage [gap_box 3 $y0 [expr {$y0 + $stage_height}]] \
+    [registers [list "u_cand_merge.stash_*_pipe\\\[$stage\\\]*"]]
+}
+
+# The engine's returned flags take the candidate pins of all eight ways along the spine and load the
+# engine's probe registers in the strip below gap 2.
+fence ret [gap_box 2 $lower_y $spine_y0] [registers {u_cand_merge.ret_* u_cand_merge.u_return_icg.*}]
 
 # PINS
 # Each group is spread evenly over its stretch of an edge, on the tracks of the edge's pin layer.

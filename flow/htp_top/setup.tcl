@@ -14,6 +14,15 @@ set west_column   9.504
 set partition_gap 9.072
 set channel_limit 10.0
 
+# ROOM FOR BUFFERS
+# Port buffers and the buffers that repair and the clock tree add belong to no fence, and a fence keeps
+# out every cell that is not its member. The fences along the die edges leave room at the edge for them,
+# sized in the floorplan from the ports on that edge and the registers of the fences: one buffer a port,
+# and for the scan_en and clock trees about one in every 20 registers each.
+set room_buffer          BUFx4_ASAP7_75t_L
+set buffers_per_register 0.1
+set room_fill            0.35               ;# of the room, which also takes logic that no fence claims
+
 # PARTITIONS
 # Way 2c lies below the spine in column c, way 2c+1 above it, mirrored about the x axis so that both
 # rows face the spine with their pin edge.
