@@ -17,6 +17,9 @@ way-3     htp_way     c81f71c   place        0.0        0.0       -1.5      --  
 top-1     htp_top     (work)    global       -541       -152,000  +1        625,009    --    4,787        :doc:`top-first-global`
 top-2     htp_top     edebb72   global       -22.1      -648      +1.9      50,687     --    4,545        :doc:`top-second-place`
 top-2     htp_top     edebb72   place        -73.1      -2,150    +2.1      --         --    4,606        :doc:`top-second-place`
+top-3     htp_top     958d43c   global       -98.3      -1,641    0.0       --         --    4,513        :doc:`top-third-groute`
+top-3     htp_top     958d43c   place        -53.1      -1,237    -0.2      --         --    4,576        :doc:`top-third-groute`
+top-3     htp_top     958d43c   groute       -118.9     -9,540    -0.2      12,103     --    4,576        :doc:`top-third-groute`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
