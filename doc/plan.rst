@@ -81,11 +81,11 @@ Edge  Stage                                                              Place
 2     K1b selected key format beside the format table; key copy          top, south strip and
                                                                          west column
 3     K2 extracted key and format, or an engine operation                top, west column
-4     S1 broadcast register, one copy per column; stash key copy,        top, spine and
-      stash writes                                                       south strip
-5     P1 partition input register; stash hit register                    partition, spine edge
-6     P2 row address and layout                                          partition
-7     SRAM read or write                                                 macros
+4     S1 broadcast register, one copy per column                         top, spine
+5     P1 partition input register; stash key copy from column 3's S1     partition, spine edge;
+                                                                         top, south strip
+6     P2 row address and layout; stash match per entry, stash writes     partition; top
+7     SRAM read or write; stash result                                   macros; top
 8     P4 slot keys and actions aligned by the byte shifters              partition, centre
 9     P5 masked compare, slot priority, candidate register               partition, spine edge
 10    S2 stash and ways 0 to 3, S3 ways 4 to 7                           top, spine
@@ -98,14 +98,15 @@ the table in the south strip, and only the selected 182 bits travel to the byte
 muxes in the west column, each trip with a cycle of its own (see
 ``runs/top-first-global``). The remaining cycle is held for a register on the
 SRAM outputs or a split of compare and select. The broadcast runs east only, so
-no spine segment carries the key twice. The stash compares a registered copy of
-the K2 key beside the stash, and its result is delayed to S2, so the stash ranks
-ahead of every way.
+no spine segment carries the key twice. The stash takes its copy of the key
+from the S1 register of column 3, the nearest to it, compares it against every
+entry in the next cycle and registers the match of each entry, and its result is
+delayed to S2, so the stash ranks ahead of every way.
 
 The insert engine sends its operations down the same broadcast bus in slots
 that carry no key. Every change it makes lands where lookups read that
 structure, in the operation's own slot: the memories at edge 7 and the stash at
-edge 4, where the stash's key copy is taken. A lookup therefore sees one
+edge 6, the edge that closes the cycle in which lookups compare against it. A lookup therefore sees one
 consistent table, and an entry that moves between a way and the stash is found
 at every moment.
 
@@ -242,3 +243,46 @@ Known limits
   command waits without limit.
 * Timing figures that rest on the macro's typical-only Liberty view are
   estimates.
+
+Verification
+------------
+
+The reference model (``tb/htp_model_pkg.sv``) holds the table, the stash, the
+configuration and the eviction counter and predicts every lookup, command result
+and stash count from :doc:`interface`. Where the interface leaves an order free
+(a lookup of a moving entry, configuration writes against lookups in flight, the
+cycles around a BIST request), the model accepts each allowed outcome and no
+other. The top-level testbench (``tb/htp_tb.sv``) drives the ports only and
+checks every result against the model, with assertions on the per-cycle rules
+(result outputs zero while ``res_valid`` is low, no unknown control output after
+reset, a result exactly eleven cycles after each accepted key).
+
+===============  ==============================================================
+Run              Covers
+===============  ==============================================================
+``workload``     sustained full-rate lookups over a populated table, then inserts
+                 in the gaps; prints the lookup rate and latency figures
+``ways``         back-to-back hits in every way, indexes over every way, row
+                 range and slot, five- and six-slot layouts that fill the word
+``moving``       lookups of moving keys around evictions and stash placements,
+                 eight-move chains
+``formats``      every key format and layout, keys of 1 to 14 bytes, one-byte
+                 variants below and above the key length, longest entries
+``stash``        stash fill and drain, inserts straight to the stash, every
+                 format-table bit at both values
+``resets``       each reset alone in mid-traffic and mid-command, an access in the
+                 first cycle after each, layouts and formats cleared by ``rst_n``
+``ahb``          error responses, IDLE transfers, argument read-back
+``bist``         every TAP transition, IDCODE, BYPASS, both BIST runs and the
+                 early status read, lookups missing during BIST
+``commands``     delete, clear, NOT_FOUND, updates in a way and in the stash
+``collide``      keys with equal CRCs, the insert after the last that fits
+``random``       random mixes under two seeds
+===============  ==============================================================
+
+The sustained workload keeps a key in every cycle for 2,400 cycles, so all 32
+macros read in every cycle; it gives the activity for power.
+
+The partition is tested where it stands by the top's testbench, and at its own
+ports by ``tb/htp_way_tb.sv``, which also plants memory faults through the
+project's model of the macro to show that the BIST finds them.

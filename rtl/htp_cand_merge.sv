@@ -4,6 +4,7 @@ module htp_cand_merge
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               res_rst_n,   // the result register's own copy of rst_n
   input  logic                               scan_en,
 
   // K2 SLOT FLAGS
@@ -11,7 +12,7 @@ module htp_cand_merge
   input  logic                               k2_miss,
   input  logic                               k2_engine,
 
-  // STASH COMPARE, EDGE 5
+  // STASH COMPARE, EDGE 7
   input  logic                               stash_hit,
   input  logic [2:0]                         stash_entry,
   input  logic [ACT_BITS-1:0]                stash_act,
@@ -43,7 +44,7 @@ module htp_cand_merge
 );
 
   localparam int FLAG_STAGES  = 6;   // edges 4 to 9
-  localparam int STASH_STAGES = 4;   // edges 6 to 9
+  localparam int STASH_STAGES = 2;   // edges 8 and 9
   localparam int HALF         = WAYS / 2;
 
   function automatic logic [INDEX_BITS-1:0] entry_index(
@@ -200,7 +201,7 @@ module htp_cand_merge
   assign take_s3 = s2_enable & ~s2_hit & s3_hit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!res_rst_n) begin
       res_valid  <= 1'b0;
       res_hit    <= 1'b0;
       res_stash  <= 1'b0;

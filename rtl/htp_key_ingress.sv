@@ -21,9 +21,9 @@ module htp_key_ingress
   input  logic                          force_miss,
 
   // FORMAT TABLE WRITE
-  // The mask arrives on op_data, which passes the table on its way to K2.
   input  logic                          fmt_we,
   input  logic [FMT_BITS-1:0]           fmt_index,
+  input  logic [KEY_BITS-1:0]           fmt_mask,
   input  logic [KEY_BYTES*SEL_BITS-1:0] fmt_selects,
 
   // K2 SLOT
@@ -63,7 +63,7 @@ module htp_key_ingress
 
   // The core reset opens every bank and writes zeros through the shared data
   // input, so the 2,912 table flops need no reset of their own.
-  assign format_write_data = rst_n ? {op_data, fmt_selects} : '0;
+  assign format_write_data = rst_n ? {fmt_mask, fmt_selects} : '0;
 
   for (genvar f = 0; f < FORMATS; f++) begin : g_format
     logic                   bank_enable;

@@ -42,8 +42,7 @@ module htp_move_engine
   input  logic [KEY_BITS-1:0]                    stash_rd_key,
   input  logic [ACT_BITS-1:0]                    stash_rd_act,
   output logic                                   stash_rd_request,
-  output logic                                   stash_rd_index_load,
-  output logic [2:0]                             stash_rd_index_next,
+  output logic [2:0]                             stash_rd_index,
   output logic                                   stash_wr_pending,
   output logic [2:0]                             stash_wr_index,
   output logic                                   stash_wr_valid,
@@ -75,7 +74,9 @@ module htp_move_engine
     DRAIN_SCAN,
     SWEEP,
     SETTLE,
-    BIST
+    BIST,
+    LOAD,
+    DRAIN_INDEX
   } state_t;
 
   typedef enum logic [1:0] {
@@ -160,6 +161,17 @@ module htp_move_engine
   logic [2:0]                   entry_next;
   logic [KEY_BITS-1:0]          victim_key_q;
   logic [ACT_BITS-1:0]          victim_act_q;
+
+  // ENTRY LOADS
+  // Decoded one cycle ahead and named with the entry registers, so that
+  // they sit in the same fence and drive the wide muxes from nearby.
+  logic                         load_args_key_q;          // command arguments
+  logic                         load_victim_key_q;        // victim of the move chain
+  logic                         load_stash_key_q;         // stash read of the drain
+  logic                         take_low_key_q;           // read data of OP_READ_KEY_LO
+  logic                         take_high_key_q;          // read data of OP_READ_KEY_HI
+  logic                         take_victim_act_q;        // read data of OP_READ_ACT
+  logic                         wait_next;
 
   // MOVE CHAIN
   logic                         exclude_valid_q;
@@ -332,8 +344,13 @@ module htp_move_engine
           state_next = BIST;
         end else if (accept) begin
           load_args = 1'b1;
-          state_next = START;
+          state_next = LOAD;
         end
+      end
+
+      // The entry registers copy the arguments in this cycle.
+      LOAD: begin
+        state_next = START;
       end
 
       START: begin
@@ -543,6 +560,11 @@ module htp_move_engine
         endcase
       end
 
+      // The stash copies the entry index in this cycle.
+      DRAIN_INDEX: begin
+        state_next = DRAIN_READ;
+      end
+
       // The stash registers the entry in this cycle.
       DRAIN_READ: begin
         state_next = DRAIN_SCAN;
@@ -590,7 +612,7 @@ module htp_move_engine
 
     if (drain_start) begin
       job_next = JOB_DRAIN;
-      state_next = DRAIN_READ;
+      state_next = DRAIN_INDEX;
     end
 
     if (drain_step) begin
@@ -598,7 +620,7 @@ module htp_move_engine
         finish = 1'b1;
       end else begin
         entry_advance = 1'b1;
-        state_next = DRAIN_READ;
+        state_next = DRAIN_INDEX;
       end
     end
 
@@ -639,7 +661,7 @@ module htp_move_engine
   assign force_miss = (state_q == SWEEP) | bist_request | (state_q == BIST);
 
   // MOVE CHAIN AND DRAIN COUNTERS
-  // Entry index, copied by the stash for its read port
+  // Entry index, copied by the stash for its read port a cycle later
   assign entry_load = chain_step | drain_start | entry_advance;
 
   always_comb begin
@@ -696,33 +718,61 @@ module htp_move_engine
     end
   end
 
+  // ENTRY LOADS
+  // Each is set in the cycle before the load that it stands for: acceptance
+  // before LOAD, the returned commit before DECIDE, DRAIN_READ before
+  // DRAIN_SCAN, and the cycle before WAIT for the read data.
+  // WAIT is entered only from SEND and left only by a returned result.
+  assign wait_next = ((state_q == SEND) && op_taken) || ((state_q == WAIT) && !ret_valid);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      load_args_key_q <= 1'b0;
+      load_victim_key_q <= 1'b0;
+      load_stash_key_q <= 1'b0;
+      take_low_key_q <= 1'b0;
+      take_high_key_q <= 1'b0;
+      take_victim_act_q <= 1'b0;
+    end else begin
+      load_args_key_q <= load_args;
+      load_victim_key_q <= (state_q == WAIT) && ret_valid && (op_q == OP_COMMIT) && (job_q == JOB_CHAIN) && evicting_q;
+      load_stash_key_q <= (state_q == DRAIN_READ);
+      take_low_key_q <= wait_next && (op_q == OP_READ_KEY_LO);
+      take_high_key_q <= wait_next && (op_q == OP_READ_KEY_HI);
+      take_victim_act_q <= wait_next && (op_q == OP_READ_ACT);
+    end
+  end
+
   // ENTRY UNDER WORK
   always_comb begin
     cur_key_next = cur_key_q;
     cur_fmt_next = cur_fmt_q;
     cur_act_next = cur_act_q;
-    if (load_args) begin
+    if (load_args_key_q) begin
       cur_key_next = cmd_args[KEY_BITS-1:0];
       cur_fmt_next = cmd_args[128 +: FMT_BITS];
       cur_act_next = cmd_args[160 +: ACT_BITS];
-    end else if (chain_step) begin
+    end else if (load_victim_key_q) begin
       cur_key_next = victim_key_q;
       cur_act_next = victim_act_q;
-    end else if (load_stash) begin
+    end else if (load_stash_key_q && stash_rd_valid) begin
       cur_key_next = stash_rd_key;
       cur_fmt_next = stash_rd_fmt;
       cur_act_next = stash_rd_act;
     end
   end
 
-  // Every field is copied in the cycle of acceptance, while the AHB side
-  // still holds its registers.
+  // The arguments are copied in the cycle after acceptance. The AHB side
+  // holds them until it has seen the acknowledge through its synchronizer,
+  // which takes longer than one core cycle.
   always_ff @(posedge clk) begin
     cur_key_q <= cur_key_next;
     cur_fmt_q <= cur_fmt_next;
     cur_act_q <= cur_act_next;
     if (load_args) begin
       opcode_q <= cmd_opcode;
+    end
+    if (load_args_key_q) begin
       arg7_q <= cmd_args[224 +: OFFSET_BITS*SLOTS];
     end
   end
@@ -736,12 +786,18 @@ module htp_move_engine
       probe_slot_q <= ret_slot;
       probe_free_q <= ret_free;
       probe_victim_q <= ret_victim;
-      case (op_q)
-        OP_READ_KEY_LO: victim_key_q[63:0] <= ret_data;
-        OP_READ_KEY_HI: victim_key_q[KEY_BITS-1:64] <= ret_data[KEY_BITS-65:0];
-        OP_READ_ACT:    victim_act_q <= ret_data;
-        default:        ;
-      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ret_valid && take_low_key_q) begin
+      victim_key_q[63:0] <= ret_data;
+    end
+    if (ret_valid && take_high_key_q) begin
+      victim_key_q[KEY_BITS-1:64] <= ret_data[KEY_BITS-65:0];
+    end
+    if (ret_valid && take_victim_act_q) begin
+      victim_act_q <= ret_data;
     end
   end
 
@@ -828,7 +884,7 @@ module htp_move_engine
       op_sel_q <= issue_sel;
       op_fmt_q <= cur_fmt_q;
       op_data_q <= issue_data;
-    end else if (load_args) begin
+    end else if (load_args_key_q) begin
       // A format's mask reaches the table on the operation bus.
       op_data_q <= cmd_args[KEY_BITS-1:0];
     end else if (state_q == SWEEP) begin
@@ -860,8 +916,7 @@ module htp_move_engine
 
   // STASH AND FORMAT PORTS
   assign stash_rd_request = (state_q == DRAIN_READ);
-  assign stash_rd_index_load = entry_load;
-  assign stash_rd_index_next = entry_next;
+  assign stash_rd_index = cur_entry_q;
   assign stash_wr_pending = stash_pending_q;
   assign stash_wr_index = stash_index_q;
   assign stash_wr_valid = stash_valid_bit_q;

@@ -7,7 +7,8 @@ module htp_stash
   input  logic                      scan_en,
 
   // WRITE PORT
-  // A pending write or clear lands at the edge after K2 takes its operation.
+  // A pending write or clear lands at the third edge after K2 takes its
+  // operation. The engine holds the write fields while it waits for the result.
   input  logic                      op_taken,
   input  logic                      stash_wr_pending,
   input  logic [2:0]                stash_wr_index,
@@ -19,26 +20,25 @@ module htp_stash
 
   // READ PORT
   input  logic                      stash_rd_request,
-  input  logic                      stash_rd_index_load,
-  input  logic [2:0]                stash_rd_index_next,
+  input  logic [2:0]                stash_rd_index,
   output logic [STASH_SIZE-1:0]     stash_valid,
   output logic                      stash_rd_valid,
   output logic [FMT_BITS-1:0]       stash_rd_fmt,
   output logic [KEY_BITS-1:0]       stash_rd_key,
   output logic [ACT_BITS-1:0]       stash_rd_act,
 
-  // COMPARE ON THE K2 BUS
-  input  logic                      k2_lookup,
-  input  op_t                       k2_op,
-  input  logic [FMT_BITS-1:0]       k2_fmt,
-  input  logic [KEY_BITS-1:0]       k2_data,
-  input  logic                      k2_miss,
+  // COMPARE, KEY COPY OF EDGE 4
+  input  logic                      search,
+  input  logic [FMT_BITS-1:0]       search_fmt,
+  input  logic [KEY_BITS-1:0]       search_key,
   output logic                      stash_hit,
   output logic [2:0]                stash_entry,
   output logic [ACT_BITS-1:0]       stash_act
 );
 
   logic [STASH_SIZE-1:0]            valid_q;
+  logic                             write_delay_q;
+  logic [1:0]                       clear_delay_q;
   logic [STASH_SIZE-1:0]            write_entry;
   logic                             clear;
   logic [FMT_BITS-1:0]              entry_fmt [STASH_SIZE];
@@ -49,6 +49,7 @@ module htp_stash
   logic [FMT_BITS-1:0]              search_fmt_q;
   logic [KEY_BITS-1:0]              search_key_q;
   logic [STASH_SIZE-1:0]            match;
+  logic [STASH_SIZE-1:0]            match_q;
   logic [STASH_SIZE-1:0]            first;
   logic                             earlier;
   logic                             hit_next;
@@ -58,14 +59,30 @@ module htp_stash
   logic [2:0]                       hit_entry_q;
   logic [ACT_BITS-1:0]              hit_act_q;
 
+  // WRITE DELAY
+  // Writes and clears land at edge 6 of their slot, the edge after which a
+  // searching slot reads the action. The entry enables are decoded into
+  // registers, so that the clock gates see flip-flops.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      write_delay_q <= '0;
+      clear_delay_q <= '0;
+      write_entry   <= '0;
+    end else begin
+      write_delay_q <= op_taken & stash_wr_pending;
+      clear_delay_q <= {clear_delay_q[0], op_taken & stash_clear_pending};
+      for (int entry = 0; entry < STASH_SIZE; entry++) begin
+        write_entry[entry] <= write_delay_q & (stash_wr_index == 3'(entry));
+      end
+    end
+  end
+
   // ENTRIES
   for (genvar entry = 0; entry < STASH_SIZE; entry++) begin : g_entry
     logic                           entry_clk;
     logic [FMT_BITS-1:0]            fmt_q;
     logic [KEY_BITS-1:0]            key_q;
     logic [ACT_BITS-1:0]            act_q;
-
-    assign write_entry[entry] = op_taken & stash_wr_pending & (stash_wr_index == 3'(entry));
 
     htp_icg u_icg (
       .clk         (clk),
@@ -86,7 +103,7 @@ module htp_stash
   end
 
   // Clear has priority. The engine never writes in the first sweep slot.
-  assign clear = op_taken & stash_clear_pending;
+  assign clear = clear_delay_q[1];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || clear) begin
@@ -104,16 +121,17 @@ module htp_stash
 
   // READ PORT
   // The engine asks for an entry one cycle before it uses it. The entry index
-  // is a copy of the engine's own, loaded with it, so that the select of the
-  // read mux starts here and not in the engine's fence.
+  // is a copy of the engine's own, one cycle behind it, so that the select of
+  // the read mux starts here and not in the engine's fence. The engine waits
+  // that cycle before each read.
   logic [2:0] read_index_q;
   logic       read_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       read_index_q <= '0;
-    end else if (stash_rd_index_load) begin
-      read_index_q <= stash_rd_index_next;
+    end else begin
+      read_index_q <= stash_rd_index;
     end
   end
 
@@ -132,20 +150,20 @@ module htp_stash
   end
 
   // KEY COPY
-  // The K2 slot is registered here, one edge after K2, and compared in the
-  // cycle after. Writes land at that same edge, so every slot sees the stash
-  // as the slots ahead of it left it.
+  // The slot's key arrives from the copy of edge 4 and is registered here at
+  // edge 5. The key and the valid bits are compared in the cycle after, which
+  // sees every write of the slots ahead, and the match is registered at edge 6.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       search_q <= 1'b0;
     end else begin
-      search_q <= (k2_lookup || k2_op == OP_PROBE) && !k2_miss;
+      search_q <= search;
     end
   end
 
   always_ff @(posedge clk) begin
-    search_fmt_q <= k2_fmt;
-    search_key_q <= k2_data;
+    search_fmt_q <= search_fmt;
+    search_key_q <= search_key;
   end
 
   // COMPARE
@@ -155,14 +173,24 @@ module htp_stash
     end
   end
 
-  // Lowest matching entry wins
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      match_q <= '0;
+    end else begin
+      match_q <= match;
+    end
+  end
+
+  // Lowest matching entry wins. The action is read after edge 6, when the
+  // slot's own write would land, and a slot that searches never writes, so
+  // the action belongs to the entry that matched.
   always_comb begin
     earlier = 1'b0;
     entry_next = '0;
     act_next = '0;
     for (int entry = 0; entry < STASH_SIZE; entry++) begin
-      first[entry] = match[entry] & ~earlier;
-      earlier = earlier | match[entry];
+      first[entry] = match_q[entry] & ~earlier;
+      earlier = earlier | match_q[entry];
       if (first[entry]) begin
         entry_next = 3'(entry);
       end
@@ -170,7 +198,7 @@ module htp_stash
     end
   end
 
-  assign hit_next = |match;
+  assign hit_next = |match_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

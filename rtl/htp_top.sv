@@ -58,6 +58,18 @@ module htp_top
     .rst_n     (core_rst_n)
   );
 
+  // E1 lies across the die from the core synchronizer and takes a
+  // synchronizer of its own. Both see the same pin and clock, so the two
+  // resets are equal.
+  logic result_rst_n;
+
+  htp_reset_sync u_result_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (result_rst_n)
+  );
+
   htp_clk_mux u_ahb_clk_mux (
     .sel     (test_mode),
     .clk0    (hclk),
@@ -77,6 +89,10 @@ module htp_top
   logic                                   fmt_we;
   logic [FMT_BITS-1:0]                    fmt_index;
   logic [KEY_BYTES*SEL_BITS-1:0]          fmt_selects;
+  logic                                   format_we_q;
+  logic [FMT_BITS-1:0]                    format_index_q;
+  logic [KEY_BITS-1:0]                    format_mask_q;
+  logic [KEY_BYTES*SEL_BITS-1:0]          format_selects_q;
 
   logic                                   k2_lookup;
   logic                                   k2_engine;
@@ -101,9 +117,10 @@ module htp_top
     .op_data     (op_data),
     .op_any_slot (op_any_slot),
     .force_miss  (force_miss),
-    .fmt_we      (fmt_we),
-    .fmt_index   (fmt_index),
-    .fmt_selects (fmt_selects),
+    .fmt_we      (format_we_q),
+    .fmt_index   (format_index_q),
+    .fmt_mask    (format_mask_q),
+    .fmt_selects (format_selects_q),
     .k2_lookup   (k2_lookup),
     .k2_engine   (k2_engine),
     .k2_op       (k2_op),
@@ -114,6 +131,31 @@ module htp_top
     .k2_miss     (k2_miss)
   );
 
+  // S1 COLUMN COPIES
+  logic                column_lookup [COLUMNS];
+  op_t                 column_op     [COLUMNS];
+  logic [1:0]          column_sel    [COLUMNS];
+  logic [FMT_BITS-1:0] column_fmt    [COLUMNS];
+  logic [2:0]          column_slot   [COLUMNS];
+  logic [KEY_BITS-1:0] column_data   [COLUMNS];
+
+  // FORMAT WRITE
+  // The format write crosses the strip from the engine's entry registers to
+  // the table and lands one cycle after the command's decision.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      format_we_q <= 1'b0;
+    end else begin
+      format_we_q <= fmt_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    format_index_q   <= fmt_index;
+    format_mask_q    <= op_data;
+    format_selects_q <= fmt_selects;
+  end
+
   // STASH
   logic                  stash_wr_pending;
   logic [2:0]            stash_wr_index;
@@ -123,8 +165,7 @@ module htp_top
   logic [ACT_BITS-1:0]   stash_wr_act;
   logic                  stash_clear_pending;
   logic                  stash_rd_request;
-  logic                  stash_rd_index_load;
-  logic [2:0]            stash_rd_index_next;
+  logic [2:0]            stash_rd_index;
   logic [STASH_SIZE-1:0] stash_valid;
   logic                  stash_rd_valid;
   logic [FMT_BITS-1:0]   stash_rd_fmt;
@@ -133,6 +174,12 @@ module htp_top
   logic                  stash_hit;
   logic [2:0]            stash_entry;
   logic [ACT_BITS-1:0]   stash_act;
+  logic                  stash_search;
+
+  // The stash takes the slot's key at edge 4 from the S1 copy of column 3,
+  // the one nearest to it. A probe never shares its slot with a lookup, so
+  // it is never forced to miss.
+  assign stash_search = column_lookup[COLUMNS-1] | (column_op[COLUMNS-1] == OP_PROBE);
 
   htp_stash u_stash (
     .clk                 (clk),
@@ -147,18 +194,15 @@ module htp_top
     .stash_wr_act        (stash_wr_act),
     .stash_clear_pending (stash_clear_pending),
     .stash_rd_request    (stash_rd_request),
-    .stash_rd_index_load (stash_rd_index_load),
-    .stash_rd_index_next (stash_rd_index_next),
+    .stash_rd_index      (stash_rd_index),
     .stash_valid         (stash_valid),
     .stash_rd_valid      (stash_rd_valid),
     .stash_rd_fmt        (stash_rd_fmt),
     .stash_rd_key        (stash_rd_key),
     .stash_rd_act        (stash_rd_act),
-    .k2_lookup           (k2_lookup),
-    .k2_op               (k2_op),
-    .k2_fmt              (k2_fmt),
-    .k2_data             (k2_data),
-    .k2_miss             (k2_miss),
+    .search              (stash_search),
+    .search_fmt          (column_fmt[COLUMNS-1]),
+    .search_key          (column_data[COLUMNS-1]),
     .stash_hit           (stash_hit),
     .stash_entry         (stash_entry),
     .stash_act           (stash_act)
@@ -243,8 +287,7 @@ module htp_top
     .op_any_slot         (op_any_slot),
     .op_taken            (k2_engine),
     .stash_rd_request    (stash_rd_request),
-    .stash_rd_index_load (stash_rd_index_load),
-    .stash_rd_index_next (stash_rd_index_next),
+    .stash_rd_index      (stash_rd_index),
     .stash_wr_pending    (stash_wr_pending),
     .stash_wr_index      (stash_wr_index),
     .stash_wr_valid      (stash_wr_valid),
@@ -267,13 +310,6 @@ module htp_top
   // One copy of the broadcast register per column, placed at that column's
   // partition pins. Column c feeds way 2c below the spine and way 2c+1 above.
   // The four copies have equal inputs, and synthesis must keep them apart.
-  logic                column_lookup [COLUMNS];
-  op_t                 column_op     [COLUMNS];
-  logic [1:0]          column_sel    [COLUMNS];
-  logic [FMT_BITS-1:0] column_fmt    [COLUMNS];
-  logic [2:0]          column_slot   [COLUMNS];
-  logic [KEY_BITS-1:0] column_data   [COLUMNS];
-
   for (genvar column = 0; column < COLUMNS; column++) begin : u_column
     logic                lookup_q;
     op_t                 op_q;
@@ -523,6 +559,7 @@ module htp_top
   htp_cand_merge u_cand_merge (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .res_rst_n       (result_rst_n),
     .scan_en         (scan_en),
     .k2_lookup       (k2_lookup),
     .k2_miss         (k2_miss),
