@@ -238,7 +238,7 @@ dict for {name cells} $controls {
 fence datapath [list $x $strip_room $die_width $south_strip] $datapath
 
 # COLUMNS
-# K1, K1b's copy of the key, the byte muxes and K2 in the west column, E1 with its selects in the east
+# K1, K1b's copy of the key, the byte muxes and K2 in the west column, E1 with its selects and its reset synchronizer in the east
 # column, each with room along its die edge for the pin buffers. A row of a column ends in a tap cell at
 # the die edge, and the room holds at least two buffers beside it, since placement spreads cells poorly
 # into anything narrower.
@@ -252,7 +252,7 @@ set west_room [room_depth [register_count $key] $key_ports $column_length $site_
 puts [format "ROOM west column %.3f um for %d registers and %d ports" $west_room [register_count $key] $key_ports]
 fence key [list $west_room $south_strip $west_column $die_height] $key
 
-set e1 [unit_cells {u_cand_merge.res_*}]
+set e1 [unit_cells {u_cand_merge.res_* u_result_reset.*}]
 set result_ports [llength [get_ports res_*]]
 set east_room [room_depth [register_count $e1] $result_ports $column_length $site_width $column_least]
 puts [format "ROOM east column %.3f um for %d registers and %d ports" $east_room [register_count $e1] $result_ports]
