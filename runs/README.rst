@@ -20,6 +20,9 @@ top-2     htp_top     edebb72   place        -73.1      -2,150    +2.1      --  
 top-3     htp_top     958d43c   global       -98.3      -1,641    0.0       --         --    4,513        :doc:`top-third-groute`
 top-3     htp_top     958d43c   place        -53.1      -1,237    -0.2      --         --    4,576        :doc:`top-third-groute`
 top-3     htp_top     958d43c   groute       -118.9     -9,540    -0.2      12,103     --    4,576        :doc:`top-third-groute`
+top-4     htp_top     18632e8   global       +18.2      0         0.0       --         --    4,558        :doc:`top-fourth-place`
+top-4     htp_top     18632e8   place        -15.7      -176      -0.2      --         --    4,610        :doc:`top-fourth-place`
+top-4     htp_top     18632e8   groute       -101.0     -310      -0.2      10,513     --    4,610        :doc:`top-fourth-place`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
