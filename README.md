@@ -11,7 +11,7 @@ slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 
 ![The top after detailed placement](doc/images/htp_top_placed.png)
 
-The top after detailed placement (run top-2, commit edebb72): eight partitions in
+The top after detailed placement (run top-4, commit 18632e8): eight partitions in
 two rows of four, the lower row facing up and the upper row mirrored so that
 both face the spine between them, and the top's logic in channels of at most
 10 um (red) around them. `doc/images/htp_way_placed.png` shows the partition.
@@ -20,24 +20,25 @@ both face the spine between them, and the top's logic in channels of at most
 
 The design is **not signed off**. The RTL is complete and passes its testbench;
 the partition is placed at full size and meets the clock at placement; the top
-is placed at full size within 8% of the clock, and its global route still
-overflows in the south strip. Clock trees, routing, scan stitching, GDS and a
+is placed at full size within 2% of the clock, and its global route still
+overflows by 10,513 tracks (2.1% of the die) and misses the clock by 101 ps on
+the broadcast's longest hop. Clock trees, routing, scan stitching, GDS and a
 full sign-off run have not been done.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | worst slack +47.9 ps at placement, ideal clocks | way-3, c81f71c |
-| Clock, top | 943 ps | -22.1 ps at global placement, -73.1 ps after detailed placement, ideal clocks | top-2, edebb72 |
-| Top global route | no overflow | 50,687 (10% of the die over capacity) | top-2 floorplan, 550f443 |
-| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload`, 550f443 |
-| Lookup rate, sustained | one per cycle | 100.0% over 2,400 cycles | bench `workload`, 550f443 |
+| Clock, top | 943 ps | -15.7 ps after detailed placement, -101.0 ps at global route, ideal clocks | top-4, 18632e8 |
+| Top global route | no overflow | 10,513 (2.1% of the die over capacity) | top-4, 18632e8 |
+| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload`, 3c8be77 |
+| Lookup rate, sustained | one per cycle | 100.0% over 2,400 cycles | bench `workload`, 3c8be77 |
 | Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,227 (SLOTS = 6) | sizing, c81f71c |
-| Top cells of its own | planned 18,000, at most 36,000 | 19,232 at synthesis, 26,456 placed | top-2, edebb72 |
-| SLVT share | at most 35% | 2.9% partition, 6.2% top (placed) | way-3, top-2 |
+| Top cells of its own | planned 18,000, at most 36,000 | 26,347 placed | top-4, 18632e8 |
+| SLVT share | at most 35% | 2.9% partition, 0.9% top (placed) | way-3, top-4 |
 | Partition utilization at start | 54% | 54.5% | way-3, c81f71c |
 | Outline | 3:1 rectangle | 578.34 x 192.78 um | floorplan, c81f71c |
 | Top channels | at most 10 um | 9.07 to 9.99 um | floorplan, c81f71c |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,898 (RTL) | bench `bist`, 550f443 |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 (RTL) | bench `bist`, 3c8be77 |
 | Static IR drop | 2.5% top, 0.5% partition | not run | -- |
 | Hold at FF, DRC, LVS, antennas | clean | not run | -- |
 | Scan chains balanced within 2% | 16 chains | not stitched yet | -- |
