@@ -214,7 +214,7 @@ Test
   not reach.
 * The production sequence is: start a run, read MBIST_STAT at once (done must
   be 0), wait, read it (done 1, no fail bit); start an inverted run and read it
-  (done 1, every fail bit set). It takes under 40,000 core cycles with TAP
+  (done 1, every fail bit set). It takes about 42,000 core cycles with TAP
   access, inside the specification's 50,000.
 
 Power
