@@ -6,7 +6,8 @@ requirements and the plan, working concrete cases through it. A second reading
 of the plan and the requirements later added five cases (S1 to S5). Every
 finding below was checked against the plan and the plan fixed, except R16,
 which the requirements leave no fix for. Testbench runs are named by their
-``+test`` argument (see :doc:`plan`, "Verification").
+``+test`` argument (see :doc:`plan`, "Verification"); "partition bench" runs are
+those of the partition's own testbench.
 
 =====  ========  ===========================================================  ===============================================================  ==================================================
 ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by
@@ -44,11 +45,12 @@ R14    medium    A stuck fail-bit synchronizer passed a bad macro.            In
 R15    medium    An entry (up to 176 bits) exceeded the 112-bit payload.      Key and action staged by separate operations.                    ``formats``: 14-byte keys with 8-byte actions
 R16    medium    Keys that differ by a multiple of the CRC polynomial share   None: the requirements fix a CRC hash with per-way seeds.        ``collide``: 41 such keys, the 41st reports FULL
                  a row in every way; more than 40 cannot all be stored.       Listed as a known limit.                                         and every earlier key still hits
-S1     high      The test bypass tapped the mission inputs ahead of the BIST  Bypass word formed from the macro pins after the BIST mux;       scan capture simulation (after stitching); ``bist``
-                 mux, so a stuck mission leg of the mux escaped scan and      the BIST comparator reads after the bypass mux.                  for the comparator path
+S1     high      The test bypass tapped the mission inputs ahead of the BIST  Bypass word formed from the macro pins after the BIST mux;       partition bench ``bypass``; scan capture simulation
+                 mux, so a stuck mission leg of the mux escaped scan and      the BIST comparator reads after the bypass mux.                  (after stitching)
                  BIST.
-S2     medium    March C- with one background misses bridges between bits     Seven backgrounds: solid, then groups of 1, 2, 4, 8, 16 and 32   ``bist``: both runs within 50,000 cycles
-                 that always carry the same value.                            bits (17,920 operations).
+S2     medium    March C- with one background misses bridges between bits     Seven backgrounds: solid, then groups of 1, 2, 4, 8, 16 and 32   partition bench ``cell_faults`` (a bridge found only
+                 that always carry the same value.                            bits (17,920 operations).                                        by the 32-bit background); ``bist``: both runs
+                                                                                                                                               within 50,000 cycles
 S3     medium    The asynchronously asserted core-in-reset flag fed the AHB   Two more ``hclk`` flip-flops before any use; CMD held in wait    ``resets`` (RTL); crossing check after layout
                  response logic directly.                                     states until the core answers or the flag selects ERROR.
 S4     medium    After ``rst_n`` alone, AHB accepted an insert during the     The core itself accepts or refuses each command at its copy,     ``resets``: CMD in the first cycles after ``rst_n``

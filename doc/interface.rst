@@ -454,11 +454,12 @@ Op  Name              Target  Effect
 3   READ_KEY_HI       sel     ``cand_data`` = key bytes 8 to 13 of slot ``bc_slot``, zero from ``klen`` on
 4   READ_ACT          sel     ``cand_data`` = action of slot ``bc_slot`` (``alen`` bytes, zero above)
 5   STAGE_KEY         sel     read the key's row into the holding register; set the header's
-                              format to ``bc_fmt`` and valid bit ``bc_slot``; write the key bytes
+                              format to ``bc_fmt`` and valid bit ``bc_slot`` (the other valid bits
+                              clear when the word held another format); write the key bytes
 6   STAGE_ACT         sel     ``bc_data[63:0]`` is the action; write its bytes into the holding
                               register at the action offset of ``bc_slot``
 7   STAGE_CLEAR       sel     read the key's row into the holding register and clear valid bit
-                              ``bc_slot``
+                              ``bc_slot``; the slot's key bytes are written from ``bc_data`` too
 8   COMMIT            sel     write the holding register to the row it was read from
 9   CLEAR_ROW         all     write zero to row ``bc_data[7:0]``
 10  WRITE_LAYOUT      all     layout ``bc_fmt`` = ``bc_data[LAYOUT_BITS-1:0]``, packed as

@@ -9,7 +9,7 @@ gds = "build/htp_top/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
+model = ["tb/htp_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "htp_way"
