@@ -45,7 +45,20 @@ full sign-off run have not been done.
 
 Figures from runs before a commit are marked so in `runs/`.
 
-Open items are listed in `signoff/pending` as they are found by sign-off runs.
+The checks that CI runs pass at both levels: lock, design, the testbenches
+(twelve top runs and eleven partition runs) and mutants (top 26 of 30 and 19 of
+20 in the last CI-style run; partition 28 of 30 and 17 of 20 with both
+benches), and the partition's and the top's early sign-off. No check has
+failed under them yet, so `signoff/pending` does not exist; the first full
+sign-off run will list its misses there. Known mutant survivors: the scan exit
+lockup pass-through (the testbenches leave `scan_out` alone, since stitching
+changes it), an aligner bit that only key lengths beyond any legal layout reach,
+idle-state logic of the BIST engine, the memory enable held on in idle slots,
+the second stage of the core reset synchronizer losing its reset, and one
+engine wait condition. Coverage reached 98.7% of lines and 97.9% of branches
+in a run outside CI; it joins CI at RTL freeze. The test leg of the AHB clock
+mux has no test yet: a test-mode phase slowed every run of the simulator by 1.6
+to 2.7 times and was taken out, and a small separate bench is the next step.
 
 ## Layout of the repository
 
