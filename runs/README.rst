@@ -27,3 +27,5 @@ top-4     htp_top     18632e8   groute       -101.0     -310      -0.2      10,5
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
 says what differed.
+
+The first complete CI run and its sign-off excerpts are in :doc:`signoff-ci`.

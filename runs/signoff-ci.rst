@@ -1,0 +1,34 @@
+Sign-off in CI: first complete run
+==================================
+
+``.ci/run`` ran in a fresh clone of commit 5db7a17 with an empty home folder and
+passed in 19 min 28 s (eight threads). Excerpts of the sign-off command's output:
+
+Top, lock, design, testbench and mutants::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        17 of 17 items passed, 37 s
+    PASS  mutants      2 of 2 items passed, 556 s
+    SIGNOFF PARTIAL htp_top (not signed off): 4 passed
+
+Partition, with its own bench as an extra bench::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        15 of 15 items passed, 45 s
+    PASS  mutants      2 of 2 items passed, 210 s
+    SIGNOFF PARTIAL htp_way (not signed off): 4 passed
+
+Early sign-off of the globally placed partition and of the top's netlist::
+
+    SIGNOFF PARTIAL htp_way (not signed off): 5 passed
+    SIGNOFF PARTIAL htp_top (not signed off): 4 passed; not applicable: placement
+
+Mutants caught: top 26 of 30 and 19 of 20 in control logic, partition 28 of 30
+and 17 of 20. The survivors are the scan exit lockup pass-through (``scan_out``
+is not checked, since stitching changes it), an aligner bit that only key
+lengths beyond any legal layout reach, a reset synchronizer stage losing its
+reset, one engine wait condition, the memory enable held on in idle slots, and
+idle-state logic of the BIST engine. SIGNOFF PARTIAL is the best verdict these
+partial runs can give; no full sign-off run has been made.
