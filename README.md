@@ -15,6 +15,7 @@ The top after detailed placement (run top-4, commit 18632e8): eight partitions i
 two rows of four, the lower row facing up and the upper row mirrored so that
 both face the spine between them, and the top's logic in channels of at most
 10 um (red) around them. `doc/images/htp_way_placed.png` shows the partition.
+Both pictures are drawn by `scripts/layout_picture.tcl` from the stage's DEF.
 
 ## Status
 
