@@ -48,6 +48,8 @@ ifeq ($(BLOCK),htp_top)
   MACRO_LIBS_typical := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION)/htp_way_typical.lib
   MACRO_LIBS_fast    := $(LIB_DIR)/fakeram_256x64.lib $(PARTITION)/htp_way_fast.lib
   MACRO_VIEWS        := $(PARTITION)/htp_way.lef $(foreach c,slow typical fast,$(PARTITION)/htp_way_$(c).lib)
+  PARTITION_CHAINS   := $(PARTITION)/htp_way.chains
+  export PARTITION
 endif
 
 SLOW_LIB_FILES    := $(call cell_libs,SS) $(MACRO_LIBS_slow)
@@ -88,7 +90,7 @@ FORCE:
 
 # The kit, the macros' views and the SDC helper, hashed once for all stages.
 KIT_FILES = $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(sort $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)) \
-  $(KIT_SCRIPTS)
+  $(KIT_SCRIPTS) $(PARTITION_CHAINS)
 
 $(STAMPS)/kit: FORCE $(if $(MACRO_VIEWS),partition-views)
 	$(call stamp,$(KIT_FILES))
@@ -99,6 +101,8 @@ $(STAMPS)/synth: $(STAMPS)/kit $(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl FORCE
 LAYOUT_SETTINGS := BLOCK DONT_USE_CELLS LAYOUT_VERSION LAYOUT_COMMAND
 
 $(STAMPS)/floorplan: flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
+$(STAMPS)/eco: flow/$(BLOCK)/eco.tcl
+$(STAMPS)/place: flow/lib/stitch.tcl
 $(STAMPS)/abstract: ABSTRACT_SETTINGS = ABSTRACT_SOURCE
 $(STAMPS)/groute: GROUTE_SETTINGS = GROUTE_OVERFLOW_LIMIT
 $(STAMPS)/%: flow/lib/%.tcl $(STAMPS)/kit $(LIB_SCRIPTS) $(LEVEL_SCRIPTS) $(SDC_SOURCES) FORCE
@@ -118,14 +122,18 @@ partition-views:
 
 # STAGES
 # Every stage reads the database of the one before and writes its own, with a DEF beside it.
-.PHONY: synth floorplan scan global place groute abstract early check clean-block
+.PHONY: synth floorplan scan global place cts groute route eco final abstract early check clean-block
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan:      $(BUILD_DIR)/2_scan.odb
 global:    $(BUILD_DIR)/3_global.odb
 place:     $(BUILD_DIR)/4_place.odb
-groute:    $(BUILD_DIR)/5_groute.odb
+cts:       $(BUILD_DIR)/5_cts.odb
+groute:    $(BUILD_DIR)/6_groute.odb
+route:     $(BUILD_DIR)/7_route.odb
+eco:       $(BUILD_DIR)/8_eco.odb
+final:     $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth
 	$(call run_synth)
@@ -145,21 +153,48 @@ $(BUILD_DIR)/3_global.v $(BUILD_DIR)/3_global.def: $(BUILD_DIR)/3_global.odb ;
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_global.odb $(STAMPS)/place
 	$(call run_layout,place)
 
-$(BUILD_DIR)/4_place.def: $(BUILD_DIR)/4_place.odb ;
+$(BUILD_DIR)/4_place.def $(BUILD_DIR)/$(BLOCK).chains: $(BUILD_DIR)/4_place.odb ;
 
-# Global route of the placed layout. The stage fails when the overflow, in tracks over all layers, is
-# above GROUTE_OVERFLOW_LIMIT, after its reports are written.
+# Clock trees and the repair behind them.
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(STAMPS)/cts
+	$(call run_layout,cts)
+
+# Global route of the layout with its clock trees, and repair on the routed estimates. The stage fails
+# when the overflow, in tracks over all layers, is above GROUTE_OVERFLOW_LIMIT, after its reports are
+# written.
 GROUTE_OVERFLOW_LIMIT ?= 0
 
-$(BUILD_DIR)/5_groute.odb: $(BUILD_DIR)/4_place.odb $(STAMPS)/groute
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_cts.odb $(STAMPS)/groute
 	$(call run_layout,groute,GROUTE_OVERFLOW_LIMIT=$(GROUTE_OVERFLOW_LIMIT))
 
-$(BUILD_DIR)/5_groute.def: $(BUILD_DIR)/5_groute.odb ;
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_groute.odb $(STAMPS)/route
+	$(call run_layout,route)
+
+# Rounds of repair on extracted wires, and the level's own edits in flow/BLOCK/eco.tcl.
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(STAMPS)/eco
+	$(call run_layout,eco)
+
+# Fill and the hand-off views: database, DEF, netlist, SDC and SPEF, then the GDS with the cells'
+# own layouts. The macros of the kit have no layout of their own.
+GDS_FILES   = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(firstword $(subst LVT,L,$(subst SLVT,SL,$(vt))))_220121a.gds) \
+  $(if $(filter htp_top,$(BLOCK)),$(PARTITION)/final.gds)
+GDS_EMPTY   = ^fakeram_256x64$$
+KLAYOUT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/8_eco.odb $(STAMPS)/final
+	$(call run_layout,final)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/lib/gds.py $(GDS_FILES)
+	@echo "GDS of $(BLOCK)"
+	@$(PYTHON_EXE) flow/lib/gds.py $< $@.part $(KLAYOUT_LYT) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --gds $(GDS_FILES) --allow-empty '$(GDS_EMPTY)' > $(LOG_DIR)/gds.log 2>&1 || { tail -5 $(LOG_DIR)/gds.log; exit 1; }
+	@mv $@.part $@
 
 # ABSTRACT
 # The partition's LEF and one Liberty view per corner, for the level above. Each corner is written in a
 # session of its own, because a session with several corners gives every view the slow clock-to-output.
-ABSTRACT_SOURCE ?= 4_place
+ABSTRACT_SOURCE ?= final
 ABSTRACT_VIEWS  := $(BUILD_DIR)/$(BLOCK).lef $(foreach c,slow typical fast,$(BUILD_DIR)/$(BLOCK)_$(c).lib)
 export ABSTRACT_SOURCE
 

@@ -244,92 +244,132 @@ if {[llength $exempt_instances]} {
     "[llength $misplaced] scan flip-flops among the instances kept off the chains ($exempt_instances)[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]"
 }
 
-# Follows a chain from a net to the next SI pin, or to a scan output port. Buffers, inverters and lockup
-# latches pass it on; a partition passes it from its scan_in[k] to its scan_out[k] and adds
-# PARTITION_CHAIN_LENGTH flip-flops. A chain without a flip-flop of this level is not stitched.
-proc next_links {net} {
+# The element after a net on a chain: an SI pin, the D pin of a lockup latch, a partition's scan_in pin
+# or a scan_out port, reached through buffers and inverters. A flip-flop's output also feeds its
+# functional loads, so every other pin is passed over, and a chain goes on only where exactly one
+# element is found.
+proc chain_links {net} {
   set found {}
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" && [string match SDF* [$master getName]]} {
-      lappend found [list flop $inst]
-    } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-      lappend found [list partition $inst $bit]
-    } elseif {[regexp {^(BUF|INV|HB|DLL)} [$master getName]]} {
-      lappend found [list pass $inst]
+  set queue [list $net 0]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net inverted]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match scan_in* $pin]} { lappend found [list partition $iterm $inverted] }
+      } elseif {$pin eq "SI" && [string match SDF* $master]} {
+        lappend found [list flop $inst $inverted]
+      } elseif {$pin eq "D" && [string match DLL* $master]} {
+        lappend found [list lockup $inst $inverted]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet] $inverted
+      } elseif {[regexp {^INV} $master]} {
+        lappend queue [[$inst findITerm Y] getNet] [expr {$inverted + 1}]
+      }
     }
   }
   return $found
 }
-proc output_net {inst {pin ""}} {
-  foreach iterm [$inst getITerms] {
-    if {$pin ne "" && [[$iterm getMTerm] getName] ne $pin} continue
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+
+# The tree that clocks a pin in test mode, named as the level's scan_clock_trees writes it: a port or
+# a cell of that list, reached back through buffers and clock gates. Empty for any other clock.
+set clock_trees [expr {[info exists scan_clock_trees] ? $scan_clock_trees : {clk clk}}]
+proc clock_tree {net} {
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    set root ""
+    set inst ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set root [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {$root eq "" && [$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set root [string map {\\ {}} [$inst getName]]
+      }
+    }
+    if {[dict exists $::clock_trees $root]} { return [dict get $::clock_trees $root] }
+    if {$inst eq ""} { return "" }
+    switch -regexp -- [[$inst getMaster] getName] {
+      {^ICG}      { set net [[$inst findITerm CLK] getNet] }
+      {^(BUF|HB)} { set net [[$inst findITerm A] getNet] }
+      default     { return "" }
+    }
   }
-  return NULL
+  return ""
 }
+
+proc plain {object} { string map {\\ {}} [$object getName] }
 
 set chains {}
 set broken {}
-set lockups 0
 set ins [lsort -dictionary [lmap bterm [$db_block getBTerms] {
   expr {[regexp {^scan_in\[\d+\]$} [$bterm getName]] ? [$bterm getName] : [continue]}
 }]]
 foreach port $ins {
   set net [[$db_block findBTerm $port] getNet]
+  set elements {}
   set length 0
-  set crossed 0
+  set own 0
+  set inversions 0
   set end ""
   set seen {}
-  while {$net ne "NULL" && $end eq "" && [llength $seen] < 100000} {
-    set links [lsearch -all -inline -not -index 0 [next_links $net] pass]
-    set passes [lsearch -all -inline -index 0 [next_links $net] pass]
-    if {![llength $links] && [llength $passes] > 1} {
-      # A flip-flop's output may also feed functional buffers: keep the one that leads on to the chain.
-      set passes [lmap pass $passes {
-        set ahead_net [output_net [lindex $pass 1]]
-        if {$ahead_net eq "NULL"} continue
-        set ahead [lsearch -all -inline -not -index 0 [next_links $ahead_net] pass]
-        expr {[llength $ahead] ? $pass : [continue]}
-      }]
-    }
-    if {![llength $links] && [llength $passes] == 1} {
-      set inst [lindex $passes 0 1]
-      if {[string match DLL* [[$inst getMaster] getName]]} { incr lockups }
-      set net [output_net $inst]
-      continue
-    }
+  while {$end eq ""} {
+    set links [expr {$net eq "NULL" ? {} : [chain_links $net]}]
     if {[llength $links] != 1} {
       set end [expr {[llength $links] ? "a fork" : "nothing"}]
       break
     }
-    lassign [lindex $links 0] kind what bit
+    lassign [lindex $links 0] kind object inverted
+    incr inversions $inverted
+    if {$kind eq "partition"} {
+      set inst [$object getInst]
+      regexp {\[(\d+)\]} [[$object getMTerm] getName] -> bit
+      set key [list [plain $inst] $bit]
+    } elseif {$kind ne "port"} {
+      set key [plain $object]
+    }
+    if {$kind ne "port" && [dict exists $seen $key]} {
+      set end "a loop"
+      break
+    }
+    dict set seen $key 1
     switch $kind {
       port {
-        set end $what
+        set end [$object getName]
       }
       flop {
-        if {[dict exists $seen $what]} { set end "a loop"; break }
-        dict set seen $what 1
+        lappend elements [list flop [plain $object] [clock_tree [[$object findITerm CLK] getNet]]]
         incr length
-        set net [output_net $what]
+        incr own
+        incr inversions
+        set net [[$object findITerm QN] getNet]
+      }
+      lockup {
+        lappend elements [list lockup [plain $object] [clock_tree [[$object findITerm CLK] getNet]]]
+        set net [[$object findITerm Q] getNet]
       }
       partition {
-        set net [output_net $what "scan_out\[$bit\]"]
-        incr crossed
+        lappend elements [list partition [plain $inst] $bit]
+        incr length $::env(PARTITION_CHAIN_LENGTH)
+        set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
       }
     }
   }
-  if {!$length} {
+  if {!$own} {
     lappend broken $port
   } else {
-    dict set chains $port [list [expr {$length + $crossed * $::env(PARTITION_CHAIN_LENGTH)}] $end]
+    dict set chains $port [dict create elements $elements length $length own $own inversions $inversions end $end]
   }
 }
 
@@ -341,18 +381,180 @@ if {![dict size $chains]} {
     note chains "$text; chains are not expected yet (CHAINS_EXPECTED=0)"
   }
 } else {
-  set lengths [lmap {port chain} $chains { lindex $chain 0 }]
+  # COUNT AND ENDS
+  set expected [expr {[info exists scan_chains] ? $scan_chains : [llength $ins]}]
+  set wrong [lmap {port chain} $chains {
+    regsub {scan_in} $port scan_out out
+    expr {[dict get $chain end] eq $out ? [continue] : "$port ends at [dict get $chain end]"}
+  }]
+  item chains [expr {[llength $ins] == $expected && ![llength $broken] && ![llength $wrong]}] \
+    "[dict size $chains] of [llength $ins] chains stitched, $expected expected, [llength $wrong] end elsewhere[expr {[llength $broken] ? ", unstitched: [join $broken { }]" : ""}][expr {[llength $wrong] ? ", [lindex $wrong 0]" : ""}]"
+
+  # FLIP-FLOPS ON THE CHAINS
+  set count {}
+  dict for {port chain} $chains {
+    foreach element [dict get $chain elements] {
+      if {[lindex $element 0] eq "flop"} { dict incr count [lindex $element 1] }
+    }
+  }
+  set twice [llength [lmap {name times} $count { expr {$times > 1 ? $name : [continue]} }]]
+  item chain-flops [expr {[dict size $count] == $scan_flops && !$twice}] \
+    "[dict size $count] of $scan_flops scan flip-flops on the chains, $twice on more than one"
+
+  # BALANCE
+  # Partition chains are of equal length, top chains within the specification's 2%, each partition
+  # counting PARTITION_CHAIN_LENGTH flip-flops.
+  set lengths [lmap {port chain} $chains { dict get $chain length }]
+  set owns [lmap {port chain} $chains { dict get $chain own }]
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   set spread [expr {100.0 * ($longest - $shortest) / $longest}]
-  set wrong [lmap {port chain} $chains {
-    regsub {scan_in} $port scan_out expected
-    expr {[lindex $chain 1] eq $expected ? [continue] : "$port ends at [lindex $chain 1]"}
-  }]
-  item chains [expr {![llength $broken] && ![llength $wrong]}] \
-    "[dict size $chains] of [llength $ins] chains stitched, [llength $wrong] end elsewhere[expr {[llength $broken] ? ", unstitched: [join $broken { }]" : ""}][expr {[llength $wrong] ? ", [lindex $wrong 0]" : ""}]"
-  item chain-balance [expr {$spread <= 2.0}] \
-    "$shortest to $longest flip-flops, [format %.1f $spread]% apart, at most 2%; $lockups lockup latches"
+  set crossings [llength [lsearch -all -index 0 [concat {*}[lmap {port chain} $chains { dict get $chain elements }]] partition]]
+  set unknown [expr {$crossings && $::env(PARTITION_CHAIN_LENGTH) == 0}]
+  if {[info exists scan_spread_flops]} {
+    set balanced [expr {$longest - $shortest <= $scan_spread_flops}]
+    set limit "at most $scan_spread_flops apart"
+  } else {
+    set limit_percent [expr {[info exists scan_spread_percent] ? $scan_spread_percent : 2.0}]
+    set balanced [expr {$spread <= $limit_percent}]
+    set limit "[format %.2f $spread]% apart, at most $limit_percent%"
+  }
+  item chain-balance [expr {$balanced && !$unknown}] \
+    "$shortest to $longest flip-flops, $limit; [tcl::mathfunc::min {*}$owns] to [tcl::mathfunc::max {*}$owns] of this level[expr {$crossings ? ", $crossings partition chains of $::env(PARTITION_CHAIN_LENGTH)" : ""}][expr {$unknown ? ", PARTITION_CHAIN_LENGTH not given" : ""}]"
+
+  # LOCKUP LATCHES
+  # A lockup latch stands wherever the clock tree changes between two flip-flops. A partition's chain
+  # leaves it through a lockup latch, which its own check sees, so at the top a partition counts as
+  # one. No stretch before a lockup latch or a port ends on a synchronizer's first stage.
+  set first_stages [expr {[info exists scan_first_stages] ? $scan_first_stages : {}}]
+  set ends {}
+  set latches 0
+  set changes 0
+  set missing {}
+  set strays {}
+  set exits 0
+  set sync_ends {}
+  dict for {port chain} $chains {
+    set tree ""
+    set latched 1
+    set previous ""
+    foreach element [dict get $chain elements] {
+      lassign $element kind name clock
+      if {$kind ne "flop" && $previous ne ""} { lappend ends $previous }
+      switch $kind {
+        partition {
+          set tree ""
+          set latched 1
+        }
+        lockup {
+          incr latches
+          set latched 1
+        }
+        flop {
+          if {$clock eq ""} { lappend strays $name }
+          if {$tree ne "" && $tree ne $clock} {
+            if {$latched} { incr changes } else { lappend missing "$tree to $clock at $name" }
+          }
+          set tree $clock
+          set latched 0
+        }
+      }
+      set previous [expr {$kind eq "flop" ? $name : ""}]
+    }
+    if {$previous ne ""} { lappend ends $previous }
+    if {[lindex [dict get $chain elements] end 0] eq "lockup"} { incr exits }
+  }
+  foreach name $ends {
+    foreach pattern $first_stages {
+      if {[string match $pattern $name]} { lappend sync_ends $name }
+    }
+  }
+  set text "$latches lockup latches, $changes at a change of clock tree between flip-flops, [llength $missing] changes without one"
+  set passed [expr {![llength $missing] && ![llength $strays]}]
+  if {$block eq "htp_way"} {
+    append text ", $exits of [dict size $chains] chains leave through one"
+    set passed [expr {$passed && $exits == [dict size $chains]}]
+  }
+  if {[llength $strays]} { append text ", [llength $strays] flip-flops on no clock tree of the chains, such as [lindex $strays 0]" }
+  if {[llength $missing]} { append text ", such as [lindex $missing 0]" }
+  item lockups $passed $text
+  item chain-ends [expr {![llength $sync_ends]}] \
+    "[llength $sync_ends] synchronizer first stages before a lockup latch or a port[expr {[llength $sync_ends] ? ", such as [lindex $sync_ends 0]" : ""}]"
+
+  # CHAIN FILE
+  # The chain definitions of the hand-off against the layout: chains, elements in order, clocks,
+  # lengths and inversions. Masters are left out, since repair resizes flip-flops after stitching.
+  set chain_file $::env(BUILD_DIR)/$block.chains
+  set faults {}
+  set listed {}
+  if {![file exists $chain_file]} {
+    lappend faults "no file"
+  } else {
+    set input [open $chain_file]
+    set lines [split [read $input] \n]
+    close $input
+    if {![string match "# scan chains of $block, written by *" [lindex $lines 0]]} {
+      lappend faults "first line is not the generator's"
+    }
+    set current ""
+    set number 0
+    foreach line $lines {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string match #* $line]} continue
+      if {[regexp {^chain (\d+) in (\S+) out (\S+) length (\d+) inversions (\d+)$} $line -> index in out length inversions]} {
+        set current "scan_in\[$index\]"
+        if {$in ne $current || $out ne "scan_out\[$index\]"} { lappend faults "line $number names $in and $out" }
+        dict set listed $current [dict create length $length inversions $inversions partitions 0 elements {}]
+        set elements {}
+      } elseif {$current ne "" && [regexp {^(\d+) (flop|lockup) (\S+) (\S+) (\S+)$} $line -> position kind name master clock]} {
+        lappend elements [list $kind $name $clock]
+        dict set listed $current elements $elements
+        if {$position != [llength $elements]} { lappend faults "line $number is out of order" }
+      } elseif {$current ne "" && [regexp {^(\d+) partition (\S+) chain (\d+) length (\d+) inversions (\d+)$} $line -> position name bit length inversions]} {
+        lappend elements [list partition $name $bit]
+        dict set listed $current elements $elements
+        dict set listed $current partitions [expr {[dict get $listed $current partitions] + $inversions}]
+        if {$position != [llength $elements]} { lappend faults "line $number is out of order" }
+        if {$length != $::env(PARTITION_CHAIN_LENGTH)} {
+          lappend faults "line $number gives $name chain $bit $length flip-flops, PARTITION_CHAIN_LENGTH is $::env(PARTITION_CHAIN_LENGTH)"
+        }
+      } elseif {$current ne "" && $line eq "end"} {
+        set current ""
+      } else {
+        lappend faults "line $number is not understood: $line"
+      }
+    }
+    dict for {port chain} $chains {
+      if {![dict exists $listed $port]} {
+        lappend faults "$port is not listed"
+        continue
+      }
+      set entry [dict get $listed $port]
+      if {[dict get $entry elements] ne [dict get $chain elements]} {
+        set at 0
+        foreach mine [dict get $chain elements] theirs [dict get $entry elements] {
+          incr at
+          if {$mine ne $theirs} break
+        }
+        set listed_text [expr {[llength $theirs] ? [join [lrange $theirs 0 1]] : "nothing"}]
+        set layout_text [expr {[llength $mine] ? [join [lrange $mine 0 1]] : "nothing"}]
+        lappend faults "$port differs at position $at ($listed_text listed, $layout_text in the layout)"
+      }
+      if {[dict get $entry length] != [dict get $chain length]} {
+        lappend faults "$port is listed with [dict get $entry length] flip-flops, the layout has [dict get $chain length]"
+      }
+      set inversions [expr {[dict get $chain inversions] + [dict get $entry partitions]}]
+      if {[dict get $entry inversions] != $inversions} {
+        lappend faults "$port is listed with [dict get $entry inversions] inversions, the layout has $inversions"
+      }
+    }
+    foreach port [dict keys $listed] {
+      if {![dict exists $chains $port]} { lappend faults "$port is listed but not stitched" }
+    }
+  }
+  item chain-file [expr {![llength $faults]}] \
+    "$chain_file, [dict size $listed] chains listed, [llength $faults] faults[expr {[llength $faults] ? ": [join [lrange $faults 0 2] {; }]" : ""}]"
 }
 
 # ROUTING LAYERS

@@ -35,6 +35,11 @@ name = "tap"
 sdc = ["constraints/htp_top/tap.sdc"]
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that stitching places where a scan chain passes from the core clock tree to the AHB clock mux's tree"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -77,6 +77,11 @@ modes = ["shift", "tap"]
 output_pct = [0.0, 40.0]
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["g_scan*u_lockup.u_cell"]
+reason = "lockup latches at the exits of the scan chains, where they pass to the top's clock tree"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

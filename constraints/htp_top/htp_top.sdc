@@ -163,9 +163,11 @@ set_max_delay -ignore_clock_latency -from [get_ports trst_n] 20000            ;#
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]                 ;# released through synchronizers
 
 # With test_mode free, rst_n and hresetn also pass the synchronizers' test bypass to the synchronous
-# resets of every register and partition. That path exists only in test, so it gets the test period.
+# resets of every register, clock gate and partition. That path exists only in test, so it gets the
+# test period.
 if {$htp_mode eq "flow"} {
-  set reset_loads [concat [all_registers -data_pins] [get_pins u_way*/rst_n]]
+  set clock_gate_enables [get_pins *u_icg.u_cell/ENA]
+  set reset_loads [concat [all_registers -data_pins] [get_pins u_way*/rst_n] $clock_gate_enables]
   set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_loads 10000   ;# test bypass only
 }
 

@@ -1,2 +1,3 @@
-# The top has no ECO open. A round is a script on the routed database, with its own sign-off
-# configuration, and goes here.
+# ECO ROUNDS
+# Rounds of repair on extracted wires after detailed routing.
+set eco_rounds 2

@@ -73,6 +73,17 @@ set south_pin_layer M5
 set scan_exempt {DFFASRHQN* DFFLQN*}
 set scan_exempt_instances {u_tap.* u_core_reset.* u_ahb_slave.u_hreset_sync.* u_ahb_slave.u_core_reset_sync.*}
 
+# Top chain n is chain n mod 2 of partition u_way(n/2), as the RTL wires it, followed by an equal share
+# of the top's flops. In test mode the AHB slave runs on clk through its clock mux, a tree of its own, so
+# its flops go on as few chains as the shares allow, after the core flops and behind a lockup latch.
+# First stages of synchronizers never end a stretch of a chain, because sign-off's crossing check would
+# then see them drive a latch or a port.
+set scan_chains         16
+set scan_spread_percent 2.0
+set scan_clock_trees    {clk clk u_ahb_clk_mux.u_cell clk/ahb}
+set scan_lockup_cell    DLLx1_ASAP7_75t_L
+set scan_first_stages   {*_sync.meta_q* u_ahb_slave.core_up_meta_q*}
+
 # CONSTRAINT CHECKS
 # The flow's mode leaves test_mode free, so both clocks of the AHB clock mux reach the AHB slave's flops
 # as two exclusive clocks.
@@ -89,3 +100,12 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.65
+
+# TIMING REPAIR
+# Margins in ps over the estimates of each stage. Hold keeps 10 ps against the step from estimated to
+# extracted wires.
+set setup_margin 10
+set hold_margin  10
+# Most hold buffers, in percent of the cells. Scan hops between the channels' flops see most of the
+# top's clock skew, and every one of them needs a buffer or two.
+set hold_buffer_percent 40

@@ -36,7 +36,7 @@ foreach level {lower upper} {
     place_macro -macro_name [$inst getName] -location [list $x [dict get $stack_top $side]] -orientation $orient -exact
     put_pins_on_tracks $inst
     $inst setPlacementStatus FIRM
-    dict set stack_top $side [microns [[$inst getBBox] yMax]]
+    dict set stack_top $side [expr {[microns [[$inst getBBox] yMax]] + $macro_stack_gap}]
   }
 }
 

@@ -20,6 +20,7 @@ set macro_places {
   {east upper MX}
 }
 set macro_halo 1.08
+set macro_stack_gap 0.096                 ;# two M4 pitches between the macros of a stack, whose M4 reaches their edges
 set hold_room  3.0                        ;# band beside the macro inputs kept for hold buffers
 
 proc macro_orients {} {
@@ -43,9 +44,15 @@ set pin_order {
 }
 
 # SCAN
-# Every flop of the partition is on a chain.
+# Every flop of the partition is on one of two chains of equal length, each leaving through the RTL's
+# lockup latch. Every flop is clocked from the clk port.
 set scan_exempt {}
 set scan_exempt_instances {}
+set scan_chains         2
+set scan_spread_flops   1                  ;# longest chain less the shortest
+set scan_clock_trees    {clk clk}          ;# root, port written in the chain file
+set scan_lockup_cell    DLLx1_ASAP7_75t_L
+set scan_first_stages   {}                 ;# the partition has no synchronizer
 
 # CONSTRAINT CHECKS
 # Findings of check_setup that the constraints cause on purpose: kind, object patterns and reason.
@@ -60,3 +67,10 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.60
+
+# TIMING REPAIR
+# Margins in ps over the estimates of each stage. Hold keeps 10 ps against the step from estimated to
+# extracted wires.
+set setup_margin 10
+set hold_margin  10
+set hold_buffer_percent 20               ;# most hold buffers, in percent of the cells

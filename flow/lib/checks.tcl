@@ -151,3 +151,19 @@ proc check_supplies {stage {floorplanning 0}} {
     fail "[llength $faults] supply faults, see $file"
   }
 }
+
+# ROUTING
+# The router's own check of the routed layout, counted from its report of markers.
+proc route_violations {stage} {
+  set file $::build_dir/reports/$stage.drc
+  file delete $file
+  detailed_route -check_only -output_drc $file -verbose 0
+  if {![file exists $file]} { fail "the router's check wrote no report $file" }
+  set count 0
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $in
+  return $count
+}

@@ -9,6 +9,7 @@ set site          asap7sc7p5t
 set tap_cell      TAPCELL_ASAP7_75t_L
 set tie_low_cell  TIELOx1_ASAP7_75t_L
 set tie_low_pin   L
+set filler_cells  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set power_net     VDD
 set ground_net    VSS
 
@@ -55,6 +56,14 @@ proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
   hook wire_values
+}
+
+# Parasitics of the routed wires for the timer. The timer takes them through a SPEF, which stays beside
+# the stage's database.
+proc extract_wires {stage} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build_dir/$stage.spef
+  read_spef $::build_dir/$stage.spef
 }
 
 proc load_stage {stage {corners {slow fast}}} {

@@ -1,10 +1,23 @@
 source flow/lib/common.tcl
-load_stage 4_place
+# The tree is built, so port budgets count from the mean arrival at the registers.
+set clock_tree_built 1
+load_stage 5_cts
 
 # GLOBAL ROUTE
 # A route with overflow is kept, so that its congestion can be reported and looked at. The stage fails
 # below when the overflow is above the level's limit.
-global_route -allow_congestion -congestion_report_file $build_dir/reports/5_groute.congestion.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/reports/6_groute.congestion.rpt
+
+# REPAIR ON ROUTED ESTIMATES
+# Repairs move and add cells, so their nets are routed again at the end of the incremental session.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose -report_file_name $build_dir/reports/6_groute.placement.txt
 
 # OVERFLOW
 # Read from the router's own grid, layer by layer: the tracks that a gcell's wires ask for beyond its
@@ -90,7 +103,7 @@ set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
 set over_pct [expr {100.0 * $over_area / $die_area}]
 
 # REPORTS
-# 5_groute.overflow holds the totals, each layer and the hottest squares, 5_groute.map every square of
+# 6_groute.overflow holds the totals, each layer and the hottest squares, 6_groute.map every square of
 # the map with its capacity and usage by direction and its overflow.
 set hot {}
 foreach bin [array names bin_overflow] {
@@ -100,7 +113,7 @@ foreach bin [array names bin_overflow] {
 }
 set limit $::env(GROUTE_OVERFLOW_LIMIT)
 
-set out [open $build_dir/reports/5_groute.overflow w]
+set out [open $build_dir/reports/6_groute.overflow w]
 puts $out [format "overflow           %.0f tracks" $overflow]
 puts $out [format "over macros        %.0f tracks" $over_macros]
 puts $out [format "over capacity      %.1f%% of the die" $over_pct]
@@ -120,7 +133,7 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $hot] 0 19] {
 }
 close $out
 
-set out [open $build_dir/reports/5_groute.map w]
+set out [open $build_dir/reports/6_groute.map w]
 puts $out [join {x y horizontal_capacity horizontal_usage vertical_capacity vertical_usage overflow} \t]
 foreach bin [lsort -dictionary [array names bin_overflow]] {
   lassign $bin bin_x bin_y
@@ -133,9 +146,10 @@ puts [format "OVERFLOW %.0f tracks, %.0f over macros, %.1f%% of the die over cap
 
 # TIMING ON ROUTED WIRES
 estimate_parasitics -global_routing
-report_stage 5_groute
-save_stage 5_groute
+report_clock_trees 6_groute
+report_stage 6_groute
+save_stage 6_groute
 
 if {$overflow > $limit} {
-  fail "global route overflow of [format %.0f $overflow] tracks is above the limit of $limit, see reports/5_groute.overflow"
+  fail "global route overflow of [format %.0f $overflow] tracks is above the limit of $limit, see reports/6_groute.overflow"
 }

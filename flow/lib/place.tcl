@@ -1,6 +1,9 @@
 source flow/lib/common.tcl
 load_stage 3_global
 
+# SCAN CHAINS
+source flow/lib/stitch.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

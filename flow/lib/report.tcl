@@ -1,4 +1,5 @@
-# Cells and cell area leave out macros and taps. Utilization is cells, taps and macros over the core.
+# Cells and cell area leave out macros, taps and fillers. Utilization is cells, taps and macros over the
+# core.
 proc cell_figures {} {
   set cells 0
   set slvt 0
@@ -7,8 +8,9 @@ proc cell_figures {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set all_area [expr {$all_area + $size}]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     incr cells
     set area [expr {$area + $size}]
     if {[string match *_SL [$master getName]]} { incr slvt }
@@ -54,4 +56,18 @@ proc report_stage {stage} {
   }
   set ::stage $stage
   hook stage_report
+}
+
+# Insertion delay and skew of each clock at every corner loaded, to reports/STAGE.clocks.
+proc report_clock_trees {stage} {
+  set out [open $::build_dir/reports/$stage.clocks w]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $out "CORNER $name"
+    foreach command {report_clock_latency {report_clock_skew -setup} {report_clock_skew -hold}} {
+      tee -variable text -quiet [concat $command -scenes $name -digits 1]
+      puts $out $text
+    }
+  }
+  close $out
 }
