@@ -105,8 +105,9 @@ $(STAMPS)/eco: flow/$(BLOCK)/eco.tcl
 $(STAMPS)/place: flow/lib/stitch.tcl
 $(STAMPS)/abstract: ABSTRACT_SETTINGS = ABSTRACT_SOURCE
 $(STAMPS)/groute: GROUTE_SETTINGS = GROUTE_OVERFLOW_LIMIT
+$(STAMPS)/route $(STAMPS)/eco: ROUTE_SETTINGS = ROUTE_VIOLATION_LIMIT
 $(STAMPS)/%: flow/lib/%.tcl $(STAMPS)/kit $(LIB_SCRIPTS) $(LEVEL_SCRIPTS) $(SDC_SOURCES) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(ABSTRACT_SETTINGS) $(GROUTE_SETTINGS))
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(ABSTRACT_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS))
 
 # The top brings the partition's views up to date first, under a lock on the partition's build folder.
 # Variables given to the top's make on its command line stay with the top: make would pass them on
@@ -167,12 +168,17 @@ GROUTE_OVERFLOW_LIMIT ?= 0
 $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_cts.odb $(STAMPS)/groute
 	$(call run_layout,groute,GROUTE_OVERFLOW_LIMIT=$(GROUTE_OVERFLOW_LIMIT))
 
+# Detailed route. The stage fails when the router's check leaves more markers than
+# ROUTE_VIOLATION_LIMIT, after its reports are written; a first pass through a congested layout may
+# raise the limit to reach sign-off at all.
+ROUTE_VIOLATION_LIMIT ?= 0
+
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_groute.odb $(STAMPS)/route
-	$(call run_layout,route)
+	$(call run_layout,route,ROUTE_VIOLATION_LIMIT=$(ROUTE_VIOLATION_LIMIT))
 
 # Rounds of repair on extracted wires, and the level's own edits in flow/BLOCK/eco.tcl.
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/7_route.odb $(STAMPS)/eco
-	$(call run_layout,eco)
+	$(call run_layout,eco,ROUTE_VIOLATION_LIMIT=$(ROUTE_VIOLATION_LIMIT))
 
 # Fill and the hand-off views: database, DEF, netlist, SDC and SPEF, then the GDS with the cells'
 # own layouts. The macros of the kit have no layout of their own.

@@ -269,9 +269,45 @@ foreach inst $partitions {
   set broadcast($column) [pin_span $inst bc_*]
   set candidates($column) [pin_span $inst cand_*]
 }
+
+# A column's S1 registers drive 126 pins of each of its two partitions. In one fence over the whole pin
+# span, timing-driven placement packed them into a few um at the fence's end nearest K2, and global
+# routing overflowed there by hundreds of tracks. Each register is therefore fenced into one of
+# s1_slices slices of the span, by the place of the pin that it drives, so they spread along the pins.
+proc pin_centres {inst pattern} {
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match $pattern $name]} continue
+    set box [$iterm getBBox]
+    dict set centres $name [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  return $centres
+}
+
 for {set column 0} {$column < 4} {incr column} {
   lassign $broadcast($column) x0 x1
-  fence s1_$column [list $x0 $spine_y0 $x1 $upper_y] [registers [list "u_column\\\[$column\\\].*"]]
+  set pins [pin_centres [lindex $partitions [expr {2 * $column}]] bc_*]
+  set placed {}
+  foreach inst [registers [list "u_column\\\[$column\\\].*"]] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_column\[[0-9]\]\.([a-z]+)_q(\[[0-9]+\])?} $name -> field bit]} {
+      fail "$name is no S1 register"
+    }
+    set pin [expr {$field eq "sel" || $field eq "lookup" ? "bc_$field" : "bc_$field$bit"}]
+    if {![dict exists $pins $pin]} { fail "$name drives no partition pin $pin" }
+    lappend placed [list $inst [dict get $pins $pin]]
+  }
+  set placed [lsort -real -index 1 $placed]
+  set count [llength $placed]
+  set left $x0
+  for {set slice 0} {$slice < $s1_slices} {incr slice} {
+    set members [lrange $placed [expr {$slice * $count / $s1_slices}] [expr {($slice + 1) * $count / $s1_slices - 1}]]
+    set next [lindex $placed [expr {($slice + 1) * $count / $s1_slices}] 1]
+    set right [expr {$slice == $s1_slices - 1 ? $x1 : ([lindex $members end 1] + $next) / 2}]
+    fence s1_${column}_$slice [list $left $spine_y0 $right $upper_y] [lmap pair $members { lindex $pair 0 }]
+    set left $right
+  }
 }
 fence s2 [list [lindex $candidates(1) 0] $spine_y0 [lindex $broadcast(2) 0] $upper_y] [unit_cells {u_cand_merge.s2_*}]
 fence s3 [list [lindex $candidates(3) 0] $spine_y0 [expr {$die_width - $east_column}] $upper_y] [unit_cells {u_cand_merge.s3_*}]

@@ -13,6 +13,7 @@ set spine         9.99                    ;# 37 rows
 set west_column   9.504
 set partition_gap 9.072
 set channel_limit 10.0
+set s1_slices     6                       ;# fences of each column's S1 registers along its pins
 
 # ROOM FOR BUFFERS
 # Port buffers and the buffers that repair and the clock tree add belong to no fence, and a fence keeps

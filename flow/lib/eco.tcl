@@ -34,6 +34,6 @@ check_supplies 8_eco
 report_clock_trees 8_eco
 report_stage 8_eco
 save_stage 8_eco
-if {$violations > 0} {
-  fail "$violations routing violations are left after the ECO, see reports/8_eco.drc"
+if {$violations > $::env(ROUTE_VIOLATION_LIMIT)} {
+  fail "$violations routing violations are left after the ECO, above the limit of $::env(ROUTE_VIOLATION_LIMIT), see reports/8_eco.drc"
 }

@@ -318,6 +318,38 @@ proc walk {flops from to} {
   lrange $path 1 end-1
 }
 
+# Flops behind one clock gate share a branch of the tree, and their clock arrivals lie close together,
+# while the branches of two gates can lie 50 ps apart, which every shift hop between them has to make
+# up in hold buffers. A stretch therefore takes each clock net's flops in one run, the runs in the order
+# of their centres from the stretch's start, and walks each run on its own.
+proc walk_by_clock_net {flops from to} {
+  set runs {}
+  foreach flop $flops {
+    dict lappend runs [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+  }
+  set run_centres [dict map {net members} $runs {
+    list [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex $flop 1 }]] / [llength $members]}] \
+      [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex $flop 2 }]] / [llength $members]}]
+  }]
+  set centres $run_centres
+  set order {}
+  set at $from
+  while {[dict size $centres]} {
+    set best [lindex [lsort -integer -index 1 [lmap {net centre} $centres { list $net [hop $at $centre] }]] 0 0]
+    lappend order $best
+    set at [dict get $centres $best]
+    dict unset centres $best
+  }
+  set path {}
+  set at $from
+  foreach net $order next [lrange $order 1 end] {
+    set goal [expr {$next eq "" ? $to : [dict get $run_centres $next]}]
+    lappend path {*}[walk [dict get $runs $net] $at $goal]
+    set at [centre [lindex $path end]]
+  }
+  return $path
+}
+
 # A synchronizer's first stage never ends a stretch before a lockup latch or a port: the nearest flop
 # that is no first stage takes the end.
 proc settle_end {path} {
@@ -354,7 +386,7 @@ dict for {chain spec} $chains {
         [expr {[tcl::mathop::+ {*}[lmap flop $others { lindex $flop 2 }]] / [llength $others]}]]
     }
     if {[llength $plan]} { lappend plan [list lockup $tree] }
-    set path [settle_end [walk $members $from $to]]
+    set path [settle_end [walk_by_clock_net $members $from $to]]
     foreach inst $path { lappend plan [list flop $inst] }
     set from [centre [lindex $path end]]
   }
