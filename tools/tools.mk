@@ -100,3 +100,9 @@ tools-check:
 	@for tool in $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM4); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done; echo "tools present: $(SYNTH) $(LAYOUT) $(EQUIV) $(SIM4)"
+
+# FLAT TIMING AND LAYOUT FIGURES
+# Warnings of laypnr that the project's own timing scripts (make/layout.mk) do not count against the
+# constraints: nets without parasitics, which those scripts judge on their own, and the pins of a
+# partition's timing view that case analysis ties, which only the top alone has.
+FLAT_BENIGN_WARNINGS := STA-3366 STA-3793
