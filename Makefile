@@ -64,6 +64,7 @@ export BLOCK THREADS BUILD_DIR PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS DONT_USE
 export SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES
 
 include tools/tools.mk
+include make/layout.mk
 
 # CONTENT STAMPS
 # The checkout is laid anew for every session and CI run, so the dates of its files say nothing, while
