@@ -213,6 +213,19 @@ $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(STAMPS)/abstrac
 $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(STAMPS)/abstract
 	$(call run_layout,abstract,CORNER=$* VIEW=lib)
 
+# LAYOUT PICTURE
+# A picture of a stage's DEF for the documents, drawn by OpenROAD without a display.
+PICTURE_STAGE ?= final
+PICTURE_WIDTH ?= 2000
+PICTURE       ?= doc/images/$(BLOCK)_$(PICTURE_STAGE).png
+
+.PHONY: picture
+picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
+	@QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(PICTURE) WIDTH=$(PICTURE_WIDTH) \
+	  LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -exit -no_splash scripts/layout_picture.tcl \
+	  > $(LOG_DIR)/picture.log 2>&1 || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
+	@echo "picture of $< in $(PICTURE)"
+
 # FLOORPLAN CHECK
 # The placed layout and the flow's settings against the floorplan and scan targets. CHECK_STAGE picks
 # the globally placed layout (3_global) or the legalized one (4_place). Chains are judged once the flow

@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chained after synthesis"
+
+# GOALS
+# The outline at RTL freeze (runs/die-area.rst).
+[[goal]]
+figure = "die_area_um2"
+max = 111492.5
