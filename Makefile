@@ -106,7 +106,7 @@ $(STAMPS)/eco: flow/$(BLOCK)/eco.tcl
 $(STAMPS)/place: flow/lib/stitch.tcl
 $(STAMPS)/abstract: ABSTRACT_SETTINGS = ABSTRACT_SOURCE
 $(STAMPS)/groute: GROUTE_SETTINGS = GROUTE_OVERFLOW_LIMIT
-$(STAMPS)/route $(STAMPS)/eco: ROUTE_SETTINGS = ROUTE_VIOLATION_LIMIT
+$(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final: ROUTE_SETTINGS = ROUTE_VIOLATION_LIMIT
 $(STAMPS)/%: flow/lib/%.tcl $(STAMPS)/kit $(LIB_SCRIPTS) $(LEVEL_SCRIPTS) $(SDC_SOURCES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_SETTINGS) $(ABSTRACT_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS))
 
@@ -190,7 +190,7 @@ KLAYOUT_LYT = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/8_eco.odb $(STAMPS)/final
-	$(call run_layout,final)
+	$(call run_layout,final,ROUTE_VIOLATION_LIMIT=$(ROUTE_VIOLATION_LIMIT))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/lib/gds.py $(GDS_FILES)
 	@echo "GDS of $(BLOCK)"

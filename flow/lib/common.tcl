@@ -61,7 +61,9 @@ proc set_wire_values {} {
 # Parasitics of the routed wires for the timer. The timer takes them through a SPEF, which stays beside
 # the stage's database.
 proc extract_wires {stage} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set ::extract_options {}
+  hook extract_options
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::extract_options
   write_spef $::build_dir/$stage.spef
   read_spef $::build_dir/$stage.spef
 }

@@ -11,6 +11,10 @@ report_stage 8_eco.before
 # Each round repairs on extracted wires, legalizes only what moved, destroys the wires of every net
 # whose pins changed and routes them again. The level's eco.tcl may add edits of its own first.
 source flow/$block/eco.tcl
+if {[route_violations 8_eco.before]} {
+  puts "ECO skipped: the routed layout has markers, so its extracted wires are no ground for repair"
+  set eco_rounds 0
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [sta::worst_slack -max -scene slow]
   set hold [sta::worst_slack -min -scene fast]
