@@ -305,6 +305,30 @@ sim-4state: $(SIM_DIR)/stamps/bench
 	  > $(SIM_DIR)/4state.log 2>&1; status=$$?; tail -3 $(SIM_DIR)/4state.log; \
 	  [ $$status -eq 0 ] && $(call bench_verdict,$(SIM_DIR)/4state.log)
 
+# SIGN-OFF
+# Every level from its sources to GDS, sign-off of the partition and then of the top, then the
+# project's own scripts on the final netlists and layouts. Each step runs even when one before it
+# failed, as far as its inputs exist, and the target fails if any step did. It runs outside CI.
+SIGNOFF_STEPS = \
+  "$(MAKE) --no-print-directory final abstract BLOCK=htp_way" \
+  "signoff run signoff/htp_way.toml $(SIGNOFF_FLAGS)" \
+  "$(MAKE) --no-print-directory final BLOCK=htp_top" \
+  "signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS)" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory figures" \
+  "$(MAKE) --no-print-directory scan-sim" \
+  "$(MAKE) --no-print-directory capture-sim" \
+  "$(MAKE) --no-print-directory bist-sim" \
+  "$(MAKE) --no-print-directory xcheck-sim"
+
+.PHONY: signoff
+signoff:
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "SIGNOFF STEP $$step"; start=$$SECONDS; \
+	  if eval "$$step"; then echo "SIGNOFF STEP passed in $$((SECONDS - start)) s: $$step"; \
+	  else failed=$$((failed + 1)); echo "SIGNOFF STEP failed in $$((SECONDS - start)) s: $$step"; fi; \
+	done; echo "make signoff: $$failed steps failed"; exit $$((failed > 0))
+
 # CI
 # Lock, design, testbench and mutants at both levels, then the partition through global placement
 # with its proof and floorplan check, its early sign-off, then the top's synthesis and early sign-off

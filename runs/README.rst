@@ -3,9 +3,11 @@ Runs
 
 One row per layout run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty, hold at the
-fast corner, clocks ideal before the clock tree. Overflow is the global router's
-total; DRC is the detailed router's count. Cells and area leave out macros and
-taps.
+fast corner, clocks ideal before the clock tree and propagated from it on, wires
+estimated before detailed routing and extracted after it. Overflow is the global
+router's total; DRC is the detailed router's count. Cells and area leave out
+macros, taps and fillers. Top-5's final figures come from a layout with routing
+shorts and are no measure of its timing.
 
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 Run       Level       Commit    Stage        WNS (ps)   TNS (ps)  Hold      Overflow   DRC   Area (um2)   Record
@@ -23,6 +25,13 @@ top-3     htp_top     958d43c   groute       -118.9     -9,540    -0.2      12,1
 top-4     htp_top     18632e8   global       +18.2      0         0.0       --         --    4,558        :doc:`top-fourth-place`
 top-4     htp_top     18632e8   place        -15.7      -176      -0.2      --         --    4,610        :doc:`top-fourth-place`
 top-4     htp_top     18632e8   groute       -101.0     -310      -0.2      10,513     --    4,610        :doc:`top-fourth-place`
+way-4     htp_way     e444328   cts          +37.8      0         +7.9      --         --    3,657        :doc:`way-first-route`
+way-4     htp_way     e444328   groute       +49.4      0         +10.2     0          --    3,681        :doc:`way-first-route`
+way-4     htp_way     e444328   final        +56.4      0         +8.8      0          0     3,681        :doc:`way-first-route`
+way-4     htp_way     e444328   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-way-first`
+top-5     htp_top     a627cf7   cts          +22.3      0         +8.4      --         --    5,081        :doc:`top-first-route`
+top-5     htp_top     a627cf7   groute       -367.5     -40,176   -86.6     45,285     --    5,315        :doc:`top-first-route`
+top-5     htp_top     a627cf7   final        -210.7     -4,313    -91.6     45,285     227k  5,315        :doc:`top-first-route`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
