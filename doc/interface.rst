@@ -35,7 +35,8 @@ Port                    Dir    Clock      Function
 ``hresetn``             in     async      AHB reset, active low
 ``ahb_hsel``            in     hclk       slave select
 ``ahb_haddr[11:0]``     in     hclk       byte address
-``ahb_htrans[1:0]``     in     hclk       transfer type
+``ahb_htrans[1:0]``     in     hclk       transfer type; only bit 1 is read, since SEQ and
+                                           NONSEQ are taken alike
 ``ahb_hwrite``          in     hclk       write
 ``ahb_hsize[2:0]``      in     hclk       transfer size; only 3'b010 (word) is accepted
 ``ahb_hwdata[31:0]``    in     hclk       write data
@@ -47,7 +48,8 @@ Port                    Dir    Clock      Function
 ``trst_n``              in     async      TAP reset, active low
 ``tap_tms``             in     tck        test mode select
 ``tap_tdi``             in     tck        test data in
-``tap_tdo``             out    tck (fall) test data out; 0 outside Shift-IR and Shift-DR
+``tap_tdo``             out    tck        test data out, from the falling edge; 0 outside Shift-IR
+                                           and Shift-DR
 ``test_mode``           in     static     1 in scan and TAP test (AHB slave on ``clk``, memory read data bypassed); 0 in mission mode and BIST
 ``scan_en``             in     clk        scan shift enable
 ``scan_in[15:0]``       in     clk        scan chain inputs
@@ -423,7 +425,7 @@ Port                   Dir    Function
 ``bc_slot[2:0]``       in     slot number of the operation
 ``bc_data[111:0]``     in     extracted key, or the operation's payload
 ``cand_hit``           out    a slot matched (lookup or PROBE)
-``cand_slot[SLOT_BITS-1:0]`` out  matching slot; else, for PROBE, the free slot
+``cand_slot[2:0]``      out    matching slot; else, for PROBE, the free slot
 ``cand_row[7:0]``      out    row that was read
 ``cand_data[63:0]``    out    action of the matching slot, or data of a READ operation
 ``cand_free``          out    PROBE: the way has a free slot
