@@ -93,6 +93,15 @@ SIM4 ?= poppy
 
 run_sim4 = $(SIM4) sim --top $(1) --seed 1 --timescale 1ns/1ps --threads $(THREADS) $(2) $(3)
 
+# NETLIST SIMULATION
+# $(call run_netsim,TOP,LIBRARIES,FILES,PLUSARGS,INCLUDE_DIRS,DEFINES) for make/netsim.mk. The cell
+# models are read as libraries, so only the cells in use are compiled, and specify blocks are left
+# out: a netlist runs at zero delay from an unknown start.
+NETSIM_THREADS ?= 2
+
+run_netsim = $(SIM4) sim --top $(1) --seed 1 --timescale 1ns/1ps --threads $(NETSIM_THREADS) -nospecify \
+  $(addprefix -v ,$(2)) $(addprefix -I ,$(5)) $(addprefix +define+,$(6)) $(3) $(4)
+
 # TOOL CHECK
 # CI stops here when a tool of the flow is missing, rather than at the first stage that needs it.
 .PHONY: tools-check
