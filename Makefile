@@ -65,6 +65,7 @@ export SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES
 
 include tools/tools.mk
 include make/layout.mk
+include make/netsim.mk
 
 # CONTENT STAMPS
 # The checkout is laid anew for every session and CI run, so the dates of its files say nothing, while
