@@ -274,7 +274,8 @@ Run              Covers
                  first cycle after each, layouts and formats cleared by ``rst_n``
 ``ahb``          error responses, IDLE transfers, argument read-back
 ``bist``         every TAP transition, IDCODE, BYPASS, both BIST runs and the
-                 early status read, lookups missing during BIST
+                 early status read, lookups missing during BIST, a run with a
+                 coupling fault planted in every macro
 ``commands``     delete, clear, NOT_FOUND, updates in a way and in the stash
 ``collide``      keys with equal CRCs, the insert after the last that fits
 ``random``       random mixes under two seeds
@@ -286,3 +287,14 @@ macros read in every cycle; it gives the activity for power.
 The partition is tested where it stands by the top's testbench, and at its own
 ports by ``tb/htp_way_tb.sv``, which also plants memory faults through the
 project's model of the macro to show that the BIST finds them.
+
+Test mode has a bench of its own (``tb/htp_testmode_tb.sv``, one run), because
+driving ``test_mode`` in the main bench slowed every run. It checks that the AHB
+slave answers on ``clk`` with ``hclk`` stopped in test mode and on ``hclk`` with
+``clk`` stopped outside it, and that it stays still on the other clock. It then
+shifts a random stream through all sixteen scan chains. Before stitching each
+chain is its exit latch alone, and a stitched chain must repeat the stream after
+a fixed number of shifts, up to 4,096. The partition bench's ``bypass`` run
+ends with the same flush of its two chains. Sign-off's coverage and mutant
+checks run both of these extra benches, while its bench check runs the main
+bench only.
