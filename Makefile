@@ -331,23 +331,35 @@ signoff:
 	done; echo "make signoff: $$failed steps failed"; exit $$((failed > 0))
 
 # CI
-# Lock, design, testbench and mutants at both levels, then the partition through global placement
-# with its proof and floorplan check, its early sign-off, then the top's synthesis and early sign-off
-# on that netlist. The first failure stops the rest.
-WAY_BUILD ?= build/htp_way
-TOP_BUILD ?= build/htp_top
+# Three lines of work side by side, each on CI_THREADS threads: sign-off's lock, design, testbench,
+# coverage and mutant checks of the top, the same of the partition, and the flow: the partition
+# through global placement with its proof and floorplan check and its early sign-off, then the top's
+# synthesis (which builds the partition's views) and its early sign-off on that netlist. Within a
+# line the first failure stops the rest; ci fails if any line does.
+WAY_BUILD  ?= build/htp_way
+TOP_BUILD  ?= build/htp_top
+CI_THREADS ?= 4
 
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF   = signoff run signoff/$(1).toml -j $(CI_THREADS) --only $(CI_FUNCTION) --out build/signoff/$(1).function
 
 ci_step = @echo "CI $(1)"; start=$$SECONDS; $(1) && echo "CI done in $$((SECONDS - start)) s: $(1)"
 
-.PHONY: ci
+.PHONY: ci ci-function-htp_top ci-function-htp_way ci-flow
 ci:
-	$(call ci_step,signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS) --only $(CI_FUNCTION) --out build/signoff/htp_top.function)
-	$(call ci_step,signoff run signoff/htp_way.toml $(SIGNOFF_FLAGS) --only $(CI_FUNCTION) --out build/signoff/htp_way.function)
-	$(call ci_step,$(MAKE) --no-print-directory global equiv check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD))
-	$(call ci_step,$(MAKE) --no-print-directory early BLOCK=htp_way BUILD_DIR=$(WAY_BUILD))
-	$(call ci_step,$(MAKE) --no-print-directory synth BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD))
+	@start=$$SECONDS; $(MAKE) --no-print-directory -j 3 --output-sync=target \
+	  ci-function-htp_top ci-function-htp_way ci-flow; status=$$?; \
+	  echo "ci: $$([ $$status -eq 0 ] && echo passed || echo failed) in $$((SECONDS - start)) s"; exit $$status
+
+ci-function-htp_top:
+	$(call ci_step,$(call CI_SIGNOFF,htp_top))
+
+ci-function-htp_way:
+	$(call ci_step,$(call CI_SIGNOFF,htp_way))
+
+ci-flow:
+	$(call ci_step,$(MAKE) --no-print-directory global equiv check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) --no-print-directory early BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) SIGNOFF_FLAGS="-j $(CI_THREADS)")
+	$(call ci_step,$(MAKE) --no-print-directory synth BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) THREADS=$(CI_THREADS))
 	@test -f signoff/htp_top.toml || { echo "CI signoff/htp_top.toml is missing"; exit 1; }
-	$(call ci_step,signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS) --early $(TOP_BUILD)/synth.v)
-	@echo "ci: 6 passed, 0 failed"
+	$(call ci_step,signoff run signoff/htp_top.toml -j $(CI_THREADS) --early $(TOP_BUILD)/synth.v)
