@@ -104,7 +104,8 @@ LAYOUT_SETTINGS := BLOCK DONT_USE_CELLS LAYOUT_VERSION LAYOUT_COMMAND
 
 $(STAMPS)/floorplan: flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
 $(STAMPS)/eco: flow/$(BLOCK)/eco.tcl
-$(STAMPS)/place: flow/lib/stitch.tcl
+$(STAMPS)/place: flow/lib/stitch.tcl flow/lib/chains.tcl
+$(STAMPS)/final: flow/lib/chains.tcl
 $(STAMPS)/abstract: ABSTRACT_SETTINGS = ABSTRACT_SOURCE
 $(STAMPS)/groute: GROUTE_SETTINGS = GROUTE_OVERFLOW_LIMIT
 $(STAMPS)/route $(STAMPS)/eco $(STAMPS)/final: ROUTE_SETTINGS = ROUTE_VIOLATION_LIMIT

@@ -61,6 +61,21 @@ their views block; that is the overflow over partitions (x = 340 to 365 um over
 six slices along their pins took the worst 5 um square from 471 to 402 tracks at
 column 3 but did not change the total.
 
+Two changes were tried from the same commit and judged at global route; neither
+was kept:
+
+======================================================  =========  ===============
+Change                                                  Overflow   Over partitions
+======================================================  =========  ===============
+none (top-5)                                            45,285     25,866
+no non-default rule on the clock tree's upper levels    58,705     43,191
+S2 and S3 fences holding their registers alone, so      66,784     51,398
+that the candidate merge could spread along the spine
+======================================================  =========  ===============
+
+The clock wires' double spacing is not what fills the channels. Letting the merge
+logic out of its fences spread it over the spine and made the crowding worse.
+
 Detailed route
 --------------
 

@@ -9,6 +9,10 @@ global_connect
 check_placement -verbose -report_file_name $build_dir/reports/final.placement.txt
 check_supplies final
 
+# CHAIN FILE
+source flow/lib/chains.tcl
+retrace_chain_file $build_dir/$block.chains
+
 # HAND-OFF
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/final.odb.part

@@ -10,11 +10,8 @@ foreach name {scan_chains scan_clock_trees scan_lockup_cell scan_first_stages} {
   if {![info exists $name]} { fail "flow/$block/setup.tcl does not set $name" }
 }
 set lockup_master [$db findMaster $scan_lockup_cell]
+source flow/lib/chains.tcl
 if {$lockup_master eq "NULL"} { fail "no lockup cell $scan_lockup_cell" }
-
-proc plain_name {object} {
-  string map {\\ {}} [$object getName]
-}
 
 proc matches {name patterns} {
   foreach pattern $patterns {
@@ -450,43 +447,7 @@ odb::dbNet_destroy $tie_net
 foreach inst $tie_cells { odb::dbInst_destroy $inst }
 
 # TRACE
-# The chains as the database now holds them, from scan_in[n] to scan_out[n]. The next element after a
-# net is an SI, a lockup latch, a partition's scan_in pin or a scan_out port, reached through buffers and
-# inverters, and there must be exactly one.
-proc chain_links {net} {
-  set found {}
-  set queue [list $net 0]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net inverted]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-        lappend found [list port $bterm $inverted]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[[$inst getMaster] isBlock]} {
-        if {[string match scan_in* $pin]} { lappend found [list partition $iterm $inverted] }
-      } elseif {$pin eq "SI"} {
-        lappend found [list flop $inst $inverted]
-      } elseif {$pin eq "D" && [string match DLL* $master]} {
-        lappend found [list lockup $inst $inverted]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        lappend queue [[$inst findITerm Y] getNet] $inverted
-      } elseif {[regexp {^INV} $master]} {
-        lappend queue [[$inst findITerm Y] getNet] [expr {$inverted + 1}]
-      }
-    }
-  }
-  return $found
-}
-
+# The chains as the database now holds them, from scan_in[n] to scan_out[n] (chain_links in chains.tcl).
 set traced {}
 set on_chains {}
 dict for {chain spec} $chains {
