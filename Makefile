@@ -311,10 +311,16 @@ sim-4state: $(SIM_DIR)/stamps/bench
 # Every level from its sources to GDS, sign-off of the partition and then of the top, then the
 # project's own scripts on the final netlists and layouts. Each step runs even when one before it
 # failed, as far as its inputs exist, and the target fails if any step did. It runs outside CI.
+# TOP_GROUTE_OVERFLOW_LIMIT and TOP_ROUTE_VIOLATION_LIMIT let a first pass take the top through a
+# congested route to sign-off; the partition always keeps the limits at 0.
+TOP_GROUTE_OVERFLOW_LIMIT ?= 0
+TOP_ROUTE_VIOLATION_LIMIT ?= 0
+
 SIGNOFF_STEPS = \
-  "$(MAKE) --no-print-directory final abstract BLOCK=htp_way" \
+  "$(MAKE) --no-print-directory final abstract BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) GROUTE_OVERFLOW_LIMIT=0 ROUTE_VIOLATION_LIMIT=0" \
   "signoff run signoff/htp_way.toml $(SIGNOFF_FLAGS)" \
-  "$(MAKE) --no-print-directory final BLOCK=htp_top" \
+  "$(MAKE) --no-print-directory final BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) \
+    GROUTE_OVERFLOW_LIMIT=$(TOP_GROUTE_OVERFLOW_LIMIT) ROUTE_VIOLATION_LIMIT=$(TOP_ROUTE_VIOLATION_LIMIT)" \
   "signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory figures" \
