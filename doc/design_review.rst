@@ -58,3 +58,29 @@ S4     medium    After ``rst_n`` alone, AHB accepted an insert during the     Th
 S5     medium    An insert whose eight words all hold another format had no   Specified: the entry goes straight to the stash and the insert   ``stash``
                  defined outcome.                                             succeeds; FULL only when the stash is full.
 =====  ========  ===========================================================  ===============================================================  ==================================================
+
+Runs on the layout
+------------------
+
+The findings whose test needs a layout were run on the first pass to GDS (partition
+way-4, top top-5; see ``runs/``):
+
+* R6: the south strip was 79% full and the west column held K1, K1b's copy and K2 at
+  placement (``make figures``). The top's channels as a whole did not route: global
+  routing overflows by 45,285 tracks, so R6's fix holds for placement only, and the
+  channels are open again.
+* R7: the broadcast runs east once, but the spine between columns 2 and 3 still
+  overflows; the key to column 3, the S2 result and the candidates of ways 4 and 5
+  share it (``runs/top-first-route.rst``). Open.
+* R8: the partition's static drop is 0.40%, under its 0.5%. The top's was not
+  judged, since its layout has shorts.
+* R9: ``slack`` and ``sdc`` pass in ``tap`` in the partition. The top was not timed.
+* R10, R11 and S1: ``make capture-sim`` shifts a state into the partition's chains,
+  gives one capture edge and shifts it out. Behind a clock gate whose enable is 0 the
+  register keeps its shifted value, and behind an open one it takes its input, so a
+  stuck enable shows; the bypass words of both legs of the SRAM's BIST mux reach the
+  registers behind them. 826 flops match. With the gate's test enable moved to
+  ``test_mode`` it fails on 164 of them.
+* R14: ``make bist-sim`` runs both BIST runs and the early status read in the final
+  netlists in 41,909 cycles.
+* S3: the top's ``crossings`` check passes with the handshake's synchronizers listed.
