@@ -298,3 +298,23 @@ a fixed number of shifts, up to 4,096. The partition bench's ``bypass`` run
 ends with the same flush of its two chains. Sign-off's coverage and mutant
 checks run both of these extra benches, while its bench check runs the main
 bench only.
+
+The netlists are checked by benches of their own (``make scan-sim``,
+``capture-sim``, ``bist-sim`` and ``xcheck-sim``), which run in the four-state
+simulator with the kit's cell models: a flush of every chain against the chain
+files, one capture edge through clock gates and the SRAM test bypass, the
+``bist`` test of the main bench, and a check that no control output is unknown
+after the resets with every flop starting unknown.
+
+Some mutants survive every bench because nothing at the ports can tell them from
+the design:
+
+* the core reset synchronizer's second stage without its reset, which asserts
+  the core reset one edge later; every register it drives resets synchronously,
+  and the sweep after reset clears what that edge may have written;
+* one aligner bit that only a slot-5 key offset of 12 to 15 with a key of 11 or
+  more bytes reaches, which the layout rules forbid at six slots;
+* one term of the engine's wait condition, which raises the read-data capture one
+  cycle before any result can arrive;
+* the memory enable held on in idle slots, whose read data nothing uses;
+* BIST engine logic that changes only while the engine is idle.
