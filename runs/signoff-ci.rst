@@ -32,3 +32,24 @@ lengths beyond any legal layout reach, a reset synchronizer stage losing its
 reset, one engine wait condition, the memory enable held on in idle slots, and
 idle-state logic of the BIST engine. SIGNOFF PARTIAL is the best verdict these
 partial runs can give; no full sign-off run has been made.
+
+Coverage in CI, three lines side by side
+----------------------------------------
+
+From commit 85430b8 CI runs coverage too, and its three lines (each level's
+lock, design, testbench, coverage and mutant checks, and the flow) run side by
+side on four threads each. ``.ci/run`` in a fresh clone of that commit with an
+empty home folder passed in 17 min 26 s, while a layout run used eight more
+threads of the machine. Its step lines, with the command lines shortened::
+
+    CI done in 567 s: signoff run signoff/htp_way.toml -j 4 --only lock,design,bench,coverage,mutants
+    CI done in 1046 s: signoff run signoff/htp_top.toml -j 4 --only lock,design,bench,coverage,mutants
+    CI done in 54 s: make global equiv check BLOCK=htp_way
+    CI done in 323 s: make early BLOCK=htp_way
+    CI done in 189 s: make synth BLOCK=htp_top
+    CI done in 203 s: signoff run signoff/htp_top.toml -j 4 --early build/htp_top/synth.v
+    ci: passed in 1046 s
+
+The top's line is the longest, and its mutant check takes 1,043 s of it. The
+top's synthesis now builds the partition to its routed views first, since the
+top reads the partition by the views of its final layout.
