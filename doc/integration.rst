@@ -52,6 +52,18 @@ Software rules
 * Choose a different seed and different bit selects for every way, so the ways
   spread keys differently.
 
+Hand-off views
+--------------
+
+``make final`` writes for each level the GDS, the DEF, the scan-inserted netlist,
+the SDC and the SPEF of the routed layout; ``make abstract`` writes the partition's
+LEF and one Liberty view for each corner. Each view is written in a session of
+its own corner, from the partition's constraints without their driving cells,
+so that no driver's delay is counted into its arcs. The views carry the
+partition's clock insertion delay (about 170 ps at the slow corner), and the top's
+clock tree reaches the partitions' ``clk`` pins about that much earlier than its own
+registers.
+
 Index width
 -----------
 
@@ -64,8 +76,14 @@ Production test
 ---------------
 
 * Scan: sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at
-  100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` high. Chain definitions
-  are handed over with the scan-inserted netlist.
+  100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` high. Chain n runs through
+  chain ``n mod 2`` of partition ``u_way(n/2)`` (1,697 flops, ending in a lockup
+  latch) and then 474 or 475 of the top's flops, 2,171 or 2,172 in all; one
+  chain enters the AHB slave's flops behind a lockup latch. The chain definitions
+  (``htp_top.chains`` and ``htp_way.chains``, written by the flow and traced again
+  in the final layout) give every element in order, each chain's length and its
+  number of inversions: a bit appears at ``scan_out[n]`` after ``length`` edges,
+  inverted when the count is odd.
 * Memory BIST from the TAP: shift MBIST_CTRL with start set, read MBIST_STAT at
   once (done 0), then after 19,000 ``clk`` cycles or more (done 1, no fail bit),
   then repeat with invert set (done 1, every fail bit set). A failing macro is
