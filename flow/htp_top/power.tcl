@@ -34,7 +34,7 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_gap -pitc
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_gap -pitch $pair_pitch -offset $m9_offset \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
