@@ -9,69 +9,97 @@ keeps an eight-entry stash, runs the cuckoo insert engine behind an AHB-Lite
 slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 1149.1 TAP.
 
-![The top after detailed placement](doc/images/htp_top_placed.png)
+![The top after routing](doc/images/htp_top_final.png)
 
-The top after detailed placement (run top-4, commit 18632e8): eight partitions in
-two rows of four, the lower row facing up and the upper row mirrored so that
-both face the spine between them, and the top's logic in channels of at most
-10 um (red) around them. `doc/images/htp_way_placed.png` shows the partition.
-Both pictures are drawn by `scripts/layout_picture.tcl` from the stage's DEF.
+The top after detailed routing (run top-5, commit a627cf7): eight partitions in two
+rows of four, the lower row facing up and the upper row mirrored so that both face
+the spine between them, the top's logic in channels of at most 10 um around them,
+its M7 wires (pink) crossing the partitions north to south, and the M8 and M9
+straps and bumps over everything. `doc/images/htp_way_final.png` shows the routed
+partition. `make picture` draws both from the final DEF.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and passes its testbench;
-the partition is placed at full size and meets the clock at placement; the top
-is placed at full size within 2% of the clock, and its global route still
-overflows by 10,513 tracks (2.1% of the die) and misses the clock by 101 ps on
-the broadcast's longest hop. Clock trees, routing, scan stitching, GDS and a
-full sign-off run have not been done.
+The design is **not signed off**. The partition `htp_way` is: it went from RTL to
+GDS and passed every check of a full sign-off run (`SIGNOFF PASS htp_way`, layout
+way-4, at commit e444328 and again in the `make signoff` order at commit 85430b8).
+The top `htp_top` went through its clock trees and both routing steps to a GDS,
+but its channels are too crowded to route: global routing overflows by 45,285
+tracks (8.2% of the die), and the detailed router leaves 227,527 shorts and other
+markers. Its first full sign-off run (commit 85430b8) therefore fails on routing,
+LVS, DRC and every check that needs parasitics, and passes 16 others; each miss
+stands in `signoff/pending` with its figure. The cause and the next steps are in
+`runs/top-first-route.rst`, the sign-off excerpts in `runs/signoff-way-first.rst`
+and `runs/signoff-top-first.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | worst slack +47.9 ps at placement, ideal clocks | way-3, c81f71c |
-| Clock, top | 943 ps | -15.7 ps after detailed placement, -101.0 ps at global route, ideal clocks | top-4, 18632e8 |
-| Top global route | no overflow | 10,513 (2.1% of the die over capacity) | top-4, 18632e8 |
-| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload`, 3c8be77 |
-| Lookup rate, sustained | one per cycle | 100.0% over 2,400 cycles | bench `workload`, 3c8be77 |
-| Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,227 (SLOTS = 6) | sizing, c81f71c |
-| Top cells of its own | planned 18,000, at most 36,000 | 26,347 placed | top-4, 18632e8 |
-| SLVT share | at most 35% | 2.9% partition, 0.9% top (placed) | way-3, top-4 |
-| Partition utilization at start | 54% | 54.5% | way-3, c81f71c |
-| Outline | 3:1 rectangle | 578.34 x 192.78 um | floorplan, c81f71c |
-| Top channels | at most 10 um | 9.07 to 9.99 um | floorplan, c81f71c |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 (RTL) | bench `bist`, 3c8be77 |
-| Static IR drop | 2.5% top, 0.5% partition | not run | -- |
-| Hold at FF, DRC, LVS, antennas | clean | not run | -- |
-| Scan chains balanced within 2% | 16 chains | not stitched yet | -- |
+| Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | +68.9 ps setup, +10.0 ps hold at FF, extracted | sign-off of way-4, e444328 |
+| Clock, top | 943 ps | +22.3 ps after the clock tree; -367.5 ps on global routes; not timed on the routed layout | top-5, a627cf7 |
+| Top global route | no overflow | 45,285 tracks (8.2% of the die over capacity) | top-5, a627cf7 |
+| Routing markers, partition / top | none | 0 / 227,527 | way-4 / top-5 |
+| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` (RTL and final netlists) |
+| Lookup rate, sustained | one per cycle | 100.0% | bench `workload` |
+| Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,223 (SLOTS = 6) | sign-off of way-4 |
+| Top cells of its own | planned 18,000, at most 36,000 | 19,295 synthesized; 33,536 placed after repair | sign-off of top-5, 85430b8 |
+| SLVT share | at most 35% | 0.78% partition, 6.68% top, 1.58% of the block | `make figures`, 85430b8 |
+| Partition utilization at start | 54% | 54.5% at the floorplan, 59.1% routed | way-4 |
+| Outline | 3:1 rectangle | 578.34 x 192.78 um (111,492 um2) | `runs/die-area.rst` |
+| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, 85430b8 |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, 85430b8 |
+| Static IR drop | 2.5% top, 0.5% partition | 0.40% partition; top not judged | sign-off of way-4 |
+| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-5; `make scan-sim`, 85430b8 |
+| DRC and LVS | no error class beyond a stock block's | partition clean; top fails (routing shorts, and grid vias mended since) | sign-off, 85430b8 |
 
 Figures from runs before a commit are marked so in `runs/`.
 
-The checks that CI runs pass at both levels: lock, design, the testbenches
-(twelve top runs and eleven partition runs) and mutants (top 26 of 30 and 19 of
-20 in the last CI-style run; partition 28 of 30 and 17 of 20 with both
-benches), and the partition's and the top's early sign-off. No check has
-failed under them yet, so `signoff/pending` does not exist; the first full
-sign-off run will list its misses there. Known mutant survivors: the scan exit
-lockup pass-through (the testbenches leave `scan_out` alone, since stitching
-changes it), an aligner bit that only key lengths beyond any legal layout reach,
-idle-state logic of the BIST engine, the memory enable held on in idle slots,
-the second stage of the core reset synchronizer losing its reset, and one
-engine wait condition. Coverage reached 98.7% of lines and 97.9% of branches
-in a run outside CI; it joins CI at RTL freeze. The test leg of the AHB clock
-mux has no test yet: a test-mode phase slowed every run of the simulator by 1.6
-to 2.7 times and was taken out, and a small separate bench is the next step.
+Closed at the partition: every sign-off check, including its crossings, power,
+IR drop, DRC and LVS (traced, since the kit has no LVS deck), and its own
+benches. The project's own scripts pass on the final netlists of both levels:
+scan shift through all sixteen chains (2,172 cycles at the top), scan capture
+through clock gates and the SRAM test bypass (826 flops), memory BIST (41,909
+cycles) and the four-state check that no control output is unknown after reset.
+
+Open:
+
+- The top's routing. The spine and the south strip carry more east-west wires
+  than 10 um hold, and the router lays the rest over the partitions, which they
+  block. The candidate merge and the engine's and stash's buses need to be
+  rearranged; that is an RTL and floorplan change.
+- RTL freeze is declared for the partition only (below). The top's RTL stays
+  open for the change that its routing calls for.
+- Flat timing across the hierarchy runs but fails, since the top's parasitics
+  come from a layout with shorts. Within the partitions it agrees with sign-off
+  (+66.5 ps against +68.9 ps setup, +10.0 ps hold), and the partition's pins have
+  +72.7 ps setup and +3.1 ps hold flat. The clock and latency figures of
+  `make figures` wait for the same parasitics.
+- Mutants: the partition's own bench alone catches 76.7% of the draw, under the
+  85% that binds at a release; with the top's bench, which reaches every copy, it
+  catches 29 of 30. Survivors that no bench can catch by the specification are
+  explained in `doc/plan.rst`, "Verification".
+- The SRAM model has a typical timing view only, and its Liberty power (6 mW a
+  macro) stands in for the specification's 3 mW, so power, IR drop and paths
+  through the macros are estimates.
+
+## RTL freeze
+
+The partition's RTL (`htp_way` and the units and wrappers it instantiates) is
+frozen at commit 85430b8. Coverage runs in CI at both levels from then on:
+lines 99.6% and branches 99.1% in the partition, 98.8% and 98.4% at the top. A
+change to the partition's RTL now goes through an ECO.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `htp_pkg.sv` holds the sizes |
-| `tb/` | testbench, reference model, behavioural model of the SRAM macro and of the kit cells the RTL instantiates |
+| `tb/` | testbenches (top, partition, test mode, netlist scan, capture and unknowns), reference model, behavioural model of the SRAM macro and of the kit cells the RTL instantiates |
 | `doc/` | the specification (`plan.rst`), interface, floorplan, integration notes and design review |
 | `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`, `tap`) and the flow's own |
 | `flow/` | the layout flow: a small Tcl library and each level's setup, floorplan, power, clock and ECO files |
 | `tools/` | the command lines of synthesis, place and route, simulation and equivalence, the synthesis script, hooks and tool notes |
-| `scripts/` | the floorplan and scan target checker and the layout picture script |
+| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, layout figures, chain files for the netlist benches, cell models for netlist runs, and the layout picture |
+| `make/` | make rules of the flat timing, layout figures and netlist simulations |
 | `signoff/` | sign-off configuration of each level, the specification's limits and the open items |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 
@@ -81,16 +109,26 @@ The test command, which CI runs:
 
     make ci
 
-It runs sign-off's lock, design, testbench and mutant checks at both levels,
-the partition through global placement with its equivalence proof and
-floorplan check, the early sign-off of the partition, and the top's synthesis
-with its early sign-off. Other targets:
+It runs sign-off's lock, design, testbench, coverage and mutant checks of each
+level, and the partition through global placement with its equivalence proof,
+floorplan check and early sign-off, then the top's synthesis (which builds the
+partition to its views) with its early sign-off; the three lines run side by
+side. Other targets:
 
-    make sim                      # every testbench run in the simulator
-    make sim-4state               # one run in the four-state simulator
-    make place BLOCK=htp_way      # synthesis to detailed placement of a level
+    make final BLOCK=htp_way      # a level from RTL to GDS and its hand-off views
     make abstract BLOCK=htp_way   # the partition's LEF and timing views for the top
+    make signoff                  # both levels to GDS, both sign-off runs, the own scripts
+    make flat-timing              # the top and eight partitions timed flat, every mode
+    make figures                  # SLVT share, utilization, channels, clocks, latency
+    make scan-sim capture-sim     # scan shift and capture in the final netlists
+    make bist-sim xcheck-sim      # memory BIST, and unknowns after reset, in the final netlists
+    make sim                      # every testbench run in the simulator
     make check BLOCK=htp_way      # floorplan and scan targets of a placed level
+    make picture BLOCK=htp_top    # a picture of a level's final DEF
+
+Until the top's route closes, a pass through it to sign-off needs the limits
+raised: `make signoff TOP_GROUTE_OVERFLOW_LIMIT=1000000
+TOP_ROUTE_VIOLATION_LIMIT=1000000`.
 
 `flow/README.rst` describes the flow and its results, and `tools/README.rst`
 which tool runs each step and their versions.
@@ -100,5 +138,6 @@ which tool runs each step and their versions.
 - `signoff` (version 1.6d), the project's sign-off, which judges every level.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`.
-- Verilator, OpenROAD with its GUI library (layout pictures), Yosys, and the
-  ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- Verilator, OpenROAD with its GUI library (layout pictures), Yosys, KLayout's
+  Python module (the GDS merge, `$PYTHON_EXE`), and the ASAP7 platform of
+  OpenROAD-flow-scripts in `$FLOW_HOME`.
