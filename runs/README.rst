@@ -32,7 +32,7 @@ way-4     htp_way     e444328   sign-off     +68.9      0         +10.0     --  
 top-5     htp_top     a627cf7   cts          +22.3      0         +8.4      --         --    5,081        :doc:`top-first-route`
 top-5     htp_top     a627cf7   groute       -367.5     -40,176   -86.6     45,285     --    5,315        :doc:`top-first-route`
 top-5     htp_top     a627cf7   final        -210.7     -4,313    -91.6     45,285     227k  5,315        :doc:`top-first-route`
-way-4     htp_way     85430b8   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-first`
+way-4     htp_way     e34c55a   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-first`
 top-5     htp_top     85430b8   sign-off     --         --        --        45,285     89k   5,315        :doc:`signoff-top-first`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 

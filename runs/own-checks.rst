@@ -5,7 +5,7 @@ Sign-off does not time the levels flat, follow scan chains, simulate the final
 netlists or measure some of the specification's targets. The project's own
 scripts do, each run by make and each seen to fail on a bad input before it was
 trusted. The figures below come from the final layouts of way-4 and top-5 at
-commit 85430b8 (``make signoff`` order, with the top's limits raised).
+commit 85430b8, run after the top's sign-off in the order of ``make signoff``.
 
 Netlist simulations
 -------------------

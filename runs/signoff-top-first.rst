@@ -2,9 +2,12 @@ Top sign-off: first full run
 ============================
 
 ``signoff run signoff/htp_top.toml -j 8`` on the checkout of commit 85430b8, with
-the top's layout of top-5 (:doc:`top-first-route`) and the partition's of way-4,
-whose own full run in the same pass (``make signoff`` order) passed again with
-every figure within 2% of ``runs/signoff.csv``. The top's run took 79 minutes,
+the top's layout of top-5 (:doc:`top-first-route`) and the partition's of way-4.
+The pass began as ``make signoff`` at commit e34c55a, whose partition step and full
+sign-off run passed again with every figure within 2% of ``runs/signoff.csv``. Its
+top step ran in the partition's build folder, which the make variable of the level
+carried into it; 85430b8 mends that and changes nothing else, and the top's steps,
+this run and the project's own checks were then run one by one at 85430b8. The top's run took 79 minutes,
 most of it in DRC. Verdict and checks, as the command printed them (times left
 out)::
 

@@ -22,7 +22,8 @@ partition. `make picture` draws both from the final DEF.
 
 The design is **not signed off**. The partition `htp_way` is: it went from RTL to
 GDS and passed every check of a full sign-off run (`SIGNOFF PASS htp_way`, layout
-way-4, at commit e444328 and again in the `make signoff` order at commit 85430b8).
+way-4, at commit e444328 and again in the `make signoff` order at commit e34c55a,
+whose flow and configuration equal those of 85430b8).
 The top `htp_top` went through its clock trees and both routing steps to a GDS,
 but its channels are too crowded to route: global routing overflows by 45,285
 tracks (8.2% of the die), and the detailed router leaves 227,527 shorts and other
