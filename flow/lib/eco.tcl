@@ -11,7 +11,9 @@ report_stage 8_eco.before
 # Each round repairs on extracted wires, legalizes only what moved, destroys the wires of every net
 # whose pins changed and routes them again. The level's eco.tcl may add edits of its own first.
 source flow/$block/eco.tcl
-if {[route_violations 8_eco.before]} {
+set drc_report 8_eco.before
+set violations [route_violations $drc_report]
+if {$violations} {
   puts "ECO skipped: the routed layout has markers, so its extracted wires are no ground for repair"
   set eco_rounds 0
 }
@@ -29,8 +31,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $build_dir/reports/8_eco.drc -verbose 1
   extract_wires 8_eco
+  set drc_report 8_eco
 }
-set violations [route_violations 8_eco]
+# Only a round that routed again can have changed the count.
+if {$drc_report eq "8_eco"} {
+  set violations [route_violations 8_eco]
+}
 
 # CHECKS
 check_placement -verbose -report_file_name $build_dir/reports/8_eco.placement.txt
@@ -39,5 +45,5 @@ report_clock_trees 8_eco
 report_stage 8_eco
 save_stage 8_eco
 if {$violations > $::env(ROUTE_VIOLATION_LIMIT)} {
-  fail "$violations routing violations are left after the ECO, above the limit of $::env(ROUTE_VIOLATION_LIMIT), see reports/8_eco.drc"
+  fail "$violations routing violations are left after the ECO, above the limit of $::env(ROUTE_VIOLATION_LIMIT), see reports/$drc_report.drc"
 }
