@@ -88,7 +88,8 @@ Edge  Stage                                                              Place
 7     SRAM read or write; stash result                                   macros; top
 8     P4 slot keys and actions aligned by the byte shifters              partition, centre
 9     P5 masked compare, slot priority, candidate register               partition, spine edge
-10    S2 stash and ways 0 to 3, S3 ways 4 to 7                           top, spine
+10    S2 stash and ways 0 to 3, S3 ways 4 to 7, each column's two ways   top, spine
+      merged first at the column's pins
 11    E1 result register                                                 top, east column
 ====  =================================================================  ====================
 
@@ -128,7 +129,8 @@ derates and 28 ps setup uncertainty, so a flip-flop-to-flip-flop path has about
 
 The long wires are the broadcast from K2 to the four S1 copies (the longest
 about 540 um, to column 3) and the candidate hops from P5 to S2 and S3 (under
-320 um). Each has a full cycle with no logic.
+320 um). The broadcast has a full cycle with no logic; a candidate hop has only
+the merge of its column's two ways, one mux level at the column's pins.
 
 Clocks, resets and modes
 ------------------------

@@ -45,7 +45,6 @@ module htp_cand_merge
 
   localparam int FLAG_STAGES  = 6;   // edges 4 to 9
   localparam int STASH_STAGES = 2;   // edges 8 and 9
-  localparam int HALF         = WAYS / 2;
 
   function automatic logic [INDEX_BITS-1:0] entry_index(
     input int                   way,
@@ -104,6 +103,35 @@ module htp_cand_merge
   assign stash_entry_p5 = stash_entry_pipe[STASH_STAGES-1];
   assign stash_act_p5   = stash_act_pipe[STASH_STAGES-1];
 
+  // COLUMN MERGE
+  // The two ways of a column face each other across the spine at the same
+  // place, so each column's pair is merged first, way 2c ahead of way 2c+1,
+  // and one candidate per column travels along the spine to S2 or S3.
+  // Without a hit the data is the OR of both ways' data, as below.
+  localparam int COLUMNS = WAYS / 2;
+
+  logic [COLUMNS-1:0]                col_hit;
+  logic [COLUMNS-1:0]                col_odd;     // the hit is way 2c+1's
+  logic [COLUMNS-1:0][ROW_BITS-1:0]  col_row;
+  logic [COLUMNS-1:0][SLOT_BITS-1:0] col_slot;
+  logic [COLUMNS-1:0][ACT_BITS-1:0]  col_data;
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      col_hit[column]  = cand_hit[2*column] | cand_hit[2*column+1];
+      col_odd[column]  = ~cand_hit[2*column];
+      col_row[column]  = cand_hit[2*column] ? cand_row[2*column] : cand_row[2*column+1];
+      col_slot[column] = cand_hit[2*column] ? cand_slot[2*column] : cand_slot[2*column+1];
+      if (cand_hit[2*column]) begin
+        col_data[column] = cand_data[2*column];
+      end else if (cand_hit[2*column+1]) begin
+        col_data[column] = cand_data[2*column+1];
+      end else begin
+        col_data[column] = cand_data[2*column] | cand_data[2*column+1];
+      end
+    end
+  end
+
   // S2: STASH AHEAD OF WAYS 0 TO 3
   // An engine read hits no slot and only the addressed way returns data, so
   // without a hit the action field takes the OR of the ways' data. The engine
@@ -118,14 +146,14 @@ module htp_cand_merge
     s2_stash_next  = 1'b0;
     s2_index_next  = '0;
     s2_action_next = '0;
-    for (int way = 0; way < HALF; way++) begin
-      s2_action_next = s2_action_next | cand_data[way];
+    for (int column = 0; column < COLUMNS / 2; column++) begin
+      s2_action_next = s2_action_next | col_data[column];
     end
-    for (int way = HALF - 1; way >= 0; way--) begin
-      if (cand_hit[way]) begin
+    for (int column = COLUMNS / 2 - 1; column >= 0; column--) begin
+      if (col_hit[column]) begin
         s2_hit_next    = 1'b1;
-        s2_index_next  = entry_index(way, cand_row[way], cand_slot[way]);
-        s2_action_next = cand_data[way];
+        s2_index_next  = entry_index(2 * column + int'(col_odd[column]), col_row[column], col_slot[column]);
+        s2_action_next = col_data[column];
       end
     end
     if (stash_hit_p5) begin
@@ -169,14 +197,14 @@ module htp_cand_merge
     s3_hit_next    = 1'b0;
     s3_index_next  = '0;
     s3_action_next = '0;
-    for (int way = HALF; way < WAYS; way++) begin
-      s3_action_next = s3_action_next | cand_data[way];
+    for (int column = COLUMNS / 2; column < COLUMNS; column++) begin
+      s3_action_next = s3_action_next | col_data[column];
     end
-    for (int way = WAYS - 1; way >= HALF; way--) begin
-      if (cand_hit[way]) begin
+    for (int column = COLUMNS - 1; column >= COLUMNS / 2; column--) begin
+      if (col_hit[column]) begin
         s3_hit_next    = 1'b1;
-        s3_index_next  = entry_index(way, cand_row[way], cand_slot[way]);
-        s3_action_next = cand_data[way];
+        s3_index_next  = entry_index(2 * column + int'(col_odd[column]), col_row[column], col_slot[column]);
+        s3_action_next = col_data[column];
       end
     end
   end

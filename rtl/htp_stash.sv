@@ -167,9 +167,28 @@ module htp_stash
   end
 
   // COMPARE
+  // The layout lays the stash out in lanes: lane j holds action bit j and
+  // key bits j and j+ACT_BITS of every entry and of the key copy. The key
+  // compare is built in groups of COMPARE_LANES lanes, and each group's
+  // partial match is kept as a net of its own, so that synthesis compares
+  // each group from its own bits alone and the group's compare stays in its
+  // lanes; only the partial matches travel to the match registers.
+  localparam int COMPARE_LANES  = 4;
+  localparam int COMPARE_GROUPS = ACT_BITS / COMPARE_LANES;
+
+  (* keep *) logic [COMPARE_GROUPS-1:0] group_match [STASH_SIZE];
+
   always_comb begin
     for (int entry = 0; entry < STASH_SIZE; entry++) begin
-      match[entry] = search_q && valid_q[entry] && entry_fmt[entry] == search_fmt_q && entry_key[entry] == search_key_q;
+      for (int group = 0; group < COMPARE_GROUPS; group++) begin
+        group_match[entry][group] = 1'b1;
+        for (int lane = group * COMPARE_LANES; lane < (group + 1) * COMPARE_LANES; lane++) begin
+          for (int key_bit = lane; key_bit < KEY_BITS; key_bit += ACT_BITS) begin
+            group_match[entry][group] &= entry_key[entry][key_bit] == search_key_q[key_bit];
+          end
+        end
+      end
+      match[entry] = search_q && valid_q[entry] && entry_fmt[entry] == search_fmt_q && &group_match[entry];
     end
   end
 
