@@ -26,9 +26,12 @@ cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*
 
 # LEVELS
-RTL_FILES := rtl/htp_pkg.sv $(filter-out rtl/htp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each level's RTL is the file list of its sign-off design description, so that a change to the top's
+# units leaves the partition's stages alone.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 ifeq ($(BLOCK),htp_way)
+  RTL_FILES          := $(call design_files,designs/htp_way.json)
   CLOCKS             := clk
   BLACKBOXES         :=
   MACRO_LEFS         := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -40,6 +43,7 @@ endif
 
 # The top takes the partition as a macro, by the views that 'make abstract BLOCK=htp_way' writes.
 ifeq ($(BLOCK),htp_top)
+  RTL_FILES          := $(call design_files,design.json)
   PARTITION          ?= build/htp_way
   CLOCKS             := clk hclk tck
   BLACKBOXES         := htp_way
