@@ -74,6 +74,7 @@ proc load_stage {stage {corners {slow fast}}} {
   set_dont_use $::env(DONT_USE_CELLS)
   read_constraints
   set_wire_values
+  hook repair_options
 }
 
 proc save_stage {stage} {

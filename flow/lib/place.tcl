@@ -1,6 +1,15 @@
 source flow/lib/common.tcl
 load_stage 3_global
 
+# FENCES
+# Fences guide global placement only. The buffers that repair and the clock tree add belong to no fence,
+# and a fence keeps out every cell that is not its member, so with the fences kept those buffers were
+# legalized outside all of them, far from their nets. From here on there are no fences, and the cells
+# keep the places that global placement gave them.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SCAN CHAINS
 source flow/lib/stitch.tcl
 

@@ -81,9 +81,10 @@ proc clock_tree {net} {
 }
 
 # CHAIN ENDS
-# Back from scan_out[n] through its port buffer to the partition's lockup latch, or to the partition
-# instance at the top. The input reached last is the chain's sink, which the last flop will drive, and
-# the RTL ties it straight to the net of the chain's start.
+# Back from scan_out[n] through its port buffer, and any buffers or inverters that global placement put
+# on the way, to the partition's lockup latch, or to the partition instance at the top. The input
+# reached last is the chain's sink, which the last flop will drive, and the RTL ties it straight to the
+# net of the chain's start. The trace below counts the inverters.
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set in_port [$db_block findBTerm "scan_in\[$chain\]"]
@@ -102,7 +103,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set sink [$inst findITerm D]
       break
     }
-    if {![regexp {^(BUF|HB)} [$master getName]]} {
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
       fail "scan_out\[$chain\] is driven through [plain_name $inst] ([$master getName])"
     }
     set sink [$inst findITerm A]
