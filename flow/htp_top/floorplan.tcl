@@ -61,8 +61,12 @@ proc registers {patterns} {
 # The registers and every combinational cell whose loads all lie among them, found backwards from the
 # registers' inputs. Supply and clock nets, ports, macros and other registers end the search.
 proc unit_cells {patterns} {
+  cone [registers $patterns]
+}
+
+proc cone {members} {
   set inside [dict create]
-  foreach inst [registers $patterns] { dict set inside $inst 1 }
+  foreach inst $members { dict set inside $inst 1 }
   set frontier [dict keys $inside]
   while {[llength $frontier]} {
     set candidates [dict create]
@@ -106,6 +110,55 @@ proc loads_inside {cell inside} {
   return 1
 }
 
+# The combinational cells that only the given nets feed, found forwards from them: each cell whose signal
+# inputs all come from those nets or from cells found before. Registers, macros and claimed cells end the
+# search. The cells found are claimed.
+proc forward {nets} {
+  set sources [dict create]
+  foreach net $nets { dict set sources $net 1 }
+  set members {}
+  set frontier $nets
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set cell [$load getInst]
+        set master [$cell getMaster]
+        if {[$master isSequential] || [$master isBlock] || [dict exists $::claimed $cell]} continue
+        set fed 1
+        foreach iterm [$cell getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set input [$iterm getNet]
+          if {$input eq "NULL" || [$input getSigType] ne "SIGNAL"} continue
+          if {![dict exists $sources $input]} { set fed 0; break }
+        }
+        if {!$fed} continue
+        dict set ::claimed $cell 1
+        lappend members $cell
+        foreach output [output_nets $cell] {
+          if {![dict exists $sources $output]} {
+            dict set sources $output 1
+            lappend next $output
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $members
+}
+
+proc output_nets {cell} {
+  set nets {}
+  foreach iterm [$cell getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+  }
+  return $nets
+}
+
 # The registers that the outputs of some cells reach through combinational logic.
 proc readers {cells} {
   set seen [dict create]
@@ -145,16 +198,45 @@ proc cell_area {insts} {
   return $area
 }
 
-proc fence {name box members} {
+# A fence is one box, or several given as further boxes.
+proc fence {name box members {more_boxes {}}} {
   set region [odb::dbRegion_create $::db_block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  foreach each [concat [list $box] $more_boxes] {
+    lassign $each x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
   foreach inst $members {
     $region addInst $inst
   }
-  puts [format "FENCE %-9s %5d cells, %6.1f um2 in %5.1f x %5.1f um at (%.1f, %.1f)" $name [llength $members] \
-    [cell_area $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+  lassign $box x0 y0 x1 y1
+  puts [format "FENCE %-9s %5d cells, %6.1f um2 in %5.1f x %5.1f um at (%.1f, %.1f)%s" $name [llength $members] \
+    [cell_area $members] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0 \
+    [expr {[llength $more_boxes] ? " and [llength $more_boxes] boxes in the spine" : ""}]]
+}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# SPINE BANDS
+# The spine's own units (S1, the column merges, S2 and S3) drive or read pins on both of its edges and
+# take its middle rows. The rows along its two edges belong to those fences of the south strip below
+# them that spine_band_fences names, whose cells placement may then lift into the spine: with the strip
+# alone, it was filled to 60% to 71% and overflowed, the spine to 2% to 21%.
+set spine_y0 [expr {$lower_y + $partition_height}]
+set band [expr {$spine_band_rows * [microns [[[lindex [$db_block getRows] 0] getSite] getHeight]]}]
+set middle_y0 [expr {$spine_y0 + $band}]
+set middle_y1 [expr {$upper_y - $band}]
+proc spine_bands {fence x0 x1} {
+  if {![matches $fence $::spine_band_fences]} { return {} }
+  set x0 [expr {max($x0, $::west_column)}]
+  set x1 [expr {min($x1, $::die_width - $::east_column)}]
+  if {$x1 <= $x0} { return {} }
+  list [list $x0 $::spine_y0 $x1 $::middle_y0] [list $x0 $::middle_y1 $x1 $::upper_y]
 }
 
 # Span in x of a partition's pins that match a pattern, in um.
@@ -207,8 +289,59 @@ set stray [lmap inst [readers $table] {
 if {[llength $stray]} {
   fail "[llength $stray] registers read the key formats outside the formats fence, such as [lindex $stray 0]"
 }
-set datapath [unit_cells {u_stash.* u_move_engine.*key_q* u_move_engine.*act_q* u_move_engine.cur_fmt_q*
+# The datapath is cut into lanes. Lane j holds bit j of every action register and bits j and j+64 of
+# every key register: the stash entries, the stash's key copy, read and hit registers, the engine's
+# entry and operation data registers and the AHB argument bits that load them. Every bus among them then
+# runs inside its lane, as does the returned data, whose bit j loads key bits j and j+64 and action bit
+# j of the victim. Lanes are fenced in slices of lane_group lanes, west to east, the RTL's stash compare
+# groups (COMPARE_LANES in htp_stash), so that each slice also takes the compare of its own lanes, the
+# logic that only its cells feed. The registers of no lane
+# (formats, valid and match bits, the read data register and the like) lie between the two halves of the
+# lanes, where the match trees of both halves and the read mux of the argument words, whose bit i reads
+# lanes i and 32+i, meet.
+set datapath_registers [registers {u_stash.* u_move_engine.*key_q* u_move_engine.*act_q* u_move_engine.cur_fmt_q*
   u_move_engine.arg7_q* u_move_engine.op_data_q* u_ahb_slave.arg_q* u_ahb_slave.hrdata_q*}]
+
+set KEY_BITS 112
+proc datapath_lane {name} {
+  set act_base 160                       ;# cmd_args bit of the first action bit
+  if {[regexp {^u_(stash\.g_entry\[[0-9]\]\.key_q|stash\.search_key_q|stash\.stash_rd_key|move_engine\.cur_key_q|move_engine\.victim_key_q|move_engine\.op_data_q)\[([0-9]+)\]} $name -> unit bit]} {
+    return [expr {$bit % 64}]
+  }
+  if {[regexp {^u_(stash\.g_entry\[[0-9]\]\.act_q|stash\.stash_rd_act|stash\.hit_act_q|move_engine\.cur_act_q|move_engine\.victim_act_q)\[([0-9]+)\]} $name -> unit bit]} {
+    return $bit
+  }
+  if {[regexp {^u_ahb_slave\.arg_q\[([0-9]+)\]\[([0-9]+)\]} $name -> word bit]} {
+    set arg [expr {32 * $word + $bit}]
+    if {$arg < $::KEY_BITS} { return [expr {$arg % 64}] }
+    if {$arg >= $act_base && $arg < $act_base + 64} { return [expr {$arg - $act_base}] }
+  }
+  return -1
+}
+
+set lane_members [dict create]
+set datapath_rest {}
+foreach inst $datapath_registers {
+  set lane [datapath_lane [string map {\\ {}} [$inst getName]]]
+  if {$lane < 0} {
+    lappend datapath_rest $inst
+  } else {
+    dict lappend lane_members [expr {$lane / $lane_group}] $inst
+  }
+}
+set lane_slices [dict create]
+foreach slice [lsort -integer [dict keys $lane_members]] {
+  dict set lane_slices $slice [cone [dict get $lane_members $slice]]
+}
+# Then the logic that only a slice's cells feed, such as the stash's key compare and the first levels of
+# its match trees, joins the slice.
+dict for {slice cells} $lane_slices {
+  set nets {}
+  foreach cell $cells { lappend nets {*}[output_nets $cell] }
+  dict lappend lane_slices $slice {*}[forward $nets]
+}
+set datapath_control [cone $datapath_rest]
+set datapath [concat $datapath_control {*}[dict values $lane_slices]]
 set control_room 1.5
 set controls [dict create tap [unit_cells {u_tap.*}] engine [unit_cells {u_move_engine.*}] ahb [unit_cells {u_ahb_slave.*}]]
 
@@ -228,14 +361,31 @@ dict for {name cells} $controls {
 proc strip_length {cells {room 1.0}} {
   expr {$::die_width * $room * [cell_area $cells] / $::strip_area}
 }
-set x [strip_length $formats]
-fence formats [list 0 $strip_room $x $south_strip] $formats
+set formats_length [strip_length $formats]
+set x [expr {$formats_strip_share * $formats_length}]
+fence formats [list 0 $strip_room $x $south_strip] $formats [spine_bands formats 0 $formats_length]
 dict for {name cells} $controls {
   set length [strip_length $cells $control_room]
   fence $name [list $x $strip_room [expr {$x + $length}] $south_strip] $cells
   set x [expr {$x + $length}]
 }
-fence datapath [list $x $strip_room $die_width $south_strip] $datapath
+set datapath_length [expr {$die_width - $x}]
+set datapath_area [cell_area $datapath]
+set half [expr {[dict size $lane_slices] / 2}]
+set datapath_fences [concat [lrange [dict keys $lane_slices] 0 $half-1] control [lrange [dict keys $lane_slices] $half end]]
+foreach slice $datapath_fences {
+  if {$slice eq "control"} {
+    set name datapath
+    set cells $datapath_control
+  } else {
+    set name lanes_$slice
+    set cells [dict get $lane_slices $slice]
+  }
+  set length [expr {$datapath_length * [cell_area $cells] / $datapath_area}]
+  set x1 [expr {$slice eq [lindex $datapath_fences end] ? $die_width : $x + $length}]
+  fence $name [list $x $strip_room $x1 $south_strip] $cells [spine_bands $name $x $x1]
+  set x $x1
+}
 
 # COLUMNS
 # K1, K1b's copy of the key, the byte muxes and K2 in the west column, E1 with its selects and its reset synchronizer in the east
@@ -262,7 +412,6 @@ fence e1 [list [expr {$die_width - $east_column}] $south_strip [expr {$die_width
 # Each column's S1 registers over its partitions' broadcast pins. S2 between the candidate pins of
 # column 1 and the broadcast pins of column 2, S3 from the candidate pins of column 3 to the east column,
 # each with its selects, which would otherwise spread along the spine.
-set spine_y0 [expr {$lower_y + $partition_height}]
 foreach inst $partitions {
   lassign [partition_place $inst] column row
   if {$row ne "lower"} continue
@@ -305,12 +454,41 @@ for {set column 0} {$column < 4} {incr column} {
     set members [lrange $placed [expr {$slice * $count / $s1_slices}] [expr {($slice + 1) * $count / $s1_slices - 1}]]
     set next [lindex $placed [expr {($slice + 1) * $count / $s1_slices}] 1]
     set right [expr {$slice == $s1_slices - 1 ? $x1 : ([lindex $members end 1] + $next) / 2}]
-    fence s1_${column}_$slice [list $left $spine_y0 $right $upper_y] [lmap pair $members { lindex $pair 0 }]
+    fence s1_${column}_$slice [list $left $middle_y0 $right $middle_y1] [lmap pair $members { lindex $pair 0 }]
     set left $right
   }
 }
-fence s2 [list [lindex $candidates(1) 0] $spine_y0 [lindex $broadcast(2) 0] $upper_y] [unit_cells {u_cand_merge.s2_*}]
-fence s3 [list [lindex $candidates(3) 0] $spine_y0 [expr {$die_width - $east_column}] $upper_y] [unit_cells {u_cand_merge.s3_*}]
+# Each column's two ways are merged at the column's candidate pins, way 2c ahead of way 2c+1, so that
+# one candidate per column runs along the spine. The merge is the logic that only the column's candidate
+# pins feed, found forwards from them. Columns 0 and 2 get a fence over their candidate pins; the merge
+# of columns 1 and 3 lies at the west end of S2 and S3, which start at those columns' candidate pins.
+proc column_merge {column} {
+  set sources {}
+  foreach inst $::partitions {
+    if {[lindex [partition_place $inst] 0] != $column} continue
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^cand_(hit|slot|row|data)} [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} { lappend sources $net }
+    }
+  }
+  set members [forward $sources]
+  if {![llength $members]} { fail "no merge logic found for column $column" }
+  return $members
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set merge($column) [column_merge $column]
+  puts [format "MERGE column %d: %d cells" $column [llength $merge($column)]]
+}
+foreach column {0 2} {
+  lassign $candidates($column) x0 x1
+  fence merge_$column [list $x0 $middle_y0 $x1 $middle_y1] $merge($column)
+}
+fence s2 [list [lindex $candidates(1) 0] $middle_y0 [lindex $broadcast(2) 0] $middle_y1] \
+  [concat $merge(1) [unit_cells {u_cand_merge.s2_*}]]
+set s3 [concat $merge(3) [unit_cells {u_cand_merge.s3_*}]]
+fence s3 [list [lindex $candidates(3) 0] $middle_y0 [expr {$die_width - $east_column}] $middle_y1] $s3
 
 # GAPS
 # Gap g lies between columns g-1 and g, below the spine.

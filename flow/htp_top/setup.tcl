@@ -14,6 +14,10 @@ set west_column   9.504
 set partition_gap 9.072
 set channel_limit 10.0
 set s1_slices     6                       ;# fences of each column's S1 registers along its pins
+set lane_group    4                       ;# datapath lanes in each fence of the south strip
+set spine_band_rows 12                    ;# rows along each edge of the spine lent to the strip's fences
+set spine_band_fences {formats datapath}  ;# the strip's fences that have them
+set formats_strip_share 1.0               ;# of the strip's length that the formats' cells would need
 
 # ROOM FOR BUFFERS
 # Port buffers and the buffers that repair and the clock tree add belong to no fence, and a fence keeps
@@ -107,6 +111,10 @@ set place_density 0.65
 # extracted wires.
 set setup_margin 10
 set hold_margin  10
+# Repair keeps to the limits that sign-off judges: slew, load, fanout and timing. It does not buffer
+# nets against switching neighbours, which no limit asks for; at the top that took 22,936 buffers at
+# global route, on the nets that cross the partitions, and overflowed the channels.
+set repair_for_crosstalk 0
 # Most hold buffers, in percent of the cells. Scan hops between the channels' flops see most of the
 # top's clock skew, and every one of them needs a buffer or two.
 set hold_buffer_percent 40
