@@ -271,7 +271,9 @@ Run              Covers
 ``formats``      every key format and layout, keys of 1 to 14 bytes, one-byte
                  variants below and above the key length, longest entries
 ``stash``        stash fill and drain, inserts straight to the stash, every
-                 format-table bit at both values
+                 format-table bit at both values; then a full stash of 14-byte
+                 keys, each looked up with every one of its 112 key bits flipped
+                 in turn, so that every compare bit and group must miss
 ``resets``       each reset alone in mid-traffic and mid-command, an access in the
                  first cycle after each, layouts and formats cleared by ``rst_n``
 ``ahb``          error responses, IDLE transfers, argument read-back
