@@ -63,15 +63,20 @@ Runs on the layout
 ------------------
 
 The findings whose test needs a layout were run on the first pass to GDS (partition
-way-4, top top-5; see ``runs/``):
+way-4, top top-5) and, for the top, again on top-6 (commit 222a87f; see ``runs/``):
 
 * R6: the south strip was 79% full and the west column held K1, K1b's copy and K2 at
-  placement (``make figures``). The top's channels as a whole did not route: global
-  routing overflows by 45,285 tracks, so R6's fix holds for placement only, and the
-  channels are open again.
-* R7: the broadcast runs east once, but the spine between columns 2 and 3 still
-  overflows; the key to column 3, the S2 result and the candidates of ways 4 and 5
-  share it (``runs/top-first-route.rst``). Open.
+  placement (``make figures``). In top-5 the top's channels as a whole did not route:
+  global routing overflowed by 45,285 tracks. Top-6 lays the datapath out in lanes,
+  lets the key formats and the datapath's rest rise into the spine's edge rows and
+  drops the fences after global placement: 7,581 tracks, but the strip over the west
+  lanes is still 62% to 72% filled and the detailed router leaves 81,238 markers
+  (``runs/top-channels.rst``). Open.
+* R7: the broadcast runs east once. In top-5 the spine between columns 2 and 3 also
+  carried the candidates of ways 4 and 5, S2's result and S3's action, about 700 nets
+  at x = 462 um; with each column's two ways merged at its pins 378 cross there
+  in top-6, and the spine's global route is within capacity but for the rows above
+  the lanes (x = 395 to 420 um). Open until the top routes.
 * R8: the partition's static drop is 0.40%, under its 0.5%. The top's was not
   judged, since its layout has shorts.
 * R9: ``slack`` and ``sdc`` pass in ``tap`` in the partition. The top was not timed.

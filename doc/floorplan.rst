@@ -68,59 +68,74 @@ the first trial) and applies no layer adjustment.
 
 In a channel 9.99 um tall M2, M4 and M6 give 256, 208 and 156 tracks, 620 in all.
 The rails on M1 and M2 and the via stacks from the rails to the M7 straps take
-about a third of them, and the global router counts 20 to 29 horizontal tracks in
-each 0.57 um of channel height, about 430 for the whole channel. Every net of the
-top that crosses a given x in the south strip needs one of these 430 tracks, so
-the order of the units along the strip is chosen to keep that count low. A net
-that does not fit is routed over a partition, where it can only overflow.
+about a third of them for long wires. The global router does not discount the
+stacks: across the strip it counts 265, 214 and 161 tracks on M2, M4 and M6
+(top-5). Every net of the top that crosses a given x in the strip or the spine
+needs one of these tracks, so the order of the units along the strip is chosen
+to keep that count low, and a channel that the global router fills is already
+past what the detailed router finds there. A net that does not fit is routed over
+a partition, where it can only overflow.
 
 ``make groute`` routes the placed top globally and reports the overflow from the
-router's own grid (see ``flow/README.rst``). With the floorplan below it finds about
-12,000 tracks of overflow, with 2.5% of the die over capacity, against 71,000 tracks
-and 11% before the room for buffers, the gap fences and the fenced selects. Over
-four placements that differ only in their random seed the overflow lies between
-9,800 and 13,100 tracks (1.9% to 2.8%). Most of what remains lies in three
-places:
-
-* the spine at the west end of each S1 fence (x = 175, 365 and 460 um), where the
-  broadcast bus arrives, the S1 registers turn to their pins, and the candidates of
-  the column before pass on their way to S2 or S3. The router detours some of these
-  nets over the partitions, out on M7 and back, and their short horizontal steps
-  there show as narrow bands of overflow across the partitions;
-* the strip between x = 320 and 420 um, where the datapath's argument and entry
-  registers meet the engine, and the nets that the strip cannot hold above it over
-  column 2;
-* the entry of the stash chain into gap 3.
-
-Detailed routing has not been run on this floorplan.
+router's own grid (see ``flow/README.rst``). Top-4, without clock trees and repair,
+overflowed by 10,513 tracks; top-5, with them, by 45,285, 8.2% of the die. With
+the floorplan below (top-6) the overflow is 7,581 tracks, 1.3% of the
+die. ``runs/top-channels.rst`` gives the causes and the trials between the two. What
+remains lies where the strip is fullest, over the datapath's lanes between x = 360
+and 450 um, and in the spine above them.
 
 South strip
 -----------
 
 The south strip holds, from west to east:
 
-==========  ==================================================  ========  ========  ======================
-Fence       Holds                                               Cells     Length    Box x (um)
-                                                                (um2)     (um)
-==========  ==================================================  ========  ========  ======================
-formats     the 16 key formats, their read mux and K1b's        1,148     244.0     0 to 244.0
-            format registers
-tap         the TAP                                             34        10.7      244.0 to 254.7
-engine      the insert engine's control and its operation       122       39.0      254.7 to 293.7
-            registers but the operation data
-ahb         the AHB slave's control                             17        5.3       293.7 to 299.0
-datapath    the stash with its key copy and read registers,     1,315     279.4     299.0 to 578.34
-            the engine's entry registers and operation data
-            register, the AHB argument registers and the AHB
-            read data register
-==========  ==================================================  ========  ========  ======================
+============  ==================================================  ========  ========  ======================
+Fence         Holds                                               Cells     Length    Box x (um)
+                                                                  (um2)     (um)
+============  ==================================================  ========  ========  ======================
+formats       the 16 key formats, their read mux and K1b's        1,144     242.7     0 to 242.7, and the
+              format registers                                                        spine's bands above
+tap           the TAP                                             34        10.7      242.7 to 253.4
+engine        the insert engine's control and its operation       126       39.9      253.4 to 293.4
+              registers but the operation data
+ahb           the AHB slave's control                             17        5.3       293.4 to 298.7
+lanes_0..7    lanes 0 to 31 of the datapath, four a fence         about 82  about 17  298.7 to 437.0
+datapath      the datapath's registers of no lane: the stash's    132       27.9      437.0 to 464.9, and
+              formats, valid, match and hit bits, write and                           the spine's bands
+              read indexes, the AHB read data register, the                           above
+              format and ARG7 argument words, the engine's
+              current format and ARG7 copy
+lanes_8..15   lanes 32 to 63                                      52 to 81  11 to 17  464.9 to 578.34
+============  ==================================================  ========  ========  ======================
 
 Cells are those of the synthesized netlist, before the scan flip-flops and
 buffers. The strip is shared out in proportion to them, with 1.5 times the share
 for the TAP, the engine and the AHB slave, whose control logic is wired more
 densely than the register banks. Every fence leaves the two lowest rows of the strip
-free (see "Room for buffers"). After global placement the formats and the datapath
-fill 63% of their rows, the three control fences 35% to 39%.
+free (see "Room for buffers").
+
+Lane j of the datapath holds bit j of every action register and bits j and j+64 of
+every key register: the eight stash entries, the stash's key copy, read and hit
+registers, the engine's current and victim entry, its operation data, and the AHB
+argument bits that load them. Every bus among them then runs inside its lane: the
+stash's write and read ports, the command arguments, the operation data's mux and
+the returned data, whose bit j loads key bits j and j+64 and action bit j of the
+victim. The stash compares the key in groups of four lanes and keeps each group's
+partial match as a net of its own (``htp_stash``), so each lane fence takes the
+compare of its lanes as the logic that only its cells feed, and only 128 partial
+matches travel to the match registers. Lanes 12 to 15 have no key bit above 111
+and are shorter. The registers of no lane lie between the two halves, where the
+match trees of both halves meet, and so does the read mux of the argument words,
+whose bit i reads lanes i and 32+i.
+
+The fences of the key formats and of the datapath's rest reach into the spine:
+each also has the spine's 12 rows along either edge over its stretch of the strip
+(see "Other regions"), and global placement lifts what suits it there. In top-6 it
+moved most of the formats' east half up (the strip's rows from x = 200 to 240 um are
+3% to 4% filled, the spine's over the formats 34% to 47%). Lanes with spine bands
+split their registers and compares, with the stash entries' gated clocks, between
+the two channels, and hold repair then added over 3,000 buffers, so they keep to the
+strip (``runs/top-channels.rst``).
 
 The order follows the buses:
 
@@ -128,33 +143,25 @@ The order follows the buses:
 Bus                             Nets    Path
 ==============================  ======  ===============================================
 selected format (K1b)           182     formats to the byte muxes in the west column
-engine operation                134     engine and the datapath's west end to K2 in
-                                        the west column, past the formats, whose
-                                        mask it writes
-format selects and write        75      engine to formats
-stash read and write ports      370     inside the datapath
-command arguments               261     inside the datapath
-argument read-back              256     inside the datapath
+engine operation                134     each lane's operation data and the engine's
+                                        operation registers to K2 in the west column,
+                                        past the formats, whose mask it writes
+format selects and write        75      the lanes and the engine to the formats
+stash read and write ports      370     inside each lane
+command arguments               261     inside each lane, but the format and ARG7
+                                        words
+argument read-back              256     inside each pair of lanes i and 32+i, to the
+                                        read data register between them
 K2 key copy for the stash       116     down from the spine's broadcast on M7
-returned candidates             117     down from the spine on M7 and in gap 2
+returned data                   64      down from S2 and S3 on M7 into each lane
+returned flags                  53      down from the spine in gap 2
 stash result                    68      up gap 3 to the spine
 ==============================  ======  ===============================================
 
 The key formats lie next to the west column, so the selected format takes the
 shortest way to the byte muxes. The engine sits between the formats and the
-datapath, next to both. Its entry registers (current and victim key and action)
-are fenced with the stash and the argument registers, and global placement lines
-their bits up with the stash's, so the stash's two ports and the command
-arguments, together over 600 nets, never leave the datapath. The AHB read data
-register is fenced there too, so the read mux of the argument registers follows
-their bits instead of drawing all 256 of them to the AHB slave. The operation data
-register goes with them as well. Its mux reads the current key, the current action
-and the command arguments, and in the engine fence it drew all three buses, about
-290 nets, across the crowded west end of the datapath, where only its own 112 bits
-now cross. Moved back into the engine in a trial, the overflow rose from about
-12,500 to about 19,800 tracks (the mean of four seeds each). The BIST control and
-the core reset synchronizer reach all eight partitions and are left to global
-placement, which puts them in the lower gaps 1 and 2.
+datapath, next to both. The BIST control and the core reset synchronizer reach all
+eight partitions and are left to global placement.
 
 Each fence takes its registers and every combinational cell whose loads all lie
 in the fence, so the read mux of the format table sits with the table and the
@@ -166,8 +173,12 @@ Room for buffers
 ----------------
 
 A fence keeps out every cell that is not its member. The buffers that port
-buffering, repair and the clock tree add are members of no fence, and with the
-whole strip and both end columns fenced they had nowhere to go near their loads:
+buffering, repair and the clock tree add are members of no fence. Since top-6 the
+fences guide global placement only and the place stage drops them, so repair and
+the clock tree put their buffers next to their nets; the room below serves the port
+buffers and the cells that no fence claims during global placement. Before that,
+with the whole strip and both end columns fenced, buffers had nowhere to go near
+their loads:
 the scan_en tree of the strip's 5,900 scan flip-flops was built entirely in the
 gaps and the spine, the key's input buffers stood 52 um from their pins on average
 and the result's output buffers 127 to 205 um, most of them in the spine. Each fence
@@ -203,12 +214,17 @@ Fence       Holds                                         Box
 ==========  ============================================  =================================
 key         K1, K1b's key register, the byte muxes and    the west column above the south
             K2, with their logic                          strip, but the room at the edge
-s1_0..3     each column's S1 registers                    spine over the column's ``bc_*``
-                                                          pins
-s2          S2, with its selects                          spine from column 1's ``cand_*``
-                                                          pins to column 2's ``bc_*`` pins
-s3          S3, with its selects                          spine from column 3's ``cand_*``
-                                                          pins to the east column
+s1_c_0..5   column c's S1 registers, in six slices by     the spine's middle 13 rows over
+            the place of the pin each drives              the column's ``bc_*`` pins
+merge_0,    the merge of column 0's and column 2's two    the spine's middle rows over the
+merge_2     ways, the logic that only their candidate     column's ``cand_*`` pins
+            pins feed
+s2          S2, with its selects and the merge of         the spine's middle rows from
+            column 1                                      column 1's ``cand_*`` pins to
+                                                          column 2's ``bc_*`` pins
+s3          S3, with its selects and the merge of         the spine's middle rows from
+            column 3                                      column 3's ``cand_*`` pins to the
+                                                          east column
 e1          E1, with its selects                          the east column above the south
                                                           strip, but the room at the edge
 stash_0..3  one stage each of the stash result's delay    gap 3, a quarter of its height
@@ -216,6 +232,14 @@ stash_0..3  one stage each of the stash result's delay    gap 3, a quarter of it
 ret         the engine's returned flags and their clock   the lower gap 2
             gate
 ==========  ============================================  =================================
+
+Each column's two ways face each other across the spine at the same x, and the RTL
+merges them first, way 2c ahead of way 2c+1, so that one candidate per column, 78
+nets, runs along the spine to S2 or S3 instead of two. The floorplan finds a
+column's merge as the logic that only its candidate pins feed. The 12 rows along
+each edge of the spine belong to the strip's formats and datapath fences (see
+"South strip"); the spine's own units keep to its middle rows, between the pins
+that they drive or read on both edges.
 
 The selects of S2, S3 and E1 (the logic that feeds only their registers) are fenced
 with them. Left free, global placement spread them along the spine, and E1's landed
@@ -237,19 +261,25 @@ were spread from gap 1 to gap 3 before the strip had room, and placement now put
 them in gap 2 on its own, so the fence holds them there.
 
 After global placement the channels are filled as follows (cells and taps over
-the rows, as the floorplan check counts them):
+the rows, as the floorplan check counts them; top-5 and top-6):
 
-=============  ===========  ===========
-Channel        Rows (um2)   Filled
-=============  ===========  ===========
-south strip    5,633        59%
-spine          5,489        11%
-west column    1,596        25%
-gap 1          1,474        6%
-gap 2          1,474        7%
-gap 3          1,474        10%
-east column    1,577        4%
-=============  ===========  ===========
+=============  ===========  ===========  ===========
+Channel        Rows (um2)   top-5        top-6
+=============  ===========  ===========  ===========
+south strip    5,633        59%          48.6%
+spine          5,489        11%          23.1%
+west column    1,596        25%          23.4%
+gap 1          1,474        6%           5.4%
+gap 2          1,474        7%           5.0%
+gap 3          1,474        10%          7.3%
+east column    1,577        4%           3.8%
+=============  ===========  ===========  ===========
+
+On top-6's global placement ``make check BLOCK=htp_top`` misses two of its 78
+items: 383 members of the formats fence and 15 of the datapath's rest lie outside
+their boxes, most of them across the edge between a spine band and the middle rows
+or the strip's top edge, by part of a row, and a few of the rest's in gap 3. The
+place stage legalizes them and drops the fences.
 
 Pins
 ----

@@ -6,8 +6,8 @@ One row per layout run that decided something. Slack is at the slow corner
 fast corner, clocks ideal before the clock tree and propagated from it on, wires
 estimated before detailed routing and extracted after it. Overflow is the global
 router's total; DRC is the detailed router's count. Cells and area leave out
-macros, taps and fillers. Top-5's final figures come from a layout with routing
-shorts and are no measure of its timing.
+macros, taps and fillers. The final figures of top-5 and top-6 come from layouts
+with routing shorts and are no measure of their timing.
 
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 Run       Level       Commit    Stage        WNS (ps)   TNS (ps)  Hold      Overflow   DRC   Area (um2)   Record
@@ -34,6 +34,11 @@ top-5     htp_top     a627cf7   groute       -367.5     -40,176   -86.6     45,2
 top-5     htp_top     a627cf7   final        -210.7     -4,313    -91.6     45,285     227k  5,315        :doc:`top-first-route`
 way-4     htp_way     e34c55a   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-first`
 top-5     htp_top     85430b8   sign-off     --         --        --        45,285     89k   5,315        :doc:`signoff-top-first`
+top-6     htp_top     222a87f   cts          +19.2      0         +3.8      --         --    4,859        :doc:`top-channels`
+top-6     htp_top     222a87f   groute       -109.2     -277      +6.2      7,581      --    5,174        :doc:`top-channels`
+top-6     htp_top     222a87f   final        -95.0      -345      -101.9    7,581      81k   5,174        :doc:`top-channels`
+top-6     htp_top     222a87f   sign-off     --         --        --        7,581      68k   5,174        :doc:`signoff-top-second`
+way-4     htp_way     3fa59c6   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-second`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -42,4 +47,4 @@ says what differed.
 The first complete CI run and its sign-off excerpts are in :doc:`signoff-ci`, the
 project's own checks in :doc:`own-checks`, and the outline at RTL freeze in
 :doc:`die-area`. Top-5's sign-off row gives the markers of sign-off's own routing
-check; its timing could not run.
+check; its timing could not run, and the same holds for top-6's.

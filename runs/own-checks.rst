@@ -50,3 +50,27 @@ share over 35% (all cells swapped to SLVT: 100% in the partition), on a channel
 over 10 um (two partitions moved 2.9 um west: 12.3 um) and on a missing DEF.
 
 Their results on this pass are in :doc:`signoff-top-first`.
+
+Second runs: top-6
+------------------
+
+On the final netlists and layouts of way-4 and top-6: the netlist simulations at
+commit 222a87f, before the top's sign-off run of :doc:`signoff-top-second`; flat
+timing and the figures at commit 3fa59c6, after it and after the partition's
+sign-off run at 3fa59c6, whose parasitics they read:
+
+* ``scan-sim``: all sixteen chains of the top shift through in 2,171 or 2,172 cycles
+  with the polarity of the traced chain file, and the partition's two.
+* ``capture-sim``, ``bist-sim`` (41,909 cycles) and ``xcheck-sim`` pass as before.
+* ``make flat-timing`` fails in every mode. The top's parasitics, as sign-off
+  extracts them from the shorted layout, leave 11 loaded nets without wires. On
+  that layout the top's worst setup path misses by 65.0 ps (the engine's operation
+  data from the lanes to K2, 14 endpoints) and its worst hold path at FF by 104.0 ps
+  (in the key formats, 131 endpoints). Within the partitions it reads +66.5 ps
+  setup and +10.0 ps hold, as sign-off does for the partition alone; across their
+  pins +109.3 ps and +15.6 ps.
+* ``make figures`` passes the SLVT share (0.78%, 6.57% and 1.52% of the block),
+  the channel widths and the latency (11 register stages on every path from the
+  key to the result). The top's own clock and timing figures are missing, for the
+  same 11 nets. Flat, the top's flip-flops see clk 377 to 578 ps after the port at
+  SS (200.6 ps of skew), the partitions' 420 to 443 ps.

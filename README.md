@@ -11,46 +11,54 @@ slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 
 ![The top after routing](doc/images/htp_top_final.png)
 
-The top after detailed routing (run top-5, commit a627cf7): eight partitions in two
+The top after detailed routing (run top-6, commit 222a87f): eight partitions in two
 rows of four, the lower row facing up and the upper row mirrored so that both face
 the spine between them, the top's logic in channels of at most 10 um around them,
-its M7 wires (pink) crossing the partitions north to south, and the M8 and M9
-straps and bumps over everything. `doc/images/htp_way_final.png` shows the routed
-partition. `make picture` draws both from the final DEF.
+its M7 wires (pink) crossing the partitions north to south, densest over the lower
+row where the datapath's lanes in the south strip reach the spine, and the M8 and
+M9 straps and bumps over everything. `doc/images/htp_way_final.png` shows the
+routed partition. `make picture` draws both from the final DEF.
 
 ## Status
 
 The design is **not signed off**. The partition `htp_way` is: it went from RTL to
 GDS and passed every check of a full sign-off run (`SIGNOFF PASS htp_way`, layout
-way-4, at commit e444328 and again in the `make signoff` order at commit e34c55a,
-whose flow and configuration equal those of 85430b8).
-The top `htp_top` went through its clock trees and both routing steps to a GDS,
-but its channels are too crowded to route: global routing overflows by 45,285
-tracks (8.2% of the die), and the detailed router leaves 227,527 shorts and other
-markers. Its first full sign-off run (commit 85430b8) therefore fails on routing,
-LVS, DRC and every check that needs parasitics, and passes 16 others; each miss
-stands in `signoff/pending` with its figure. The cause and the next steps are in
-`runs/top-first-route.rst`, the sign-off excerpts in `runs/signoff-way-first.rst`
-and `runs/signoff-top-first.rst`.
+way-4, at commit e444328, again in the `make signoff` order at commit e34c55a,
+whose flow and configuration equal those of 85430b8, and at commit 3fa59c6 on the
+changed top RTL and bench, with the same figures; the changed flow writes its
+layout byte for byte as before).
+The top `htp_top` goes through its clock trees and both routing steps to a GDS,
+but its channels are still too crowded to route. In its second pass (top-6,
+commit 222a87f) each column's two ways are merged at the column's pins, the
+datapath is laid out in bit lanes, the key formats rise partly into the spine, the
+fences end with global placement and repair adds no buffers against crosstalk:
+global routing overflows by 7,581 tracks (1.3% of the die, against 45,285 and 8.2%
+in top-5), and the detailed router leaves 81,238 markers (227,527 in top-5), most
+of them in the south strip over the datapath's west lanes. Its full sign-off run
+at 222a87f passes 15 checks and fails on routing, LVS, DRC and every check
+that needs parasitics, since the extraction of the shorted layout again writes a
+SPEF that the timer rejects; each miss stands in `signoff/pending` with its figure.
+The causes, the trials and the next steps are in `runs/top-channels.rst`, the
+sign-off excerpts in `runs/signoff-way-first.rst` and `runs/signoff-top-second.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | +68.9 ps setup, +10.0 ps hold at FF, extracted | sign-off of way-4, e444328 |
-| Clock, top | 943 ps | +22.3 ps after the clock tree; -367.5 ps on global routes; not timed on the routed layout | top-5, a627cf7 |
-| Top global route | no overflow | 45,285 tracks (8.2% of the die over capacity) | top-5, a627cf7 |
-| Routing markers, partition / top | none | 0 / 227,527 | way-4 / top-5 |
+| Clock, top | 943 ps | +19.2 ps after the clock tree; -109.2 ps on global routes; not timed on the routed layout | top-6, 222a87f |
+| Top global route | no overflow | 7,581 tracks (1.3% of the die over capacity) | top-6, 222a87f |
+| Routing markers, partition / top | none | 0 / 81,238 | way-4 / top-6 |
 | Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` (RTL and final netlists) |
 | Lookup rate, sustained | one per cycle | 100.0% | bench `workload` |
 | Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,223 (SLOTS = 6) | sign-off of way-4 |
-| Top cells of its own | planned 18,000, at most 36,000 | 19,295 synthesized; 33,536 placed after repair | sign-off of top-5, 85430b8 |
-| SLVT share | at most 35% | 0.78% partition, 6.68% top, 1.58% of the block | `make figures`, 85430b8 |
+| Top cells of its own | planned 18,000, at most 36,000 | 19,015 synthesized; 31,453 placed after repair | top-6, 222a87f |
+| SLVT share | at most 35% | 0.78% partition, 6.57% top, 1.52% of the block | `make figures`, 3fa59c6 |
 | Partition utilization at start | 54% | 54.5% at the floorplan, 59.1% routed | way-4 |
 | Outline | 3:1 rectangle | 578.34 x 192.78 um (111,492 um2) | `runs/die-area.rst` |
-| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, 85430b8 |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, 85430b8 |
+| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, 3fa59c6 |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, 222a87f (layout top-6) |
 | Static IR drop | 2.5% top, 0.5% partition | 0.40% partition; top not judged | sign-off of way-4 |
-| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-5; `make scan-sim`, 85430b8 |
-| DRC and LVS | no error class beyond a stock block's | partition clean; top fails (routing shorts, and grid vias mended since) | sign-off, 85430b8 |
+| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-6; `make scan-sim`, 222a87f |
+| DRC and LVS | no error class beyond a stock block's | partition clean; top: 10 rule classes and 469 shorts, all from the routing (the grid's V6 markers gone) | sign-off, 222a87f |
 
 Figures from runs before a commit are marked so in `runs/`.
 
@@ -63,21 +71,32 @@ cycles) and the four-state check that no control output is unknown after reset.
 
 Open:
 
-- The top's routing. The spine and the south strip carry more east-west wires
-  than 10 um hold, and the router lays the rest over the partitions, which they
-  block. The candidate merge and the engine's and stash's buses need to be
-  rearranged; that is an RTL and floorplan change.
-- RTL freeze is declared for the partition only (below). The top's RTL stays
-  open for the change that its routing calls for.
+- The top's routing. The south strip over the datapath's west lanes still carries
+  more east-west wire than the detailed router finds room for (its cells fill 62%
+  to 72% of the rows, and the rails' via stacks to the M7 straps block part of M4
+  and M6), and the detailed router leaves 81,238 markers. `runs/top-channels.rst`
+  names the next steps: fewer via stacks in the channels, and candidates judged
+  through detailed routing.
+- RTL freeze is declared for the partition only (below). The top's RTL changed
+  for its routing at commit 54d6a92 (each column's two ways merged first, the
+  stash's key compare in lane groups, both proved equal to the previous RTL) and
+  stays open until the top routes.
+- The partition's sign-off lists the top's RTL and bench among its inputs, since
+  its mutants and coverage run the top's bench too. The top's full run at 222a87f
+  therefore failed `levels` on the partition's report of e444328; the partition's
+  run at 3fa59c6 passes, and so does `levels` run alone (`--only levels`) on it.
 - Flat timing across the hierarchy runs but fails, since the top's parasitics
-  come from a layout with shorts. Within the partitions it agrees with sign-off
-  (+66.5 ps against +68.9 ps setup, +10.0 ps hold), and the partition's pins have
-  +72.7 ps setup and +3.1 ps hold flat. The clock and latency figures of
-  `make figures` wait for the same parasitics.
+  come from a layout with shorts and leave 11 nets without wires. On that layout
+  the top misses by 65.0 ps setup (the engine's operation data to K2) and 104.0 ps
+  hold (in the key formats); within the partitions it agrees with sign-off (+66.5
+  ps setup, +10.0 ps hold), and across their pins it reads +109.3 ps and +15.6 ps.
+  The top's flip-flops see the clock over 200.6 ps at SS, far more than the
+  partitions' 23 ps (`make figures`, commit 3fa59c6).
 - Mutants: the partition's own bench alone catches 76.7% of the draw, under the
   85% that binds at a release; with the top's bench, which reaches every copy, it
-  catches 29 of 30. Survivors that no bench can catch by the specification are
-  explained in `doc/plan.rst`, "Verification".
+  catches 29 of 30. The top's own bench catches 86.7% of its draw at commit
+  3fa59c6. Survivors that no bench can catch by the specification are explained in
+  `doc/plan.rst`, "Verification".
 - The SRAM model has a typical timing view only, and its Liberty power (6 mW a
   macro) stands in for the specification's 3 mW, so power, IR drop and paths
   through the macros are estimates.
@@ -86,7 +105,8 @@ Open:
 
 The partition's RTL (`htp_way` and the units and wrappers it instantiates) is
 frozen at commit 85430b8. Coverage runs in CI at both levels from then on:
-lines 99.6% and branches 99.1% in the partition, 98.8% and 98.4% at the top. A
+lines 99.6% and branches 98.2% in the partition, 98.8% and 98.0% at the top
+(commit 3fa59c6). A
 change to the partition's RTL now goes through an ECO.
 
 ## Layout of the repository
