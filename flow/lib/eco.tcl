@@ -11,6 +11,8 @@ report_stage 8_eco.before
 # Each round repairs on extracted wires, legalizes only what moved, destroys the wires of every net
 # whose pins changed and routes them again. The level's eco.tcl may add edits of its own first.
 source flow/$block/eco.tcl
+# The router's report after the rounds is written only when a round routes, so an earlier run's goes.
+file delete $build_dir/reports/8_eco.drc
 set drc_report 8_eco.before
 set violations [route_violations $drc_report]
 if {$violations} {
