@@ -45,7 +45,7 @@ that the global router counts across either channel. In top-6 the same cuts carr
   fenced they were legalized outside it: a stash bit's load buffers ran from x = 300 um
   out to gap 1, up to the spine and back down to x = 431 um.
 * **Crosstalk repair.** Once buffers could stand near their nets, repair on global
-  routes put 22,936 buffers on 16,824 nets (RSZ-0038) against switching neighbours
+  routes put 22,936 buffers on 16,824 nets against switching neighbours
   over and into the partitions, which no limit of sign-off asks for.
 * **The strip's fill.** With the above mended the strip's rows were 60% to 71% filled
   with cells and the spine's 2% to 21%; the overflow sat where the strip was fullest.
@@ -144,9 +144,9 @@ Cells after repair             33,536        31,453
 Router markers                 227,527       81,238
 =============================  ============  ============
 
-The detailed router stopped after three rounds (DRT-9910). Of its 80,757 markers
-with a place, 59,541 lie in the strip, 49,569 of them between x = 320 and 480 um over
-the west lanes and the datapath's rest; 18,313 lie in the spine, two thirds of them
+The detailed router stopped after three rounds, judging that the layout would not
+close. Of its 80,757 markers with a place, 59,541 lie in the strip, 49,569 of them
+between x = 320 and 480 um over the west lanes and the datapath's rest; 18,313 lie in the spine, two thirds of them
 over the formats' bands (x = 80 to 200 um) and above the lanes (x = 400 to 440 um). Shorts
 (34,485) and end-of-line rules (34,403) make most of them, on M2, M4 and M6. The
 global router sees the strip's tracks in full, so its 7,581 tracks understate what

@@ -79,8 +79,8 @@ logic out of its fences spread it over the spine and made the crowding worse.
 Detailed route
 --------------
 
-The router left 227,527 markers and stopped (DRT-9910: 34,482 nets meet in more
-places than rounds can part), mostly shorts and dead ends on M2, M4 and M6. The
+The router left 227,527 markers and stopped, counting 34,482 nets that meet in more
+places than its rounds can part, mostly shorts and dead ends on M2, M4 and M6. The
 layout was extracted with those faults kept, so its timing in sign-off is an
 estimate on a layout that is not manufacturable.
 
