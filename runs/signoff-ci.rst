@@ -53,3 +53,20 @@ threads of the machine. Its step lines, with the command lines shortened::
 The top's line is the longest, and its mutant check takes 1,043 s of it. The
 top's synthesis now builds the partition to its routed views first, since the
 top reads the partition by the views of its final layout.
+
+CI after the top's second pass
+------------------------------
+
+``.ci/run`` in a fresh clone of commit 8cea6d8, with no home folder given, passed
+in 18 min 5 s with the machine otherwise idle; the top's bench now has the stash's
+near-miss lookups. Its step lines, with the command lines shortened::
+
+    CI done in 69 s: make global equiv check BLOCK=htp_way
+    CI done in 398 s: make early BLOCK=htp_way
+    CI done in 152 s: make synth BLOCK=htp_top
+    CI done in 653 s: signoff run signoff/htp_way.toml -j 4 --only lock,design,bench,coverage,mutants
+    CI done in 215 s: signoff run signoff/htp_top.toml -j 4 --early build/htp_top/synth.v
+    CI done in 1084 s: signoff run signoff/htp_top.toml -j 4 --only lock,design,bench,coverage,mutants
+    ci: passed in 1084 s
+
+A run of the same at commit 5608360 passed in 17 min 19 s.
