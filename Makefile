@@ -28,10 +28,11 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*
 # LEVELS
 # Each level's RTL is the file list of its sign-off design description, so that a change to the top's
 # units leaves the partition's stages alone.
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+# $(call json_value,FILE,KEYS) prints the value at KEYS of a JSON file, a list as its items.
+json_value = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))$(2); print(*(v if isinstance(v, list) else [v]))' $(1))
 
 ifeq ($(BLOCK),htp_way)
-  RTL_FILES          := $(call design_files,designs/htp_way.json)
+  RTL_FILES          := $(call json_value,designs/htp_way.json,["files"])
   CLOCKS             := clk
   BLACKBOXES         :=
   MACRO_LEFS         := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -43,7 +44,7 @@ endif
 
 # The top takes the partition as a macro, by the views that 'make abstract BLOCK=htp_way' writes.
 ifeq ($(BLOCK),htp_top)
-  RTL_FILES          := $(call design_files,design.json)
+  RTL_FILES          := $(call json_value,design.json,["files"])
   PARTITION          ?= build/htp_way
   CLOCKS             := clk hclk tck
   BLACKBOXES         := htp_way
@@ -267,7 +268,7 @@ SIM_MODELS := tb/htp_fault_pkg.sv tb/fakeram_256x64.sv tb/asap7_cells.sv
 SIM_WALL   ?= 600
 SIM_4STATE ?= +test=resets
 
-design_json = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(*(v if isinstance(v, list) else [v]))')
+design_json = $(call json_value,design.json,$(1))
 DESIGN_FILES = $(call design_json,["files"])
 BENCH_FILES  = $(call design_json,["bench"]["files"])
 BENCH_TOP    = $(call design_json,["bench"]["top"])

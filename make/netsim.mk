@@ -87,7 +87,7 @@ bist-sim:
 
 # FOUR-STATE CHECK AFTER RESET
 # The RTL first, then the netlists, at each level.
-XCHECK_RTL_FILES = $(NETSIM_SRAM) $(NETSIM_RTL_CELLS) $(call design_files,design.json)
+XCHECK_RTL_FILES = $(NETSIM_SRAM) $(NETSIM_RTL_CELLS) $(DESIGN_FILES)
 XCHECK_WAY_FILES = rtl/htp_pkg.sv $(NETSIM_SRAM) $(WAY_NETLIST) tb/htp_way_xcheck_tb.sv
 XCHECK_TOP_FILES = rtl/htp_pkg.sv $(NETSIM_SRAM) $(WAY_NETLIST) $(TOP_NETLIST) tb/htp_xcheck_tb.sv
 XCHECK_ARGS      = +period_ns=$(NETSIM_PERIOD)
