@@ -215,13 +215,6 @@ proc fence {name box members {more_boxes {}}} {
     [expr {[llength $more_boxes] ? " and [llength $more_boxes] boxes in the spine" : ""}]]
 }
 
-proc matches {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
-}
-
 # SPINE BANDS
 # The spine's own units (S1, the column merges, S2 and S3) drive or read pins on both of its edges and
 # take its middle rows. The rows along its two edges belong to those fences of the south strip below
@@ -361,9 +354,8 @@ dict for {name cells} $controls {
 proc strip_length {cells {room 1.0}} {
   expr {$::die_width * $room * [cell_area $cells] / $::strip_area}
 }
-set formats_length [strip_length $formats]
-set x [expr {$formats_strip_share * $formats_length}]
-fence formats [list 0 $strip_room $x $south_strip] $formats [spine_bands formats 0 $formats_length]
+set x [strip_length $formats]
+fence formats [list 0 $strip_room $x $south_strip] $formats [spine_bands formats 0 $x]
 dict for {name cells} $controls {
   set length [strip_length $cells $control_room]
   fence $name [list $x $strip_room [expr {$x + $length}] $south_strip] $cells

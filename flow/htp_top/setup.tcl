@@ -17,7 +17,6 @@ set s1_slices     6                       ;# fences of each column's S1 register
 set lane_group    4                       ;# datapath lanes in each fence of the south strip
 set spine_band_rows 12                    ;# rows along each edge of the spine lent to the strip's fences
 set spine_band_fences {formats datapath}  ;# the strip's fences that have them
-set formats_strip_share 1.0               ;# of the strip's length that the formats' cells would need
 
 # ROOM FOR BUFFERS
 # Port buffers and the buffers that repair and the clock tree add belong to no fence, and a fence keeps

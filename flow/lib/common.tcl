@@ -83,6 +83,14 @@ proc save_stage {stage} {
   file rename -force $::build_dir/$stage.odb.part $::build_dir/$stage.odb
 }
 
+# Whether a name matches one of a list of glob patterns.
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # Instances of block masters (macros), sorted by name.
 proc block_instances {{master ""}} {
   set found {}

@@ -13,13 +13,6 @@ set lockup_master [$db findMaster $scan_lockup_cell]
 source flow/lib/chains.tcl
 if {$lockup_master eq "NULL"} { fail "no lockup cell $scan_lockup_cell" }
 
-proc matches {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
-}
-
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
