@@ -69,4 +69,5 @@ near-miss lookups. Its step lines, with the command lines shortened::
     CI done in 1084 s: signoff run signoff/htp_top.toml -j 4 --only lock,design,bench,coverage,mutants
     ci: passed in 1084 s
 
-A run of the same at commit 5608360 passed in 17 min 19 s.
+Runs of the same at commit 5608360 and at 37e028a passed in 17 min 19 s and
+17 min 5 s (ci: 1,025 s).
