@@ -299,9 +299,14 @@ slave answers on ``clk`` with ``hclk`` stopped in test mode and on ``hclk`` with
 shifts a random stream through all sixteen scan chains. Before stitching each
 chain is its exit latch alone, and a stitched chain must repeat the stream after
 a fixed number of shifts, up to 4,096. The partition bench's ``bypass`` run
-ends with the same flush of its two chains. Sign-off's coverage and mutant
-checks run both of these extra benches, while its bench check runs the main
-bench only.
+reads one word in test mode once amid idle slots and once amid lookups of its
+row, which tells a memory enable held on in idle slots by the bypassed read
+data, and ends with the same flush of its two chains. Its ``reset`` run gives
+every other format a layout before each reset and probes an empty word of each
+format after it, and its ``bist`` run checks the lookups in flight as
+``bist_run`` rises, each of which returns its candidate or a miss. Sign-off's
+coverage and mutant checks run both of these extra benches, while its bench
+check runs the main bench only.
 
 The netlists are checked by benches of their own (``make scan-sim``,
 ``capture-sim``, ``bist-sim`` and ``xcheck-sim``), which run in the four-state
@@ -320,5 +325,4 @@ the design:
   more bytes reaches, which the layout rules forbid at six slots;
 * one term of the engine's wait condition, which raises the read-data capture one
   cycle before any result can arrive;
-* the memory enable held on in idle slots, whose read data nothing uses;
 * BIST engine logic that changes only while the engine is idle.
