@@ -286,12 +286,13 @@ if {[llength $stray]} {
 # every key register: the stash entries, the stash's key copy, read and hit registers, the engine's
 # entry and operation data registers and the AHB argument bits that load them. Every bus among them then
 # runs inside its lane, as does the returned data, whose bit j loads key bits j and j+64 and action bit
-# j of the victim. Lanes are fenced in slices of lane_group lanes, west to east, the RTL's stash compare
-# groups (COMPARE_LANES in htp_stash), so that each slice also takes the compare of its own lanes, the
-# logic that only its cells feed. The registers of no lane
-# (formats, valid and match bits, the read data register and the like) lie between the two halves of the
-# lanes, where the match trees of both halves and the read mux of the argument words, whose bit i reads
-# lanes i and 32+i, meet.
+# j of the victim. Lanes i and i+32 hold bit i of all argument words but the format and ARG7 words, so
+# they share a fence with bit i of the AHB read data register, and the write data, the read-back mux
+# and the read data stay within the pair. Pairs are fenced in slices of lane_group pairs, west to east,
+# which holds whole stash compare groups (COMPARE_LANES in htp_stash), so that each slice also takes
+# the compare of its own lanes, the logic that only its cells feed. The registers of no lane (formats,
+# valid and match bits and the like) lie between the two halves of the slices, where the match trees
+# of both halves meet.
 set datapath_registers [registers {u_stash.* u_move_engine.*key_q* u_move_engine.*act_q* u_move_engine.cur_fmt_q*
   u_move_engine.arg7_q* u_move_engine.op_data_q* u_ahb_slave.arg_q* u_ahb_slave.hrdata_q*}]
 
@@ -302,6 +303,9 @@ proc datapath_lane {name} {
     return [expr {$bit % 64}]
   }
   if {[regexp {^u_(stash\.g_entry\[[0-9]\]\.act_q|stash\.stash_rd_act|stash\.hit_act_q|move_engine\.cur_act_q|move_engine\.victim_act_q)\[([0-9]+)\]} $name -> unit bit]} {
+    return $bit
+  }
+  if {[regexp {^u_ahb_slave\.hrdata_q\[([0-9]+)\]} $name -> bit]} {
     return $bit
   }
   if {[regexp {^u_ahb_slave\.arg_q\[([0-9]+)\]\[([0-9]+)\]} $name -> word bit]} {
@@ -319,7 +323,7 @@ foreach inst $datapath_registers {
   if {$lane < 0} {
     lappend datapath_rest $inst
   } else {
-    dict lappend lane_members [expr {$lane / $lane_group}] $inst
+    dict lappend lane_members [expr {$lane % 32 / $lane_group}] $inst
   }
 }
 set lane_slices [dict create]
@@ -376,6 +380,7 @@ foreach slice $datapath_fences {
   set length [expr {$datapath_length * [cell_area $cells] / $datapath_area}]
   set x1 [expr {$slice eq [lindex $datapath_fences end] ? $die_width : $x + $length}]
   fence $name [list $x $strip_room $x1 $south_strip] $cells [spine_bands $name $x $x1]
+  dict set slice_span $slice [list $x $x1]
   set x $x1
 }
 
@@ -546,7 +551,8 @@ place_pin_row [port_names {res_valid res_hit res_stash res_index[*] res_action[*
 
 # On the south edge each column's scan pins lie under its west end. clk enters at the middle of the edge,
 # below the middle gap, with the other clocks, resets and test pins beside it. The TAP's pins lie west
-# of them, the AHB slave's east of column 2's scan pins, both near their units.
+# of them, the AHB slave's control east of column 2's scan pins, both near their units. Write and read
+# data bit i lie under the datapath's slice that holds lane pair i.
 for {set column 0} {$column < 4} {incr column} {
   set x [expr {$west_column + $column * $column_pitch}]
   set chains {}
@@ -557,8 +563,16 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 set middle [expr {$die_width / 2}]
-place_pin_row [port_names {ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_haddr[*] ahb_hwdata[*]
-                           ahb_hreadyout ahb_hresp ahb_hrdata[*]}] south [expr {$middle + 26}] [expr {$middle + 70}]
+place_pin_row [port_names {ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_haddr[*]
+                           ahb_hreadyout ahb_hresp}] south [expr {$middle + 26}] [expr {$middle + 40}]
+dict for {slice span} [dict remove $slice_span control] {
+  set ports {}
+  for {set bit [expr {$slice * $lane_group}]} {$bit < ($slice + 1) * $lane_group} {incr bit} {
+    lappend ports "ahb_hwdata\[$bit\]" "ahb_hrdata\[$bit\]"
+  }
+  lassign $span x0 x1
+  place_pin_row $ports south [expr {$x0 + 1}] [expr {$x1 - 1}]
+}
 place_pin_row {hresetn hclk} south [expr {$middle - 4}] [expr {$middle - 2}]
 place_pin_row {clk} south $middle $middle
 place_pin_row {rst_n test_mode scan_en} south [expr {$middle + 2}] [expr {$middle + 4}]

@@ -14,7 +14,7 @@ set west_column   9.504
 set partition_gap 9.072
 set channel_limit 10.0
 set s1_slices     6                       ;# fences of each column's S1 registers along its pins
-set lane_group    4                       ;# datapath lanes in each fence of the south strip
+set lane_group    4                       ;# datapath lane pairs in each fence of the south strip
 set spine_band_rows 12                    ;# rows along each edge of the spine lent to the strip's fences
 set spine_band_fences {formats datapath}  ;# the strip's fences that have them
 
