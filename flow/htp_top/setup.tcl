@@ -105,6 +105,11 @@ set tap_distance 25
 # PLACEMENT
 set place_density 0.65
 
+# GLOBAL ROUTE
+# The global router's overflow says little about the channels' tracks, so the stage also estimates what
+# a detailed route would leave.
+set routability_estimate 1
+
 # TIMING REPAIR
 # Margins in ps over the estimates of each stage. Hold keeps 10 ps against the step from estimated to
 # extracted wires.

@@ -150,6 +150,11 @@ report_clock_trees 6_groute
 report_stage 6_groute
 save_stage 6_groute
 
+# ROUTABILITY
+# The global router counts tracks that the detailed router cannot use, so a level can ask for an
+# estimate of what detailed routing will leave (hook routability), written beside the overflow.
+hook routability
+
 if {$overflow > $limit} {
   fail "global route overflow of [format %.0f $overflow] tracks is above the limit of $limit, see reports/6_groute.overflow"
 }
