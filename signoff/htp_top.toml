@@ -121,9 +121,11 @@ from = ["u_bist_ctrl.status_fail"]
 to = ["u_tap.dr_shift"]
 reason = "fail bits change only while a run is active and then hold; the status read that the specification allows during a run flags itself by the running bit"
 
+# The AHB slave's register that ends its chain depends on the placement's chain order
+# (build/htp_top/htp_top.chains).
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_ahb_slave.arg_q"]
+from = ["scan_in", "u_ahb_slave.hrdata_q"]
 to = ["u_way*.scan_in", "scan_out"]
 reason = "scan chain ends, which only move in shift, with every register on clk"
 
