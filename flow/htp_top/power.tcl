@@ -15,18 +15,19 @@ set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
 # CORE GRID
-# M1 rails in the channels. M7 straps run north-south every 6.912 um, close enough that every
+# M1 and M2 rails in the channels. M7 straps run north-south every 6.912 um, close enough that every
 # vertical channel holds one of each net, and reach the partitions' M6 straps. Wide M8 and M9 straps
 # come in pairs, one pair under each row and column of bumps and one halfway between, so a bump's
 # pad covers a strap of its net.
 # The rails have no via stacks of their own to M7. By the size of their pads, a stack at every rail
 # under every strap took a fifth to a third of the channels' M4 tracks and over half of their M6
-# tracks from long wires. M3 straps,
-# the nets alternating every 1.728 um, join the rails instead, and a pair of M6 straps joins the M3
-# straps to the M7 straps. The pairs repeat every 10.71 um, a ninth of the spine's height above the
-# south edge, so one lies in the middle of the south strip and one in the middle of the spine; the
-# others are cut by the partitions and remain in the vertical channels. There are no M2 rails, which
-# leaves the track over each row boundary to signals.
+# tracks from long wires. M3 straps, the nets alternating every 1.728 um, join the rails instead, and a
+# pair of M6 straps joins the M3 straps to the M7 straps. The pairs repeat every 10.71 um, a ninth of
+# the spine's height above the south edge, so one lies in the middle of the south strip and one in the
+# middle of the spine; the others are cut by the partitions and remain in the vertical channels.
+# The M2 rails stay: without them the M1 to M3 vias of the straps have no M2 end caps, and they and
+# the cells' own vias broke the V1 corner spacing. The M6 to M7 vias use the partitions' sparse
+# array, since a dense one broke the V6 spacing of cuts with many neighbours.
 set m6_pitch  10.71
 set m6_width  0.160
 set m6_gap    2.0
@@ -39,6 +40,7 @@ set m8_offset [expr {fmod($bump_y0 - 4.0, $pair_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.162 -pitch 3.456 -offset 1.955
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_gap -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 6.912 -offset 1.728 -extend_to_boundary
@@ -46,9 +48,10 @@ add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_gap -pitc
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_gap -pitch $pair_pitch -offset $m9_offset \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {M1 M3} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M3 M6}
-add_pdn_connect -grid core -layers {M6 M7}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
