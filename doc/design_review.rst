@@ -63,7 +63,8 @@ Runs on the layout
 ------------------
 
 The findings whose test needs a layout were run on the first pass to GDS (partition
-way-4, top top-5) and, for the top, again on top-6 (commit 222a87f; see ``runs/``):
+way-4, top top-5) and, for the top, again on top-6 (commit 222a87f) and top-7 (commit
+0aa5519; see ``runs/``):
 
 * R6: the south strip was 79% full and the west column held K1, K1b's copy and K2 at
   placement (``make figures``). In top-5 the top's channels as a whole did not route:
@@ -71,14 +72,19 @@ way-4, top top-5) and, for the top, again on top-6 (commit 222a87f; see ``runs/`
   lets the key formats and the datapath's rest rise into the spine's edge rows and
   drops the fences after global placement: 7,581 tracks, but the strip over the west
   lanes is still 62% to 72% filled and the detailed router leaves 81,238 markers
-  (``runs/top-channels.rst``). Open.
+  (``runs/top-channels.rst``). Top-7 joins the channels' rails without a via stack
+  at every rail and pairs the lanes: 69,072 markers, still mostly over the datapath
+  (``runs/top-rails.rst``). Open.
 * R7: the broadcast runs east once. In top-5 the spine between columns 2 and 3 also
   carried the candidates of ways 4 and 5, S2's result and S3's action, about 700 nets
   at x = 462 um; with each column's two ways merged at its pins 378 cross there
   in top-6, and the spine's global route is within capacity but for the rows above
   the lanes (x = 395 to 420 um). Open until the top routes.
 * R8: the partition's static drop is 0.40%, under its 0.5%. The top's was not
-  judged, since its layout has shorts.
+  judged, since its layout has shorts. Top-7's grid of M3 and M6 straps has about
+  the old grid's drop by the layout tool's own static analysis at the typical
+  corner (1.84% and 1.70% against 1.89% and 1.33%, one placed layout), which only
+  ranks the grids (``runs/top-rails.rst``).
 * R9: ``slack`` and ``sdc`` pass in ``tap`` in the partition. The top was not timed.
 * R10, R11 and S1: ``make capture-sim`` shifts a state into the partition's chains,
   gives one capture edge and shifts it out. Behind a clock gate whose enable is 0 the

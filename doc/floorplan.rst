@@ -67,10 +67,11 @@ over a partition, uses M7 across them (about 110 mm of M7 over the partitions in
 the first trial) and applies no layer adjustment.
 
 In a channel 9.99 um tall M2, M4 and M6 give 256, 208 and 156 tracks, 620 in all.
-The rails on M1 and M2 and the via stacks from the rails to the M7 straps take
-about a third of them for long wires. The global router does not discount the
-stacks: across the strip it counts 265, 214 and 161 tracks on M2, M4 and M6
-(top-5). Every net of the top that crosses a given x in the strip or the spine
+Until top-6 the rails on M1 and M2 and the via stacks from every rail to every
+M7 strap took a fifth to a third of the M4 tracks and over half of the M6 tracks
+from long wires, which the global router did not discount (it counted 265, 214 and
+161 tracks on M2, M4 and M6 across the strip in top-5). Since top-7 the rails are
+joined on M3 and M6 instead (see "Power grid"). Every net of the top that crosses a given x in the strip or the spine
 needs one of these tracks, so the order of the units along the strip is chosen
 to keep that count low, and a channel that the global router fills is already
 past what the detailed router finds there. A net that does not fit is routed over
@@ -99,13 +100,13 @@ tap           the TAP                                             34        10.7
 engine        the insert engine's control and its operation       126       39.9      253.4 to 293.4
               registers but the operation data
 ahb           the AHB slave's control                             17        5.3       293.4 to 298.7
-lanes_0..7    lanes 0 to 31 of the datapath, four a fence         about 82  about 17  298.7 to 437.0
-datapath      the datapath's registers of no lane: the stash's    132       27.9      437.0 to 464.9, and
+lanes_0..3    lane pairs 0 to 15 of the datapath, four a fence,   about 167 about 35  299.0 to 441.0
+              with their read data bits
+datapath      the datapath's registers of no lane: the stash's    97        20.6      441.0 to 461.5, and
               formats, valid, match and hit bits, write and                           the spine's bands
-              read indexes, the AHB read data register, the                           above
-              format and ARG7 argument words, the engine's
-              current format and ARG7 copy
-lanes_8..15   lanes 32 to 63                                      52 to 81  11 to 17  464.9 to 578.34
+              read indexes, the format and ARG7 argument                              above
+              words, the engine's current format and ARG7 copy
+lanes_4..7    lane pairs 16 to 31                                 about 137 29.2      461.5 to 578.34
 ============  ==================================================  ========  ========  ======================
 
 Cells are those of the synthesized netlist, before the scan flip-flops and
@@ -123,10 +124,12 @@ the returned data, whose bit j loads key bits j and j+64 and action bit j of the
 victim. The stash compares the key in groups of four lanes and keeps each group's
 partial match as a net of its own (``htp_stash``), so each lane fence takes the
 compare of its lanes as the logic that only its cells feed, and only 128 partial
-matches travel to the match registers. Lanes 12 to 15 have no key bit above 111
-and are shorter. The registers of no lane lie between the two halves, where the
-match trees of both halves meet, and so does the read mux of the argument words,
-whose bit i reads lanes i and 32+i.
+matches travel to the match registers. Lanes i and i+32 hold bit i of every
+argument word but the format and ARG7 words, so they share a fence with bit i of
+the AHB read data register, and the write data, the read-back mux and the read data
+stay within the pair. Slices of four pairs hold whole compare groups. Pairs 16 to 31
+have no key bit above 111 in their upper lane and are shorter. The registers of no
+lane lie between the two halves, where the match trees of both halves meet.
 
 The fences of the key formats and of the datapath's rest reach into the spine:
 each also has the spine's 12 rows along either edge over its stretch of the strip
@@ -150,8 +153,8 @@ format selects and write        75      the lanes and the engine to the formats
 stash read and write ports      370     inside each lane
 command arguments               261     inside each lane, but the format and ARG7
                                         words
-argument read-back              256     inside each pair of lanes i and 32+i, to the
-                                        read data register between them
+argument read-back              256     inside each pair of lanes i and i+32, with the
+                                        read data register
 K2 key copy for the stash       116     down from the spine's broadcast on M7
 returned data                   64      down from S2 and S3 on M7 into each lane
 returned flags                  53      down from the spine in gap 2
@@ -261,23 +264,23 @@ were spread from gap 1 to gap 3 before the strip had room, and placement now put
 them in gap 2 on its own, so the fence holds them there.
 
 After global placement the channels are filled as follows (cells and taps over
-the rows, as the floorplan check counts them; top-5 and top-6):
+the rows, as the floorplan check counts them; top-5, top-6 and top-7):
 
-=============  ===========  ===========  ===========
-Channel        Rows (um2)   top-5        top-6
-=============  ===========  ===========  ===========
-south strip    5,633        59%          48.6%
-spine          5,489        11%          23.1%
-west column    1,596        25%          23.4%
-gap 1          1,474        6%           5.4%
-gap 2          1,474        7%           5.0%
-gap 3          1,474        10%          7.3%
-east column    1,577        4%           3.8%
-=============  ===========  ===========  ===========
+=============  ===========  ===========  ===========  ===========
+Channel        Rows (um2)   top-5        top-6        top-7
+=============  ===========  ===========  ===========  ===========
+south strip    5,633        59%          48.6%        48.5%
+spine          5,489        11%          23.1%        23.0%
+west column    1,596        25%          23.4%        23.2%
+gap 1          1,474        6%           5.4%         5.4%
+gap 2          1,474        7%           5.0%         4.9%
+gap 3          1,474        10%          7.3%         7.1%
+east column    1,577        4%           3.8%         3.8%
+=============  ===========  ===========  ===========  ===========
 
-On top-6's global placement ``make check BLOCK=htp_top`` misses two of its 78
-items: 383 members of the formats fence and 15 of the datapath's rest lie outside
-their boxes, most of them across the edge between a spine band and the middle rows
+On top-7's global placement ``make check BLOCK=htp_top`` misses two of its 70
+items, as on top-6's: 368 members of the formats fence and 13 of the datapath's
+rest lie outside their boxes, most of them across the edge between a spine band and the middle rows
 or the strip's top edge, by part of a row, and a few of the rest's in gap 3. The
 place stage legalizes them and drops the fences.
 
@@ -296,9 +299,10 @@ scan chains            ``scan_in``, ``scan_out`` of a         south   under the 
 clocks, resets, test   ``clk``, ``hclk``, ``hresetn``,        south   ``clk`` at x = 289.17, the middle of the      M5
                        ``rst_n``, ``test_mode``, ``scan_en``          edge, below the middle gap; the others
                                                                       within 4 um of it
-AHB-Lite               ``ahb_*``                              south   from x = 315.2 to 359.2, east of column 2's   M5
-                                                                      scan pins, under the AHB slave and the
-                                                                      datapath's argument registers
+AHB-Lite control       ``ahb_*`` but the data                 south   from x = 315.2 to 329.2, east of column 2's   M5
+                                                                      scan pins, near the AHB slave
+AHB-Lite data          ``ahb_hwdata``, ``ahb_hrdata``         south   bits 4s to 4s+3 of both under the datapath's  M5
+                                                                      slice s, which holds their lane pairs
 TAP                    ``tck``, ``trst_n``, ``tap_*``         south   from x = 231.2 to 237.2, next to the TAP      M5
 =====================  =====================================  ======  ============================================  =====
 
@@ -321,7 +325,18 @@ Power grid
 * M7 straps, 0.544 um wide, run north-south every 6.912 um (VDD and VSS 3.456 um
   apart). Every vertical channel holds one of each, and they land on the
   partitions' M6 straps, which are the partitions' supply pins.
-* The channels have M1 and M2 rails on their rows, joined to M7 by via stacks.
+* The channels have M1 and M2 rails on their rows. M3 straps, 0.162 um wide with
+  VDD and VSS alternating every 1.728 um, join the rails, and a pair of M6 straps,
+  0.16 um wide and 2 um apart, joins the M3 straps to the M7 straps through
+  sparse via arrays (two by two cuts, 0.34 um by 0.08 um apart, as on the
+  partitions' straps). The pairs repeat every 10.71 um, a ninth of the spine's
+  height above the south edge, so one lies in the middle of the south strip and
+  one in the middle of the spine, and the others remain as short pieces in the
+  vertical channels. A via stack from every rail to every M7 strap, as until top-6,
+  took a fifth to a third of the horizontal channels' M4 tracks and over half of
+  their M6 tracks from long wires. ``runs/top-rails.rst`` compares the grids' static
+  drop and gives the DRC faults of top-7's grid, which had no M2 rails and dense
+  M6 to M7 arrays.
 * Each bump is modelled as four feed points on its strap, 4 um apart under the
   pad. ``power.tcl`` writes them to ``reports/power_sources.toml`` in the build
   folder, in the form that sign-off's power sources take.

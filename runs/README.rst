@@ -39,6 +39,13 @@ top-6     htp_top     222a87f   groute       -109.2     -277      +6.2      7,58
 top-6     htp_top     222a87f   final        -95.0      -345      -101.9    7,581      81k   5,174        :doc:`top-channels`
 top-6     htp_top     222a87f   sign-off     --         --        --        7,581      68k   5,174        :doc:`signoff-top-second`
 way-4     htp_way     3fa59c6   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-second`
+top-7     htp_top     0aa5519   cts          +19.9      0         +7.1      --         --    4,861        :doc:`top-rails`
+top-7     htp_top     0aa5519   groute       -62.4      -139      +10.0     30         --    5,073        :doc:`top-rails`
+top-7     htp_top     0aa5519   final        -31.8      -117      +7.7      30         69k   5,073        :doc:`top-rails`
+way-4     htp_way     0aa5519   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-third`
+top-8     htp_top     7432e55   cts          +46.0      0         +8.4      --         --    4,775        :doc:`top-rails`
+top-8     htp_top     7432e55   groute       +85.8      0         +9.1      199        --    5,015        :doc:`top-rails`
+top-8     htp_top     7432e55   final        +46.9      0         +8.3      199        69k   5,015        :doc:`top-rails`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -47,4 +54,4 @@ says what differed.
 The first complete CI run and its sign-off excerpts are in :doc:`signoff-ci`, the
 project's own checks in :doc:`own-checks`, and the outline at RTL freeze in
 :doc:`die-area`. Top-5's sign-off row gives the markers of sign-off's own routing
-check; its timing could not run, and the same holds for top-6's.
+check; its timing could not run, and the same holds for top-6's and top-7's.

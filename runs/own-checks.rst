@@ -74,3 +74,27 @@ sign-off run at 3fa59c6, whose parasitics they read:
   key to the result). The top's own clock and timing figures are missing, for the
   same 11 nets. Flat, the top's flip-flops see clk 377 to 578 ps after the port at
   SS (200.6 ps of skew), the partitions' 420 to 443 ps.
+
+Third runs: top-7
+-----------------
+
+On the final netlists and layouts of way-4 and top-7 (commit 0aa5519): the netlist
+simulations before the top's sign-off run of :doc:`signoff-top-third`, flat timing
+and the figures from that run's netlists and parasitics. The top's parasitics now
+read in full, so every figure could be computed.
+
+* ``scan-sim``: all sixteen chains of the top shift through in 2,171 (nine chains)
+  or 2,172 cycles (seven) with the polarity of the traced chain file, and the
+  partition's two in 1,697.
+* ``capture-sim``, ``bist-sim`` (41,909 cycles) and ``xcheck-sim`` pass as before.
+* ``make flat-timing`` fails in ``func`` and ``mbist`` at SS and in every mode at FF,
+  by little: setup -15.1 ps (two endpoints, the stash's search key to its match
+  register) and hold -0.6 ps (one endpoint, the format mask into format 9's bank),
+  both in the top, 0.8 ps and 0.0 ps from sign-off's own figures. Within the
+  partitions it reads +66.5 ps and +10.0 ps, as the partition's sign-off does;
+  across their pins +89.5 ps and +22.1 ps. ``shift`` and ``tap`` pass at SS.
+* ``make figures`` passes every limit and misses no figure: SLVT 0.78% of the
+  partition's cells, 5.71% of the top's and 1.40% of the block's; channels 9.07 to
+  9.99 um; 11 register stages from key to result on every path. The top's flops see
+  clk 319 to 433 ps after the port at SS, 113.7 ps apart (200.6 ps in top-6), the
+  partitions' flops 330 to 393 ps.

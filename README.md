@@ -11,103 +11,118 @@ slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 
 ![The top after routing](doc/images/htp_top_final.png)
 
-The top after detailed routing (run top-6, commit 222a87f): eight partitions in two
+The top after detailed routing (run top-8, commit 7432e55): eight partitions in two
 rows of four, the lower row facing up and the upper row mirrored so that both face
 the spine between them, the top's logic in channels of at most 10 um around them,
 its M7 wires (pink) crossing the partitions north to south, densest over the lower
-row where the datapath's lanes in the south strip reach the spine, and the M8 and
-M9 straps and bumps over everything. `doc/images/htp_way_final.png` shows the
-routed partition. `make picture` draws both from the final DEF.
+row where the datapath's lanes in the south strip reach the spine, the pair of M6
+supply straps along the middle of the strip and of the spine, and the M8 and M9
+straps and bumps over everything. `doc/images/htp_way_final.png` shows the routed
+partition. `make picture` draws both from the final DEF.
 
 ## Status
 
 The design is **not signed off**. The partition `htp_way` is: it went from RTL to
 GDS and passed every check of a full sign-off run (`SIGNOFF PASS htp_way`, layout
-way-4, at commit e444328, again in the `make signoff` order at commit e34c55a,
-whose flow and configuration equal those of 85430b8, and at commit 3fa59c6 on the
-changed top RTL and bench, with the same figures; the changed flow writes its
-layout byte for byte as before).
+way-4, first at commit e444328 and last at commit 0aa5519, on the bench of
+e32f7cc, with the same figures; its layout has not changed since 85430b8).
 The top `htp_top` goes through its clock trees and both routing steps to a GDS,
-but its channels are still too crowded to route. In its second pass (top-6,
-commit 222a87f) each column's two ways are merged at the column's pins, the
-datapath is laid out in bit lanes, the key formats rise partly into the spine, the
-fences end with global placement and repair adds no buffers against crosstalk:
-global routing overflows by 7,581 tracks (1.3% of the die, against 45,285 and 8.2%
-in top-5), and the detailed router leaves 81,238 markers (227,527 in top-5), most
-of them in the south strip over the datapath's west lanes. Its full sign-off run
-at 222a87f passes 15 checks and fails on routing, LVS, DRC and every check
-that needs parasitics, since the extraction of the shorted layout again writes a
-SPEF that the timer rejects; each miss stands in `signoff/pending` with its figure.
-The causes, the trials and the next steps are in `runs/top-channels.rst`, the
-sign-off excerpts in `runs/signoff-way-first.rst` and `runs/signoff-top-second.rst`.
+but its south strip is still too crowded to route. Since top-7 (commit 0aa5519)
+the channels' rails reach M7 through M3 and M6 straps instead of a via stack at
+every rail, which took a fifth to a third of the strip's M4 tracks and over half
+of its M6 tracks from long wires, and the datapath's lanes are fenced in pairs
+that keep the AHB argument words, write data and read data together. Top-8
+(commit 7432e55) mends the DRC faults of top-7's new vias. The detailed router
+leaves 69,206 markers (81,238 in top-6, 227,527 in top-5), most of them still over
+the datapath between x = 320 and 480 um, but no net is open, the parasitics now
+read in full, and the top was timed, its power computed and its static drop
+judged for the first time: setup misses by 28.6 ps on ten endpoints, hold is met,
+and the drop is 12.35%, five times its 2.5%, from the grid that carries the
+partitions' current. The full sign-off run at commit 6e1f47b fails on routing,
+LVS, DRC, slack, slew and IR drop; each miss stands in `signoff/pending` with its
+figure. The causes, the trials and what is left are in `runs/top-rails.rst` and
+`runs/top-channels.rst`, the sign-off excerpts in `runs/signoff-top-third.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | +68.9 ps setup, +10.0 ps hold at FF, extracted | sign-off of way-4, e444328 |
-| Clock, top | 943 ps | +19.2 ps after the clock tree; -109.2 ps on global routes; not timed on the routed layout | top-6, 222a87f |
-| Top global route | no overflow | 7,581 tracks (1.3% of the die over capacity) | top-6, 222a87f |
-| Routing markers, partition / top | none | 0 / 81,238 | way-4 / top-6 |
+| Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | +68.9 ps setup, +10.0 ps hold at FF, extracted | sign-off of way-4, 0aa5519 |
+| Clock, top | 943 ps | -28.6 ps setup at SS (10 endpoints), hold met, extracted from the layout with shorts | sign-off of top-8, 7432e55 |
+| Top global route | no overflow | 199 tracks (0.0% of the die over capacity) | top-8, 7432e55 |
+| Routing markers, partition / top | none | 0 / 69,206 (router), no open net | way-4 / top-8 |
 | Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` (RTL and final netlists) |
 | Lookup rate, sustained | one per cycle | 100.0% | bench `workload` |
 | Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,223 (SLOTS = 6) | sign-off of way-4 |
-| Top cells of its own | planned 18,000, at most 36,000 | 19,015 synthesized; 31,453 placed after repair | top-6, 222a87f |
-| SLVT share | at most 35% | 0.78% partition, 6.57% top, 1.52% of the block | `make figures`, 3fa59c6 |
+| Top cells of its own | planned 18,000, at most 36,000 | 19,007 synthesized; 29,760 placed after repair | top-8, 7432e55 |
+| SLVT share | at most 35% | 0.78% partition, 5.71% top, 1.40% of the block | `make figures`, top-7 at f3876eb |
 | Partition utilization at start | 54% | 54.5% at the floorplan, 59.1% routed | way-4 |
 | Outline | 3:1 rectangle | 578.34 x 192.78 um (111,492 um2) | `runs/die-area.rst` |
-| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, 3fa59c6 |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, 222a87f (layout top-6) |
-| Static IR drop | 2.5% top, 0.5% partition | 0.40% partition; top not judged | sign-off of way-4 |
-| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-6; `make scan-sim`, 222a87f |
-| DRC and LVS | no error class beyond a stock block's | partition clean; top: 10 rule classes and 469 shorts, all from the routing (the grid's V6 markers gone) | sign-off, 222a87f |
+| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, top-7 at f3876eb |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, top-7 at 0aa5519 |
+| Static IR drop | 2.5% top, 0.5% partition | 0.40% partition; 12.35% top | sign-off of way-4 and of top-8 |
+| Power at the workload | (estimate) | 273.5 mW, 263.7 mW of it in the partitions | sign-off of top-7, f3876eb |
+| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-7; `make scan-sim`, 0aa5519 |
+| DRC and LVS | no error class beyond a stock block's | partition clean; top: see `signoff/pending`, all from the routing | sign-off of top-8 |
 
 Figures from runs before a commit are marked so in `runs/`.
 
 Closed at the partition: every sign-off check, including its crossings, power,
 IR drop, DRC and LVS (traced, since the kit has no LVS deck), and its own
-benches. The project's own scripts pass on the final netlists of both levels:
-scan shift through all sixteen chains (2,172 cycles at the top), scan capture
-through clock gates and the SRAM test bypass (826 flops), memory BIST (41,909
-cycles) and the four-state check that no control output is unknown after reset.
+benches. Closed at the top: the function checks, crossings, equivalence, the
+grid, the macros, power, the SDC and clock checks and the hierarchy (`levels`).
+The project's own scripts pass on the final netlists of both levels: scan shift
+through all sixteen chains (2,172 cycles at the top), scan capture through clock
+gates and the SRAM test bypass (826 flops), memory BIST (41,909 cycles), the
+four-state check that no control output is unknown after reset, and the layout
+figures (`make figures`); flat timing runs and misses by the top's own figures.
 
 Open:
 
-- The top's routing. The south strip over the datapath's west lanes still carries
-  more east-west wire than the detailed router finds room for (its cells fill 62%
-  to 72% of the rows, and the rails' via stacks to the M7 straps block part of M4
-  and M6), and the detailed router leaves 81,238 markers. `runs/top-channels.rst`
-  names the next steps: fewer via stacks in the channels, and candidates judged
-  through detailed routing.
-- RTL freeze is declared for the partition only (below). The top's RTL changed
-  for its routing at commit 54d6a92 (each column's two ways merged first, the
-  stash's key compare in lane groups, both proved equal to the previous RTL) and
-  stays open until the top routes.
+- The top's routing. The south strip over the datapath still carries more
+  east-west wire than the detailed router finds room for: its cells fill 58% to
+  73% of the rows between x = 300 and 560 um, and the layout tool's own estimate
+  finds the tightest gcells there asking for 140% to 148% of what detailed routing
+  fills with ease in every trial. Moving whole slices of the datapath into the
+  spine or up gap 3, giving it more of the strip, and cutting the global router's
+  capacity there did not help (`runs/top-rails.rst`). What still crosses the hot
+  stretch is mostly the engine's operation data on its way to K2, the engine's
+  current action and the stash entries' gated clocks.
+- The top's static drop, 12.35% against 2.5%, first judged at top-7. The drop lies
+  in the grid from the bumps to the partitions (M9, M8 and M7), which carries the
+  partitions' 376 mA and has not changed since top-5; the channels' own rails and
+  straps changed at top-7, and the layout tool's estimate gives them about the
+  old grid's drop.
+- The top's timing on its shorted layout: setup misses by 28.6 ps on ten
+  endpoints at SS (`rst_n` into the key formats' banks), slew exceeds 320 ps on 21
+  pins. Flat timing of top-7 agreed with sign-off within 0.8 ps.
 - The partition's sign-off lists the top's RTL and bench among its inputs, since
-  its mutants and coverage run the top's bench too. The top's full run at 222a87f
-  therefore failed `levels` on the partition's report of e444328; the partition's
-  run at 3fa59c6 passes, and so does `levels` run alone (`--only levels`) on it.
-- Flat timing across the hierarchy runs but fails, since the top's parasitics
-  come from a layout with shorts and leave 11 nets without wires. On that layout
-  the top misses by 65.0 ps setup (the engine's operation data to K2) and 104.0 ps
-  hold (in the key formats); within the partitions it agrees with sign-off (+66.5
-  ps setup, +10.0 ps hold), and across their pins it reads +109.3 ps and +15.6 ps.
-  The top's flip-flops see the clock over 200.6 ps at SS, far more than the
-  partitions' 23 ps (`make figures`, commit 3fa59c6).
-- Mutants: the partition's own bench alone catches 76.7% of the draw, under the
-  85% that binds at a release; with the top's bench, which reaches every copy, it
-  catches 29 of 30. The top's own bench catches 86.7% of its draw at commit
-  3fa59c6. Survivors that no bench can catch by the specification are explained in
-  `doc/plan.rst`, "Verification".
+  its mutants and coverage run the top's bench too, so a change to the top's bench
+  calls for a new partition run before the top's `levels` check passes.
+- Mutants: the release figure counts the design's own bench, and the partition's
+  design description names the top's bench (the partition stands in it as
+  `dut.u_way0`). By that bench the partition catches 76.7% of its draw, under the
+  85% that binds at a release, and 75.0% of the control draw. The partition's own
+  bench, an extra bench of its sign-off, now also catches the four mutants that
+  only the top's bench caught (commit e32f7cc), but it does not count at a
+  release; naming it as the partition's design bench is open. The top's own bench
+  catches 86.7% of its draw and all of its control draw. Survivors that no bench
+  can catch by the specification are explained in `doc/plan.rst`, "Verification".
 - The SRAM model has a typical timing view only, and its Liberty power (6 mW a
   macro) stands in for the specification's 3 mW, so power, IR drop and paths
   through the macros are estimates.
 
 ## RTL freeze
 
-The partition's RTL (`htp_way` and the units and wrappers it instantiates) is
-frozen at commit 85430b8. Coverage runs in CI at both levels from then on:
-lines 99.6% and branches 98.2% in the partition, 98.8% and 98.0% at the top
-(commit 3fa59c6). A
-change to the partition's RTL now goes through an ECO.
+The RTL is frozen at both levels: the partition's (`htp_way` and the units and
+wrappers it instantiates) at commit 85430b8, the top's at commit 54d6a92, where
+each column's two ways were merged at its pins and the stash's key compare was
+split into lane groups for the top's routing. The top's third pass (top-7) needed
+no further RTL change: a read-back mux in each lane, tried on the way, was not
+kept, since the lane pairs of its floorplan keep that mux local anyway
+(`runs/top-rails.rst`). The freeze is declared at the commit that adds this
+section. Coverage runs in CI at both levels: lines 99.6% and branches 98.2% in the
+partition, 98.8% and 98.0% at the top. A change to the RTL now goes through an
+ECO, with its equivalence proved against the frozen RTL. The outline that the
+frozen RTL gives is in `runs/die-area.rst`.
 
 ## Layout of the repository
 
