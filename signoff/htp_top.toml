@@ -121,11 +121,11 @@ from = ["u_bist_ctrl.status_fail"]
 to = ["u_tap.dr_shift"]
 reason = "fail bits change only while a run is active and then hold; the status read that the specification allows during a run flags itself by the running bit"
 
-# The AHB slave's register that ends its chain depends on the placement's chain order
-# (build/htp_top/htp_top.chains).
+# Which of the AHB slave's registers ends its chain follows the placement's chain order
+# (build/htp_top/htp_top.chains), so the entry names the unit.
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_ahb_slave.hrdata_q"]
+from = ["scan_in", "u_ahb_slave.*"]
 to = ["u_way*.scan_in", "scan_out"]
 reason = "scan chain ends, which only move in shift, with every register on clk"
 
