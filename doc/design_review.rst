@@ -85,7 +85,9 @@ way-4, top top-5) and, for the top, again on top-6 (commit 222a87f) and top-7 (c
   the old grid's drop by the layout tool's own static analysis at the typical
   corner (1.84% and 1.70% against 1.89% and 1.33%, one placed layout), which only
   ranks the grids (``runs/top-rails.rst``).
-* R9: ``slack`` and ``sdc`` pass in ``tap`` in the partition. The top was not timed.
+* R9: ``slack`` and ``sdc`` pass in ``tap`` in the partition. At the top, first timed
+  on top-7, ``sdc`` passes and so does ``slack`` in ``tap`` on top-8 (``scan_en`` is free
+  there); its misses lie in ``func`` and ``mbist``.
 * R10, R11 and S1: ``make capture-sim`` shifts a state into the partition's chains,
   gives one capture edge and shifts it out. Behind a clock gate whose enable is 0 the
   register keeps its shifted value, and behind an open one it takes its input, so a

@@ -45,7 +45,9 @@ top-7     htp_top     0aa5519   final        -31.8      -117      +7.7      30  
 way-4     htp_way     0aa5519   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-third`
 top-8     htp_top     7432e55   cts          +46.0      0         +8.4      --         --    4,775        :doc:`top-rails`
 top-8     htp_top     7432e55   groute       +85.8      0         +9.1      199        --    5,015        :doc:`top-rails`
+top-7     htp_top     f3876eb   sign-off     -14.3      -16       -0.6      30         44k   5,073        :doc:`signoff-top-third`
 top-8     htp_top     7432e55   final        +46.9      0         +8.3      199        69k   5,015        :doc:`top-rails`
+top-8     htp_top     3a041a1   sign-off     -28.6      -264      +4.9      199        45k   5,015        :doc:`signoff-top-third`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -54,4 +56,5 @@ says what differed.
 The first complete CI run and its sign-off excerpts are in :doc:`signoff-ci`, the
 project's own checks in :doc:`own-checks`, and the outline at RTL freeze in
 :doc:`die-area`. Top-5's sign-off row gives the markers of sign-off's own routing
-check; its timing could not run, and the same holds for top-6's and top-7's.
+check; its timing could not run, and the same holds for top-6's. From top-7 on the
+top's parasitics read and sign-off times it, on a layout that still has shorts.

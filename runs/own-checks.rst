@@ -98,3 +98,24 @@ read in full, so every figure could be computed.
   9.99 um; 11 register stages from key to result on every path. The top's flops see
   clk 319 to 433 ps after the port at SS, 113.7 ps apart (200.6 ps in top-6), the
   partitions' flops 330 to 393 ps.
+
+Fourth runs: top-8
+------------------
+
+Flat timing and the figures from the netlists and parasitics of the top's sign-off
+run at commit 3a041a1 (layout top-8), and of the partition's at 0aa5519; the
+netlist simulations on top-8's final netlists at the same commit.
+
+* ``scan-sim``: all sixteen chains shift through in 2,171 (nine) or 2,172 cycles
+  (seven); ``capture-sim``, ``bist-sim`` (41,909 cycles) and ``xcheck-sim`` pass.
+
+* ``make flat-timing`` fails in ``func`` and ``mbist`` at SS: setup -33.0 ps on the
+  ten paths from ``rst_n`` into the key formats' banks that sign-off reports at
+  -28.6 ps. Hold passes in every mode at FF (+4.9 ps, as sign-off), ``shift`` and
+  ``tap`` pass at SS. Within the partitions +66.5 ps and +10.0 ps; across their pins
+  +128.4 ps setup and +40.3 ps hold.
+* ``make figures`` passes every limit and misses no figure: SLVT 0.78% of the
+  partition's cells, 4.63% of the top's and 1.25% of the block's; channels 9.07 to
+  9.99 um; 11 register stages from key to result on every path. The top's flops see
+  clk 374 to 451 ps after the port at SS, 77.1 ps apart, the partitions' flops 374
+  to 402 ps.

@@ -88,4 +88,75 @@ static drop judged.
 Fourth run: top-8
 -----------------
 
-See below; filled in from the run at the commit named there.
+``signoff run signoff/htp_top.toml -j 12`` on commit 3a041a1, with top-8's layout
+(:doc:`top-rails`), in 53 minutes, after the pending rows were brought up to date
+(6e1f47b). Two earlier starts were stopped: top-8's placement ended the AHB slave's
+chain in an argument register again, so the chain-end crossing, which named
+top-7's read data register, matched nothing; it now takes the unit's registers
+by pattern (``u_ahb_slave.*``), still only into the chain ends. Verdict and
+checks::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   13 of 25 items passed
+    PASS  corners      17 of 17 items passed
+    OPEN  slack        82 of 84 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        5 of 5 items passed
+    OPEN  routing      4 of 44 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       38 of 38 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  sdc          40 of 40 items passed
+    OPEN  lvs          6 of 7 items passed
+    OPEN  ir           0 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 12 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    OPEN  record       0 of 1 items passed
+    SIGNOFF OPEN htp_top (not signed off): 23 passed; open: routing, ir, drc, lvs, slack,
+      electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Everything that fails stands in ``signoff/pending`` with this run's figure.
+
+* **Routing.** No signal net is open. 44,930 markers (top-7: 44,381), 36,271 of
+  them shorts, 11,671 on M6; the crowded places are the strip over the datapath, the
+  mouth of gap 3 and the spine above the key formats.
+* **LVS.** 271 shorts, no open.
+* **DRC.** Nine rule classes beyond a stock block's, all at routed wires and vias
+  of the crowded places: M4.S.2 2,514, V5 950, V6 550, V4 529, M6.S.2 348, M5.S.2
+  343, M2.S.6 29, M7.S.2 28, M3.S.6 8. The grid's V6 markers at the M6 strap pairs
+  and its V1 corner markers are gone.
+* **Timing.** ::
+
+      fail setup/func/SS: -0.028565 ns (at least 0), rst_n to
+        u_key_ingress.g_format[9].bank_q[116]$_SDFF_PP0_/D; 10 of 16311 endpoints miss,
+        by 0.2639 ns in all
+
+  The same in ``mbist``; hold is met in every mode (+4.9 ps at FF), and ``clocks``
+  now passes. The ten endpoints are the key formats' bank registers, reached from
+  the ``rst_n`` pin through fourteen buffers and inverters under sign-off's
+  ``set_max_delay`` of one period. The flow's own constraints, with ``test_mode``
+  free, time ``rst_n`` into register data pins at the test period as the
+  synchronizers' test bypass, so repair never saw these paths; the slew misses
+  (21 pins at SS, worst 440 ps) lie on the strip's detoured nets.
+* **Power and IR.** 273.4 mW; the drop is 12.35% on VDD and VSS, the same as
+  top-7's, so the channels' new rails play no part in it.
+* **Function.** Lines 98.8% and branches 98.0% of the top's RTL; the top's bench
+  catches 86.7% of its mutant draw and all of its control draw.

@@ -38,30 +38,31 @@ the datapath between x = 320 and 480 um, but no net is open, the parasitics now
 read in full, and the top was timed, its power computed and its static drop
 judged for the first time: setup misses by 28.6 ps on ten endpoints, hold is met,
 and the drop is 12.35%, five times its 2.5%, from the grid that carries the
-partitions' current. The full sign-off run at commit 6e1f47b fails on routing,
-LVS, DRC, slack, slew and IR drop; each miss stands in `signoff/pending` with its
-figure. The causes, the trials and what is left are in `runs/top-rails.rst` and
-`runs/top-channels.rst`, the sign-off excerpts in `runs/signoff-top-third.rst`.
+partitions' current. The full sign-off run at commit 3a041a1 ends `SIGNOFF OPEN`:
+23 checks pass, and routing, LVS, DRC, slack, slew, IR drop and the record stand
+in `signoff/pending` with their figures. The causes, the trials and what is left
+are in `runs/top-rails.rst` and `runs/top-channels.rst`, the sign-off excerpts in
+`runs/signoff-top-third.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | +68.9 ps setup, +10.0 ps hold at FF, extracted | sign-off of way-4, 0aa5519 |
-| Clock, top | 943 ps | -28.6 ps setup at SS (10 endpoints), hold met, extracted from the layout with shorts | sign-off of top-8, 7432e55 |
+| Clock, top | 943 ps | -28.6 ps setup at SS (10 endpoints from `rst_n`), +4.9 ps hold at FF, extracted from the layout with shorts | sign-off of top-8, 3a041a1 |
 | Top global route | no overflow | 199 tracks (0.0% of the die over capacity) | top-8, 7432e55 |
-| Routing markers, partition / top | none | 0 / 69,206 (router), no open net | way-4 / top-8 |
+| Routing markers, partition / top | none | 0 / 44,930 (sign-off's check; 69,206 by the router), no open net | way-4 / sign-off of top-8, 3a041a1 |
 | Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` (RTL and final netlists) |
 | Lookup rate, sustained | one per cycle | 100.0% | bench `workload` |
 | Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,223 (SLOTS = 6) | sign-off of way-4 |
 | Top cells of its own | planned 18,000, at most 36,000 | 19,007 synthesized; 29,760 placed after repair | top-8, 7432e55 |
-| SLVT share | at most 35% | 0.78% partition, 5.71% top, 1.40% of the block | `make figures`, top-7 at f3876eb |
+| SLVT share | at most 35% | 0.78% partition, 4.63% top, 1.25% of the block | `make figures`, top-8 at 3a041a1 |
 | Partition utilization at start | 54% | 54.5% at the floorplan, 59.1% routed | way-4 |
 | Outline | 3:1 rectangle | 578.34 x 192.78 um (111,492 um2) | `runs/die-area.rst` |
-| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, top-7 at f3876eb |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, top-7 at 0aa5519 |
-| Static IR drop | 2.5% top, 0.5% partition | 0.40% partition; 12.35% top | sign-off of way-4 and of top-8 |
-| Power at the workload | (estimate) | 273.5 mW, 263.7 mW of it in the partitions | sign-off of top-7, f3876eb |
-| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-7; `make scan-sim`, 0aa5519 |
-| DRC and LVS | no error class beyond a stock block's | partition clean; top: see `signoff/pending`, all from the routing | sign-off of top-8 |
+| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, top-8 at 3a041a1 |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, top-8 at 3a041a1 |
+| Static IR drop | 2.5% top, 0.5% partition | 0.40% partition; 12.35% top | sign-off of way-4 and of top-8, 3a041a1 |
+| Power at the workload | (estimate) | 273.4 mW, 263.7 mW of it in the partitions | sign-off of top-8, 3a041a1 |
+| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-8; `make scan-sim`, 3a041a1 |
+| DRC and LVS | no error class beyond a stock block's | partition clean; top: 9 rule classes and 271 shorts, all from the routing | sign-off of top-8, 3a041a1 |
 
 Figures from runs before a commit are marked so in `runs/`.
 
@@ -73,13 +74,14 @@ The project's own scripts pass on the final netlists of both levels: scan shift
 through all sixteen chains (2,172 cycles at the top), scan capture through clock
 gates and the SRAM test bypass (826 flops), memory BIST (41,909 cycles), the
 four-state check that no control output is unknown after reset, and the layout
-figures (`make figures`); flat timing runs and misses by the top's own figures.
+figures (`make figures`), all on top-8; flat timing runs and misses by the top's
+own setup figure.
 
 Open:
 
 - The top's routing. The south strip over the datapath still carries more
   east-west wire than the detailed router finds room for: its cells fill 58% to
-  73% of the rows between x = 300 and 560 um, and the layout tool's own estimate
+  73% of the rows between x = 300 and 560 um (top-7), and the layout tool's own estimate
   finds the tightest gcells there asking for 140% to 148% of what detailed routing
   fills with ease in every trial. Moving whole slices of the datapath into the
   spine or up gap 3, giving it more of the strip, and cutting the global router's
@@ -92,8 +94,10 @@ Open:
   straps changed at top-7, and the layout tool's estimate gives them about the
   old grid's drop.
 - The top's timing on its shorted layout: setup misses by 28.6 ps on ten
-  endpoints at SS (`rst_n` into the key formats' banks), slew exceeds 320 ps on 21
-  pins. Flat timing of top-7 agreed with sign-off within 0.8 ps.
+  endpoints at SS, all from `rst_n` into the key formats' banks, which the flow's
+  own constraints time at the test period (with `test_mode` free, as the
+  synchronizers' test bypass), so repair never saw them; slew exceeds 320 ps on
+  21 pins. Hold is met. Flat timing agrees with sign-off within 4.4 ps.
 - The partition's sign-off lists the top's RTL and bench among its inputs, since
   its mutants and coverage run the top's bench too, so a change to the top's bench
   calls for a new partition run before the top's `levels` check passes.
@@ -101,8 +105,8 @@ Open:
   design description names the top's bench (the partition stands in it as
   `dut.u_way0`). By that bench the partition catches 76.7% of its draw, under the
   85% that binds at a release, and 75.0% of the control draw. The partition's own
-  bench, an extra bench of its sign-off, now also catches the four mutants that
-  only the top's bench caught (commit e32f7cc), but it does not count at a
+  bench, an extra bench of its sign-off, now also catches the five mutants of
+  both draws that it missed and the top's bench caught (commit e32f7cc), but it does not count at a
   release; naming it as the partition's design bench is open. The top's own bench
   catches 86.7% of its draw and all of its control draw. Survivors that no bench
   can catch by the specification are explained in `doc/plan.rst`, "Verification".
