@@ -71,3 +71,12 @@ near-miss lookups. Its step lines, with the command lines shortened::
 
 Runs of the same at commit 5608360 and at 37e028a passed in 17 min 19 s and
 17 min 5 s (ci: 1,025 s).
+
+CI after the top's third pass
+-----------------------------
+
+``.ci/run`` in a fresh clone of commit 3a041a1, with no home folder given, passed in
+16 min 55 s (ci: 1,014 s) while the machine ran the project's own checks beside it.
+The partition's bench now has its new reset, BIST-start and bypass checks, and the
+top's sign-off configuration its chain-end crossing by pattern. The later commit
+9fc37ae changes only records and the pending rows' texts.
