@@ -42,10 +42,10 @@ way-4     htp_way     3fa59c6   sign-off     +68.9      0         +10.0     --  
 top-7     htp_top     0aa5519   cts          +19.9      0         +7.1      --         --    4,861        :doc:`top-rails`
 top-7     htp_top     0aa5519   groute       -62.4      -139      +10.0     30         --    5,073        :doc:`top-rails`
 top-7     htp_top     0aa5519   final        -31.8      -117      +7.7      30         69k   5,073        :doc:`top-rails`
+top-7     htp_top     f3876eb   sign-off     -14.3      -16       -0.6      30         44k   5,073        :doc:`signoff-top-third`
 way-4     htp_way     0aa5519   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-top-third`
 top-8     htp_top     7432e55   cts          +46.0      0         +8.4      --         --    4,775        :doc:`top-rails`
 top-8     htp_top     7432e55   groute       +85.8      0         +9.1      199        --    5,015        :doc:`top-rails`
-top-7     htp_top     f3876eb   sign-off     -14.3      -16       -0.6      30         44k   5,073        :doc:`signoff-top-third`
 top-8     htp_top     7432e55   final        +46.9      0         +8.3      199        69k   5,015        :doc:`top-rails`
 top-8     htp_top     3a041a1   sign-off     -28.6      -264      +4.9      199        45k   5,015        :doc:`signoff-top-third`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
