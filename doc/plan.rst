@@ -230,7 +230,10 @@ join the macros' M4 pins on M5.
 
 The static drop at full-rate lookups is shared out as 2.5% for the top (bumps
 to partition pins and top cells) and 0.5% inside a partition, 3.0% in all,
-since the drops of the two levels add. Each SRAM counts 3 mW, an estimate.
+since the drops of the two levels add. Each SRAM counts what its Liberty view
+gives, about 3 mW at a read every cycle (2.69 pJ of clock energy a cycle at
+1.06 GHz and 0.13 mW of leakage), which is the specification's estimate; nothing
+is added to it.
 
 Known limits
 ------------

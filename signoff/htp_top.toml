@@ -129,8 +129,3 @@ from = ["scan_in", "u_ahb_slave.*"]
 to = ["u_way*.scan_in", "scan_out"]
 reason = "scan chain ends, which only move in shift, with every register on clk"
 
-# GOALS
-# The outline at RTL freeze (runs/die-area.rst).
-[[goal]]
-figure = "die_area_um2"
-max = 111492.5

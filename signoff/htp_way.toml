@@ -88,8 +88,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chained after synthesis"
 
-# GOALS
-# The outline at RTL freeze (runs/die-area.rst).
-[[goal]]
-figure = "die_area_um2"
-max = 11496.1

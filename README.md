@@ -110,9 +110,10 @@ Open:
   release; naming it as the partition's design bench is open. The top's own bench
   catches 86.7% of its draw and all of its control draw. Survivors that no bench
   can catch by the specification are explained in `doc/plan.rst`, "Verification".
-- The SRAM model has a typical timing view only, and its Liberty power (6 mW a
-  macro) stands in for the specification's 3 mW, so power, IR drop and paths
-  through the macros are estimates.
+- The SRAM model has a typical timing view only, and its Liberty power (about
+  3 mW a macro at a read every cycle, the specification's estimate, with nothing
+  added since the limits of 2026-12-21) is itself an estimate, so power, IR drop
+  and paths through the macros are estimates.
 
 ## RTL freeze
 
