@@ -25,3 +25,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# CORRIDOR
+# A routing obstruction keeps the partition's signals off the corridor's layer. It comes after the
+# grid, since pdngen leaves out every strap and via that would touch an obstruction.
+set corridor_top [expr {$corridor_height + $corridor_margin}]
+odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $corridor_layer] \
+  0 0 [dbu $die_width] [dbu $corridor_top]

@@ -61,6 +61,15 @@ set expected_setup_checks {}
 # LAYERS
 set signal_layers M2-M6
 
+# CORRIDOR
+# Along the south edge, away from the pins, a band keeps M6 free of the partition's signals, so that the
+# top can run east-west wires over the partition there; the abstract opens M6 to the top in the band
+# alone. The M6 supply straps stay in it. The band ends midway between two straps, and the partition's
+# own wires keep two M6 pitches more from it, so that the two levels' wires never meet at its edge.
+set corridor_layer  M6
+set corridor_height 38.88
+set corridor_margin 0.128
+
 # TAPS
 # Taps every 25 um in a row keep every cell well within sign-off's 30 um of one.
 set tap_distance 25
