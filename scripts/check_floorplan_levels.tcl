@@ -51,6 +51,52 @@ if {$block eq "htp_way"} {
   }
   item pin-sides [expr {$count && ![llength $wrong]}] \
     "$count pins, [llength $wrong] off the north edge between x [um $west_edge] and [um $east_edge] um[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}]"
+
+  # CORRIDOR
+  # A routing obstruction of the corridor's layer from the south edge up to the corridor and its margin,
+  # and no signal wire of the partition's own on that layer below its top.
+  set corridor_level [layer_number $corridor_layer]
+  set corridor_top [dbu [expr {$corridor_height + $corridor_margin}]]
+  set blocked 0
+  foreach obstruction [$db_block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getRoutingLevel] != $corridor_level} continue
+    if {[$box xMin] <= $die_x0 && [$box xMax] >= $die_x1 && [$box yMin] <= $die_y0 && [$box yMax] >= $corridor_top} {
+      set blocked 1
+    }
+  }
+  item corridor-blockage $blocked \
+    "$corridor_layer [expr {$blocked ? "blocked" : "not blocked"}] for signals from the south edge to [um $corridor_top] um"
+
+  set shape [odb::dbShape]
+  set intruders {}
+  set routed 0
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layers [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+      } else {
+        set layers [list [[$shape getTechLayer] getRoutingLevel]]
+      }
+      if {$corridor_level in $layers && [$shape yMin] < $corridor_top} {
+        lappend intruders [$net getName]
+        break
+      }
+    }
+  }
+  if {$routed} {
+    item corridor-wires [expr {![llength $intruders]}] \
+      "[llength $intruders] of $routed routed nets on $corridor_layer in the corridor[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}]"
+  } else {
+    note corridor-wires "no signal net is routed yet"
+  }
 }
 
 if {$block eq "htp_top"} {
@@ -266,4 +312,134 @@ if {$block eq "htp_top"} {
   set offset [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2 - ($die_x0 + $die_x1) / 2}]]
   item clock-pin [expr {[port_edge [$db_block findBTerm clk]] eq "south" && abs($offset) <= 1.0}] \
     "clk [format %.3f $offset] um from the middle of the south edge, at most 1"
+
+  # PARTITION ABSTRACT
+  # The partition's abstract blocks each layer below the top's own over the whole outline, but for one
+  # band of the corridor's layer along the edge away from its pins, which it leaves open to the top.
+  set master [[lindex $partitions 0] getMaster]
+  set master_width [$master getWidth]
+  set master_height [$master getHeight]
+  set top_level [layer_number $top_layer]
+  set whole {}
+  set bands {}
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] eq "NULL"} continue
+    set level [[$obstruction getTechLayer] getRoutingLevel]
+    if {$level < 1} continue
+    lassign [box_of $obstruction] x0 y0 x1 y1
+    if {$x0 > 0 || $x1 < $master_width || $y1 < $master_height} continue
+    if {$y0 <= 0} { dict set whole $level 1 } else { dict set bands $level $y0 }
+  }
+  set faults {}
+  set open {}
+  for {set level 1} {$level < $top_level} {incr level} {
+    if {[dict exists $whole $level]} continue
+    if {[dict exists $bands $level]} {
+      lappend open [list $level [dict get $bands $level]]
+    } else {
+      lappend faults "layer $level not blocked"
+    }
+  }
+  if {[llength $open] != 1} {
+    lappend faults "[llength $open] layers open in a band, one expected"
+  } elseif {[pin_side [lindex $partitions 0]] ni {north south}} {
+    lappend faults "pins not on the north or south edge"
+  }
+  lassign [lindex $open 0] corridor_level corridor_height
+  item partition-abstract [expr {![llength $faults]}] \
+    "[$master getName][expr {[llength $faults] ? ": [join $faults {, }]" : " open on layer $corridor_level alone, [um $corridor_height] um from the edge away from its pins"}]"
+
+  # SHAPES OVER PARTITIONS
+  # No shape of the top below its own layer lies over a partition, but in the corridor or on a pin of
+  # the partition that the shape's net lands on.
+  set allowed {}
+  set partition_boxes {}
+  foreach inst $partitions {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    lappend partition_boxes [list $x0 $y0 $x1 $y1]
+    if {[llength $open] == 1} {
+      if {[pin_side $inst] eq "north"} {
+        dict lappend allowed * [list $corridor_level $x0 $y0 $x1 [expr {$y0 + $corridor_height}]]
+      } else {
+        dict lappend allowed * [list $corridor_level $x0 [expr {$y1 - $corridor_height}] $x1 $y1]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] eq "NULL"} continue
+          lassign [box_of $geometry] gx0 gy0 gx1 gy1
+          if {[pin_side $inst] eq "north"} {
+            set box [list [expr {$x0 + $gx0}] [expr {$y0 + $gy0}] [expr {$x0 + $gx1}] [expr {$y0 + $gy1}]]
+          } else {
+            set box [list [expr {$x0 + $gx0}] [expr {$y1 - $gy1}] [expr {$x0 + $gx1}] [expr {$y1 - $gy0}]]
+          }
+          dict lappend allowed [[$iterm getNet] getName] [list [[$geometry getTechLayer] getRoutingLevel] {*}$box]
+        }
+      }
+    }
+  }
+
+  # Whether a shape on the given layers, named by its box, lies over a partition where it may not. Only
+  # the part over the partition counts.
+  proc over_partition {net levels box} {
+    lassign $box x0 y0 x1 y1
+    foreach partition $::partition_boxes {
+      if {[overlap $box $partition] <= 0} continue
+      lassign $partition px0 py0 px1 py1
+      set cx0 [expr {max($x0, $px0)}]
+      set cy0 [expr {max($y0, $py0)}]
+      set cx1 [expr {min($x1, $px1)}]
+      set cy1 [expr {min($y1, $py1)}]
+      foreach level $levels {
+        if {$level >= $::top_level} continue
+        set inside 0
+        foreach key [list * $net] {
+          if {![dict exists $::allowed $key]} continue
+          foreach area [dict get $::allowed $key] {
+            lassign $area area_level ax0 ay0 ax1 ay1
+            if {$area_level == $level && $cx0 >= $ax0 && $cy0 >= $ay0 && $cx1 <= $ax1 && $cy1 <= $ay1} { set inside 1 }
+          }
+        }
+        if {!$inside} { return 1 }
+      }
+    }
+    return 0
+  }
+
+  set shape [odb::dbShape]
+  set intruders {}
+  foreach net [$db_block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+        } else {
+          set levels [list [[$sbox getTechLayer] getRoutingLevel]]
+        }
+        if {[over_partition [$net getName] $levels [box_of $sbox]]} { lappend intruders "[$net getName] at [um [$sbox xMin]] [um [$sbox yMin]]" }
+      }
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+      } else {
+        set levels [list [[$shape getTechLayer] getRoutingLevel]]
+      }
+      if {[over_partition [$net getName] $levels [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
+        lappend intruders "[$net getName] at [um [$shape xMin]] [um [$shape yMin]]"
+        break
+      }
+    }
+  }
+  item over-partitions [expr {![llength $intruders]}] \
+    "[llength $intruders] top shapes below $top_layer over partitions outside the corridor and their pins[expr {[llength $intruders] ? ", such as [join [lrange $intruders 0 2] {; }]" : ""}]"
 }
