@@ -28,7 +28,8 @@ if {$htp_mode eq "flow"} {
   set_clock_groups -physically_exclusive -group ahb_hclk -group ahb_clk
 }
 
-set_clock_uncertainty -setup 28 [all_clocks]
+set setup_uncertainty 28
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
@@ -116,14 +117,13 @@ if {$htp_mode ni {func mbist}} {
   set_output_delay {*}$core_clock -min 0 [get_ports scan_out[*]]
 }
 if {$htp_mode eq "flow"} {
-  set shift_allowance [expr {(1.0 - $test_share) * 10000}]
-  # Chain pins only move in shift, at the tester's 10 ns, which the shift and tap modes time. At the
-  # flow's 943 ps the exit latch of a partition would make repair chase a cycle that never happens.
-  set_max_delay -ignore_clock_latency -to [get_ports scan_out[*]] $shift_allowance   ;# shift-only chain exit
-  # scan_en and test_mode are set between patterns, with clk at the tester's 10 ns. The tap mode times
-  # scan_en there, and every signed-off mode holds test_mode constant. At 943 ps the scan_en tree to
-  # every scan flip-flop, and test_mode to the partitions, would be repaired for a cycle that never
-  # happens.
+  # The chain exits only move in shift, but func and mbist bound them as idle pins to one core period
+  # (below), and that is the strictest mode they exist in.
+  set_max_delay -ignore_clock_latency -to [get_ports scan_out[*]] $core_period   ;# chain exit, as in func
+  # scan_en and test_mode are set between patterns, with clk at the tester's 10 ns. func and mbist hold
+  # both by case analysis, which proves that neither switches at the core period. Only tap times scan_en
+  # (40% outside), so the bound is tap's, less the setup uncertainty that a max_delay does not take.
+  set shift_allowance [expr {(1.0 - $test_share) * 10000 - $setup_uncertainty}]
   set_max_delay -ignore_clock_latency -from [get_ports {scan_en test_mode}] $shift_allowance   ;# set between patterns
 }
 
@@ -152,6 +152,13 @@ if {$htp_mode ne "flow"} {
 # there at once the outputs that are held low in reset. In test the bypass also takes it to the reset
 # logic of every flip-flop it serves. Each is bounded to one period of its own clock, counted against
 # the output budgets too, and the zero input delay only names that clock.
+#
+# rst_n and hresetn keep that bound in the flow on every path, the test bypass included. In func and
+# mbist the assertion reaches every reset load through the synchronizer's clear within one period, and
+# synthesis folds the bypass mux into gates that test_mode held low does not cut, so sign-off times
+# the bypass at one period there too. Their hold checks are dropped because the release passes a
+# two-flop synchronizer, which sign-off's crossing check proves, and the testbench's resets test
+# releases each reset in mid-traffic. In test the tester holds the pins around capture.
 set hreset_clock [expr {$htp_mode eq "flow" ? "ahb_hclk" : ($mission ? "hclk" : "clk")}]
 set hreset_period [expr {$mission ? 2500 : $core_period}]
 set_input_delay -clock clk 0 [get_ports rst_n]
@@ -161,15 +168,6 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period      ;#
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hreset_period  ;# asynchronous AHB reset
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] 20000            ;# asynchronous TAP reset
 set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]                 ;# released through synchronizers
-
-# With test_mode free, rst_n and hresetn also pass the synchronizers' test bypass to the synchronous
-# resets of every register, clock gate and partition. That path exists only in test, so it gets the
-# test period.
-if {$htp_mode eq "flow"} {
-  set clock_gate_enables [get_pins *u_icg.u_cell/ENA]
-  set reset_loads [concat [all_registers -data_pins] [get_pins u_way*/rst_n] $clock_gate_enables]
-  set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] -to $reset_loads 10000   ;# test bypass only
-}
 
 # CROSSINGS
 # hclk, tck and clk are asynchronous. Every crossing ends in a two-flop synchronizer, or in a held
@@ -192,6 +190,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]                
 # With test_mode free, test_mode reaches the AHB outputs through the reset bypass and gates both clocks
 # at the clock mux. Neither happens in mission, and the test modes time the first on clk.
 if {$htp_mode eq "flow"} {
+  # Every signed-off mode holds test_mode by case analysis, which proves this path false.
   set_false_path -from [get_ports test_mode] -to [get_ports $ahb_outputs]   ;# reset bypass, test only
   # test_mode is set before the clocks start and then held, so it needs no gating check at the mux.
   set_disable_inferred_clock_gating [get_cells u_ahb_clk_mux.u_cell]
