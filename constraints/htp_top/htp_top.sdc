@@ -192,6 +192,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]                
 if {$htp_mode eq "flow"} {
   # Every signed-off mode holds test_mode by case analysis, which proves this path false.
   set_false_path -from [get_ports test_mode] -to [get_ports $ahb_outputs]   ;# reset bypass, test only
-  # test_mode is set before the clocks start and then held, so it needs no gating check at the mux.
-  set_disable_inferred_clock_gating [get_cells u_ahb_clk_mux.u_cell]
+  # test_mode is set before the clocks start and then held, so the mux's select arcs need no gating
+  # check. Every signed-off mode holds test_mode by case analysis, which shuts both arcs there too.
+  # Disabled arcs, unlike a disabled gating inference, are read by synthesis as well.
+  set_disable_timing -from A2 -to Y [get_cells u_ahb_clk_mux.u_cell]   ;# test_mode select of clk
+  set_disable_timing -from B2 -to Y [get_cells u_ahb_clk_mux.u_cell]   ;# inverted select of hclk
 }
