@@ -67,6 +67,13 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# SLEW
+# Sign-off holds every pin to the kit's Liberty limit of 320 ps (its default_max_transition). The flow
+# states it for the whole design, ports included, so that repair after the route holds to it too.
+if {$htp_mode eq "flow"} {
+  set_max_transition 320 [current_design]
+}
+
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers of each clock.
 source /opt/signoff/sdc.tcl

@@ -43,6 +43,13 @@ if {$htp_mode ne "views"} {
 }
 set_load 5 [all_outputs]
 
+# SLEW
+# Sign-off holds every pin to the kit's Liberty limit of 320 ps (its default_max_transition). The flow
+# states it for the whole design, ports included, so that repair after the route holds to it too.
+if {$htp_mode eq "flow"} {
+  set_max_transition 320 [current_design]
+}
+
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
