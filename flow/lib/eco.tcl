@@ -22,8 +22,10 @@ if {$violations} {
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup [sta::worst_slack -max -scene slow]
   set hold [sta::worst_slack -min -scene fast]
-  if {$setup >= 0 && $hold >= 0} break
-  puts "ECO round $round: setup $setup ps, hold $hold ps"
+  # Detours of the detailed route can break slew and load limits on nets that meet timing.
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} break
+  puts "ECO round $round: setup $setup ps, hold $hold ps, $electrical slew, load or fanout violations"
 
   global_route -start_incremental
   repair_design
