@@ -6,7 +6,8 @@ tall. It holds the eight way partitions in two rows of four and keeps its own lo
 in channels of at most 10 um around and between them: a south strip under the
 lower row, a spine between the rows, a column at each end and a gap between
 neighbouring partitions. Nothing of the top lies over a partition except wires on
-M7 and the supply straps on M8 and M9.
+M7, east-west wires on M6 in the partition's corridor (see "Routing over the
+partitions") and the supply straps on M7 to M9.
 
 The scripts are ``flow/htp_top/setup.tcl`` (sizes and settings), ``floorplan.tcl``
 (partitions, fences and pins) and ``power.tcl`` (grid and bumps). The partition's
@@ -56,34 +57,80 @@ The width is then W = 3 H = 578.34 um (10,710 sites). The four columns take
 row would widen every vertical channel by 0.6 times its own height, so it could be
 at most 1.3 um before the gaps passed 10 um, too little to hold anything.
 
-Routing in the channels
------------------------
+Routing over the partitions
+---------------------------
 
-A partition's view blocks M1 to M6 over its whole area, so over a partition the top
-has only M7, which runs north-south. East-west wires of the top run in the south
-strip and the spine alone, and a vertical wire can cross a partition anywhere on
-M7. We checked that the global router sees it so: it counts no horizontal track
-over a partition, uses M7 across them (about 110 mm of M7 over the partitions in
-the first trial) and applies no layer adjustment.
+Each partition keeps a corridor, a band 38.88 um tall along its edge away from its
+pins, in which its own signals do not use M6 (a routing obstruction in its flow).
+Its abstract blocks M1 to M5 over the whole partition and M6 above the corridor,
+and shows only the M6 supply straps inside it. Over a partition the top therefore
+routes north-south on M7 anywhere and east-west on M6 in the corridor, and uses
+nothing else of the partition below M7. The lower row's corridors adjoin the south
+strip, so the strip gains a second east-west channel, 39 um tall on one layer. The
+upper row is mirrored, and its corridors lie along the north edge, where the top
+has little to route. The partition's own wires keep two M6 pitches more from the
+corridor, so the wires of the two levels never meet at its edge.
 
-In a channel 9.99 um tall M2, M4 and M6 give 256, 208 and 156 tracks, 620 in all.
-Until top-6 the rails on M1 and M2 and the via stacks from every rail to every
-M7 strap took a fifth to a third of the M4 tracks and over half of the M6 tracks
-from long wires, which the global router did not discount (it counted 265, 214 and
-161 tracks on M2, M4 and M6 across the strip in top-5). Since top-7 the rails are
-joined on M3 and M6 instead (see "Power grid"). Every net of the top that crosses a given x in the strip or the spine
-needs one of these tracks, so the order of the units along the strip is chosen
-to keep that count low, and a channel that the global router fills is already
-past what the detailed router finds there. A net that does not fit is routed over
-a partition, where it can only overflow.
+A net of the strip reaches the corridor through a via stack up to M7 in the strip,
+runs north on M7 over the partition's edge and drops to M6, and returns the same
+way. The top's grid puts nothing below M7 over a partition but the vias that land
+on its supply pins, so the corridor's tracks serve signals alone (see "Power
+grid").
 
-``make groute`` routes the placed top globally and reports the overflow from the
-router's own grid (see ``flow/README.rst``). Top-4, without clock trees and repair,
-overflowed by 10,513 tracks; top-5, with them, by 45,285, 8.2% of the die. With
-the floorplan below (top-6) the overflow is 7,581 tracks, 1.3% of the
-die. ``runs/top-channels.rst`` gives the causes and the trials between the two. What
-remains lies where the strip is fullest, over the datapath's lanes between x = 360
-and 450 um, and in the spine above them.
+Until top-8 the abstract blocked M1 to M6 over the whole partition, the top's only
+east-west tracks were those of the strip and the spine, and every layout of that
+floorplan (top-6 to top-8 and the trials of ``runs/top-rails.rst``) left 50,000 to
+157,000 router markers. The strip over the datapath asked for about 140% of what
+detailed routing fills there.
+
+East-west track budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+A channel 9.99 um tall has 256, 208 and 156 tracks on M2, M4 and M6, 620 in all.
+The grid takes about 7 of the M6 tracks (its M6 strap pair), which leaves about
+613. The corridor has 607 M6 tracks, of which the partition's 14 supply straps
+(0.288 um wide, each closing about 7 tracks) take about 98, which leaves about
+509. The budget holds the nets that cross each stretch to at most 80% of the free
+tracks. The counts below come from run corr-2 (``runs/top-corridor.rst``): nets
+whose pins in the channel lie on both sides of the line after detailed placement,
+and nets with a routed horizontal wire across the line in the channel after
+detailed routing.
+
+=======  ================  ================  ================  ======  ===============  =============
+x (um)   Crossing, placed  Routed in strip   Routed in         Spine   Strip and        Spine share
+         (strip / spine)   (M2 / M4 / M6)    corridor (M6)     routed  corridor share
+=======  ================  ================  ================  ======  ===============  =============
+80       254 / 148         76 / 145 / 87     81                156     34%              25%
+160      252 / 234         89 / 142 / 79     161               264     42%              43%
+240      231 / 316         82 / 130 / 85     38                312     30%              51%
+320      309 / 394         92 / 154 / 106    85                367     39%              60%
+360      344 / 412         99 / 151 / 109    104               374     41%              61%
+400      341 / 459         102 / 167 / 103   135               445     45%              73%
+440      269 / 424         96 / 149 / 98     105               430     40%              70%
+480      284 / 370         90 / 163 / 105    64                373     37%              61%
+520      202 / 256         44 / 131 / 83     26                255     25%              42%
+=======  ================  ================  ================  ======  ===============  =============
+
+The shares are of 1,122 free tracks in the strip and the lower corridor together,
+and of 613 in the spine. No stretch passes 80%. Counting crossings leaves out pin
+access and via stacks, and in top-7 it gave 86% where the router's own estimate
+asked for 141% to 148%, so the budget also counts them per 40 um of the strip: 3,700
+to 5,200 pins (M1 to M2 vias), and 240 to 820 via stacks to M7, two for every net
+that takes the corridor. Between x = 320 and 480 um the corridor carries a quarter
+of the horizontal wires of the stretch.
+
+A stretch is accepted by the layout tool's routability estimate at global route on
+two placement seeds, and then by the detailed router. For corr-2 and its second
+seed the estimate predicts 2,485 and 2,452 violations against 60,483 for top-8, and
+puts the tightest gcells, at 123% and 121%, in the west column at y = 46 um, where
+K1b's key runs north to the byte muxes. That is above the 100% that we aimed at.
+Over the strip the tightest gcells of both seeds lie below 115%. The detailed router
+closed every signal net of corr-2 in its own rounds; its final check then found
+4,312 V6 cut spacing faults in the grid's M6 strap pairs, which that run still ran
+through the corridors.
+
+``make groute`` routes the placed top globally, reports the overflow from the
+router's own grid and writes the routability estimate (see ``flow/README.rst``).
 
 South strip
 -----------
@@ -94,8 +141,8 @@ The south strip holds, from west to east:
 Fence         Holds                                               Cells     Length    Box x (um)
                                                                   (um2)     (um)
 ============  ==================================================  ========  ========  ======================
-formats       the 16 key formats, their read mux and K1b's        1,144     242.7     0 to 242.7, and the
-              format registers                                                        spine's bands above
+formats       the 16 key formats, their read mux and K1b's        1,144     242.7     0 to 242.7
+              format registers
 tap           the TAP                                             34        10.7      242.7 to 253.4
 engine        the insert engine's control and its operation       126       39.9      253.4 to 293.4
               registers but the operation data
@@ -131,11 +178,15 @@ stay within the pair. Slices of four pairs hold whole compare groups. Pairs 16 t
 have no key bit above 111 in their upper lane and are shorter. The registers of no
 lane lie between the two halves, where the match trees of both halves meet.
 
-The fences of the key formats and of the datapath's rest reach into the spine:
-each also has the spine's 12 rows along either edge over its stretch of the strip
-(see "Other regions"), and global placement lifts what suits it there. In top-6 it
-moved most of the formats' east half up (the strip's rows from x = 200 to 240 um are
-3% to 4% filled, the spine's over the formats 34% to 47%). Lanes with spine bands
+The fence of the datapath's rest reaches into the spine: it also has the spine's
+12 rows along either edge over its stretch of the strip (see "Other regions"), and
+global placement lifts what suits it there. Until top-8 the key formats' fence had
+such bands too, and placement moved most of the formats' east half up (in top-6 the
+strip's rows from x = 200 to 240 um were 3% to 4% filled, the spine's over the
+formats 34% to 47%). Once the corridor relieved the strip, the formats' registers
+and their selects made the spine over column 0 the tightest part of the top
+(5,447 of 11,998 predicted violations between x = 80 and 160 um in run corr-1),
+so the formats keep to the strip, which has room there. Lanes with spine bands
 split their registers and compares, with the stash entries' gated clocks, between
 the two channels, and hold repair then added over 3,000 buffers, so they keep to the
 strip (``runs/top-channels.rst``).
@@ -240,7 +291,7 @@ Each column's two ways face each other across the spine at the same x, and the R
 merges them first, way 2c ahead of way 2c+1, so that one candidate per column, 78
 nets, runs along the spine to S2 or S3 instead of two. The floorplan finds a
 column's merge as the logic that only its candidate pins feed. The 12 rows along
-each edge of the spine belong to the strip's formats and datapath fences (see
+each edge of the spine over the datapath's rest belong to its fence (see
 "South strip"); the spine's own units keep to its middle rows, between the pins
 that they drive or read on both edges.
 

@@ -16,7 +16,7 @@ set channel_limit 10.0
 set s1_slices     6                       ;# fences of each column's S1 registers along its pins
 set lane_group    4                       ;# datapath lane pairs in each fence of the south strip
 set spine_band_rows 12                    ;# rows along each edge of the spine lent to the strip's fences
-set spine_band_fences {formats datapath}  ;# the strip's fences that have them
+set spine_band_fences {datapath}          ;# the strip's fences that have them
 
 # ROOM FOR BUFFERS
 # Port buffers and the buffers that repair and the clock tree add belong to no fence, and a fence keeps
