@@ -314,7 +314,7 @@ sim-4state: $(SIM_DIR)/stamps/bench
 
 # SIGN-OFF
 # Every level from its sources to GDS, sign-off of the partition and then of the top, then the
-# project's own scripts on the final netlists and layouts. Each step runs even when one before it
+# project's own scripts on the final netlists and layouts, the floorplan check among them. Each step runs even when one before it
 # failed, as far as its inputs exist, and the target fails if any step did. It runs outside CI.
 # TOP_GROUTE_OVERFLOW_LIMIT and TOP_ROUTE_VIOLATION_LIMIT let a first pass take the top through a
 # congested route to sign-off; the partition always keeps the limits at 0.
@@ -327,6 +327,9 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory final BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) \
     GROUTE_OVERFLOW_LIMIT=$(TOP_GROUTE_OVERFLOW_LIMIT) ROUTE_VIOLATION_LIMIT=$(TOP_ROUTE_VIOLATION_LIMIT)" \
   "signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS)" \
+  "$(MAKE) --no-print-directory check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) CHECK_STAGE=final CHAINS_EXPECTED=1" \
+  "$(MAKE) --no-print-directory check BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) CHECK_STAGE=final \
+    CHAINS_EXPECTED=1 PARTITION_CHAIN_LENGTH=\$$(awk '/^chain 0 /{print \$$9}' $(WAY_BUILD)/htp_way.chains)" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory figures" \
   "$(MAKE) --no-print-directory scan-sim" \

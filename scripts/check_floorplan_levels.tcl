@@ -80,7 +80,7 @@ if {$block eq "htp_way"} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
-        set via [$shape getTechVia]
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
         set layers [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
       } else {
         set layers [list [[$shape getTechLayer] getRoutingLevel]]
@@ -342,17 +342,19 @@ if {$block eq "htp_top"} {
   }
   if {[llength $open] != 1} {
     lappend faults "[llength $open] layers open in a band, one expected"
-  } elseif {[pin_side [lindex $partitions 0]] ni {north south}} {
-    lappend faults "pins not on the north or south edge"
+  } elseif {[partition_pin_edge $master] ne "north"} {
+    lappend faults "the open band lies along the pin edge"
   }
   lassign [lindex $open 0] corridor_level corridor_height
   item partition-abstract [expr {![llength $faults]}] \
     "[$master getName][expr {[llength $faults] ? ": [join $faults {, }]" : " open on layer $corridor_level alone, [um $corridor_height] um from the edge away from its pins"}]"
 
   # SHAPES OVER PARTITIONS
-  # No shape of the top below its own layer lies over a partition, but in the corridor or on a pin of
-  # the partition that the shape's net lands on.
+  # No shape of the top below its own layer lies over a partition, but on a pin of the partition that
+  # the shape's net lands on, or a signal wire in the corridor. The top's supply straps stop at the
+  # partitions' outlines.
   set allowed {}
+  set pin_areas {}
   set partition_boxes {}
   foreach inst $partitions {
     lassign [box_of [$inst getBBox]] x0 y0 x1 y1
@@ -376,6 +378,7 @@ if {$block eq "htp_top"} {
             set box [list [expr {$x0 + $gx0}] [expr {$y1 - $gy1}] [expr {$x0 + $gx1}] [expr {$y1 - $gy0}]]
           }
           dict lappend allowed [[$iterm getNet] getName] [list [[$geometry getTechLayer] getRoutingLevel] {*}$box]
+          lappend pin_areas [list [[$geometry getTechLayer] getRoutingLevel] [[$iterm getNet] getName] $box]
         }
       }
     }
@@ -383,7 +386,7 @@ if {$block eq "htp_top"} {
 
   # Whether a shape on the given layers, named by its box, lies over a partition where it may not. Only
   # the part over the partition counts.
-  proc over_partition {net levels box} {
+  proc over_partition {net levels box {keys {* NET}}} {
     lassign $box x0 y0 x1 y1
     foreach partition $::partition_boxes {
       if {[overlap $box $partition] <= 0} continue
@@ -395,7 +398,7 @@ if {$block eq "htp_top"} {
       foreach level $levels {
         if {$level >= $::top_level} continue
         set inside 0
-        foreach key [list * $net] {
+        foreach key [string map [list NET $net] $keys] {
           if {![dict exists $::allowed $key]} continue
           foreach area [dict get $::allowed $key] {
             lassign $area area_level ax0 ay0 ax1 ay1
@@ -403,6 +406,10 @@ if {$block eq "htp_top"} {
           }
         }
         if {!$inside} { return 1 }
+        foreach pin $::pin_areas {
+          lassign $pin pin_level pin_net pin_box
+          if {$pin_level == $level && $pin_net ne $net && [overlap [list $cx0 $cy0 $cx1 $cy1] $pin_box] > 0} { return 1 }
+        }
       }
     }
     return 0
@@ -419,7 +426,7 @@ if {$block eq "htp_top"} {
         } else {
           set levels [list [[$sbox getTechLayer] getRoutingLevel]]
         }
-        if {[over_partition [$net getName] $levels [box_of $sbox]]} { lappend intruders "[$net getName] at [um [$sbox xMin]] [um [$sbox yMin]]" }
+        if {[over_partition [$net getName] $levels [box_of $sbox] NET]} { lappend intruders "[$net getName] at [um [$sbox xMin]] [um [$sbox yMin]]" }
       }
     }
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -429,7 +436,7 @@ if {$block eq "htp_top"} {
     $shapes begin $wire
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
-        set via [$shape getTechVia]
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
         set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
       } else {
         set levels [list [[$shape getTechLayer] getRoutingLevel]]
@@ -441,5 +448,5 @@ if {$block eq "htp_top"} {
     }
   }
   item over-partitions [expr {![llength $intruders]}] \
-    "[llength $intruders] top shapes below $top_layer over partitions outside the corridor and their pins[expr {[llength $intruders] ? ", such as [join [lrange $intruders 0 2] {; }]" : ""}]"
+    "[llength $intruders] top shapes below $top_layer over partitions where neither a pin of their net nor the corridor allows them[expr {[llength $intruders] ? ", such as [join [lrange $intruders 0 2] {; }]" : ""}]"
 }

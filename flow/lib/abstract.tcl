@@ -24,6 +24,39 @@ if {$::env(VIEW) eq "lef"} {
   set text [read $file]
   close $file
   if {[info exists corridor_layer]} {
+    # The band is opened only where the database keeps it free: a blockage over the whole corridor,
+    # and no signal wire or via of the partition on the corridor's layer in it.
+    set db_block [ord::get_db_block]
+    set die [$db_block getDieArea]
+    set layer [[ord::get_db_tech] findLayer $corridor_layer]
+    set corridor_top [dbu [expr {$corridor_height + $corridor_margin}]]
+    set blocked 0
+    foreach obstruction [$db_block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $layer} continue
+      if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax] && [$box yMin] <= [$die yMin] && [$box yMax] >= $corridor_top} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} { fail "no blockage of $corridor_layer over the corridor in the database" }
+    set shape [odb::dbShape]
+    foreach net [$db_block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin [$net getWire]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set on_layer [expr {$layer in [list [$via getBottomLayer] [$via getTopLayer]]}]
+        } else {
+          set on_layer [expr {[$shape getTechLayer] eq $layer}]
+        }
+        if {$on_layer && [$shape yMin] < $corridor_top} {
+          fail "[$net getName] has a wire on $corridor_layer in the corridor"
+        }
+      }
+    }
+
     set pattern "(LAYER $corridor_layer ;\\s+RECT\\s+)0 0 (\\S+) (\\S+) ;"
     if {[set found [regsub -all -- $pattern $text "\\10 $corridor_height \\2 \\3 ;" text]] != 1} {
       fail "expected one blockage of $corridor_layer from the origin in the abstract, found $found"
