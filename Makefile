@@ -329,7 +329,7 @@ SIGNOFF_STEPS = \
   "signoff run signoff/htp_top.toml $(SIGNOFF_FLAGS)" \
   "$(MAKE) --no-print-directory check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) CHECK_STAGE=final CHAINS_EXPECTED=1" \
   "$(MAKE) --no-print-directory check BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) CHECK_STAGE=final \
-    CHAINS_EXPECTED=1 PARTITION_CHAIN_LENGTH=\$$(awk '/^chain 0 /{print \$$9}' $(WAY_BUILD)/htp_way.chains)" \
+    CHAINS_EXPECTED=1 PARTITION_CHAIN_LENGTH=\$$(awk '/^chain 0 /{print \$$8}' $(WAY_BUILD)/htp_way.chains)" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory figures" \
   "$(MAKE) --no-print-directory scan-sim" \
