@@ -115,3 +115,9 @@ tools-check:
 # constraints: nets without parasitics, which those scripts judge on their own, and the pins of a
 # partition's timing view that case analysis ties, which only the top alone has.
 FLAT_BENIGN_WARNINGS := STA-3366 STA-3793
+
+# HAND-OFF CHECKS
+# The flat runs that check the timing views read each level's views mode, whose flow-mode bounds name
+# the partitions' pins (u_way*/rst_n). Flat, those pins are no endpoints, so laypnr drops the bounds
+# with STA-3440; the paths from the reset ports are then timed whole, as the views time them.
+VIEWS_BENIGN_WARNINGS := $(FLAT_BENIGN_WARNINGS) STA-3440
