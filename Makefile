@@ -375,3 +375,5 @@ ci-flow:
 	$(call ci_step,$(MAKE) --no-print-directory synth BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) THREADS=$(CI_THREADS))
 	@test -f signoff/htp_top.toml || { echo "CI signoff/htp_top.toml is missing"; exit 1; }
 	$(call ci_step,signoff run signoff/htp_top.toml -j $(CI_THREADS) --early $(TOP_BUILD)/synth.v)
+
+include make/handoff.mk
