@@ -1,4 +1,4 @@
-include = "signoff/htp_top.limits.toml"
+include = ["signoff/htp_top.limits.toml", "signoff/htp_top.bumps.toml"]
 design = "design.json"
 patience = 3
 

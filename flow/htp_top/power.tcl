@@ -65,7 +65,8 @@ pdngen
 
 # FEED POINTS
 # Sign-off feeds each net at these points: four on the M9 strap of the bump's net under its pad, 4 um
-# apart. The straps are read back from the grid, since pdngen picks the order of the two nets.
+# apart. The straps are read back from the grid, since the grid generator picks the order of the two
+# nets. Without them sign-off would feed each net at the ends of its M9 straps on the die edge.
 set m9_straps [dict create $power_net {} $ground_net {}]
 foreach net [list $power_net $ground_net] {
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -97,6 +98,7 @@ for {set column 0} {$column < $bump_columns} {incr column} {
   }
 }
 set out [open $build_dir/reports/power_sources.toml w]
+puts $out "\[power\]"
 dict for {net points} $sources {
   puts $out "sources.$net = \["
   foreach point $points {
@@ -106,3 +108,16 @@ dict for {net points} $sources {
   puts $out "\]"
 }
 close $out
+
+# Sign-off reads the feed points from a copy under signoff/, which must change with the grid.
+set copy signoff/$block.bumps.toml
+set texts {}
+foreach path [list $build_dir/reports/power_sources.toml $copy] {
+  if {![file exists $path]} { fail "$path is missing" }
+  set channel [open $path]
+  lappend texts [read $channel]
+  close $channel
+}
+if {[lindex $texts 0] ne [lindex $texts 1]} {
+  fail "the grid's feed points differ from sign-off's copy; copy $build_dir/reports/power_sources.toml to $copy"
+}
