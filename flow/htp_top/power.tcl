@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # BUMPS
 # A 50 um array over the whole block, VDD and VSS alternating along both axes, centred on the die.
-# Each bump lands on its own net's M9 strap under a 16 um pad.
+# Centred, every column of bumps lies within 12 um of a partition's vertical centre line.
 set bump_pitch 50.0
 set pad_size   16.0
 set bump_columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
@@ -14,65 +14,96 @@ set bump_rows    [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
+# PARTITION CENTRE LINES
+# Sign-off ties each partition's current to the middle of every one of its M6 straps, so all of it
+# enters the top's grid on the partition's vertical centre line. The M7 and M9 patterns repeat a whole
+# number of times per column of partitions, so each centre line and each vertical channel gets a pair
+# of each.
+set partitions [block_instances $macro_master]
+set first_box [[lindex $partitions 0] getBBox]
+set partition_width [microns [$first_box dx]]
+set partition_height [microns [$first_box dy]]
+set column_pitch [expr {$partition_width + $partition_gap}]
+set centre_x [expr {[microns [$first_box xMin]] + $partition_width / 2}]
+
 # CORE GRID
-# M1 and M2 rails in the channels. M7 straps run north-south every 6.912 um, close enough that every
-# vertical channel holds one of each net, and reach the partitions' M6 straps. Wide M8 and M9 straps
-# come in pairs, one pair under each row and column of bumps and one halfway between, so a bump's
-# pad covers a strap of its net.
-# The rails have no via stacks of their own to M7. By the size of their pads, a stack at every rail
-# under every strap took a fifth to a third of the channels' M4 tracks and over half of their M6
-# tracks from long wires. M3 straps, the nets alternating every 1.728 um, join the rails instead, and a
-# pair of M6 straps joins the M3 straps to the M7 straps. The pairs repeat every 10.71 um, a ninth of
-# the spine's height above the south edge, so one lies in the middle of the south strip and one in the
-# middle of the spine; the others are cut by the partitions and remain in the vertical channels.
-# The M2 rails stay: without them the M1 to M3 vias of the straps have no M2 end caps, and they and
-# the cells' own vias broke the V1 corner spacing. The M6 to M7 vias use the partitions' sparse
-# array, since a dense one broke the V6 spacing of cuts with many neighbours.
+# M1 and M2 rails in the channels, joined by M3 straps with the nets alternating every 1.728 um. A pair
+# of M6 straps every 10.71 um joins the M3 straps to M7: one pair lies in the middle of the south strip,
+# one in the middle of the spine, and the others are cut by the partitions and remain in the vertical
+# channels. The rails have no via stacks of their own to M7, which took a fifth to a third of the
+# channels' M4 tracks and over half of their M6 tracks. The M2 rails give the rails' V1 and V2 arrays
+# their end caps.
 set m6_pitch  10.71
 set m6_width  0.160
 set m6_gap    2.0
 set m6_offset [expr {($south_strip - 2 * $m6_width - $m6_gap) / 2}]
-set strap_width 1.6
-set pair_gap    [expr {8.0 - $strap_width}]   ;# the pair's centres 8 um apart, both under the pad
-set pair_pitch  [expr {$bump_pitch / 2}]
-set m9_offset [expr {fmod($bump_x0 - 4.0, $pair_pitch)}]
-set m8_offset [expr {fmod($bump_y0 - 4.0, $pair_pitch)}]
 
-define_pdn_grid -name core -voltage_domains CORE
+# M7 pairs, VDD and VSS 0.8 um apart, one on every partition's centre line and one in every channel.
+set m7_width   0.544
+set m7_gap     0.256
+set m7_pitch   [expr {$column_pitch / 12}]
+set m7_offset  [expr {fmod($centre_x - ($m7_width + $m7_gap) / 2, $m7_pitch)}]
+
+# M8 and M9 at the widest the rules allow, 2 um with 1 um between them. M8 pairs every 7.2 um lie alike
+# about the middle of the spine for both rows, and an M9 pair stands over every M7 pair on a centre line.
+set wide_width 2.0
+set wide_gap   1.0
+set m8_pitch   7.2
+set m8_offset  [expr {fmod($south_strip + $partition_height + ($spine - $wide_width - $wide_gap) / 2, $m8_pitch)}]
+set m9_pitch   [expr {$column_pitch / 18}]
+set m9_offset  [expr {fmod($centre_x - ($wide_width + $wide_gap) / 2, $m9_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.162 -pitch 3.456 -offset 1.955
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_gap -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 6.912 -offset 1.728 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_gap -pitch $pair_pitch -offset $m8_offset \
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch -offset $m7_offset \
   -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_gap -pitch $pair_pitch -offset $m9_offset \
+add_pdn_stripe -grid core -layer M8 -width $wide_width -spacing $wide_gap -pitch $m8_pitch -offset $m8_offset \
   -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $wide_width -spacing $wide_gap -pitch $m9_pitch -offset $m9_offset \
+  -extend_to_boundary
+
+# The M6 to M7 cuts stand at a 78 nm pitch, which leaves 46 nm between cuts against the 45 nm of the V6
+# spacing rule. The via generator's own arrays put them 34 nm apart.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M3 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The partitions' supply pins are their M6 straps; the top's M7 straps land on them. The default via
-# arrays there stand closer than the cut spacing rule allows, hence the wider cut pitch.
+# The partitions' supply pins are their M6 straps, and the top's M7 straps land on them.
 define_pdn_grid -name partitions -macro -cells $macro_master -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# Below M7 the top keeps off the partitions: only the vias onto their M6 straps stand there. The
+# partitions' abstract opens M6 in the corridor to the top's signals, so blockages over their outlines
+# hold the channel straps back while the grid is built, and go again after it.
+set keep_outs {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    lappend keep_outs [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 
 pdngen
 
+foreach keep_out $keep_outs { odb::dbObstruction_destroy $keep_out }
+
 # FEED POINTS
-# Sign-off feeds each net at these points: four on the M9 strap of the bump's net under its pad, 4 um
-# apart. The straps are read back from the grid, since the grid generator picks the order of the two
-# nets. Without them sign-off would feed each net at the ends of its M9 straps on the die edge.
+# Sign-off feeds each net at these points: on every M9 strap of the bump's net that lies under its pad,
+# four points 4 um apart.
 set m9_straps [dict create $power_net {} $ground_net {}]
 foreach net [list $power_net $ground_net] {
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
-      dict lappend m9_straps $net [list [microns [expr {([$sbox xMin] + [$sbox xMax]) / 2}]] \
+      dict lappend m9_straps $net [list [microns [$sbox xMin]] [microns [$sbox xMax]] \
         [microns [$sbox yMin]] [microns [$sbox yMax]]]
     }
   }
@@ -84,17 +115,17 @@ for {set column 0} {$column < $bump_columns} {incr column} {
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
     set net [expr {($column + $row) % 2 ? $ground_net : $power_net}]
-    set strap ""
-    foreach candidate [dict get $m9_straps $net] {
-      lassign $candidate strap_x y0 y1
-      if {abs($strap_x - $x) < $pad_size / 2 && $y0 <= $y - $pad_size / 2 && $y1 >= $y + $pad_size / 2} {
-        set strap $candidate
+    set covered 0
+    foreach strap [dict get $m9_straps $net] {
+      lassign $strap x0 x1 y0 y1
+      if {$x0 < $x - $pad_size / 2 || $x1 > $x + $pad_size / 2} continue
+      if {$y0 > $y - $pad_size / 2 || $y1 < $y + $pad_size / 2} continue
+      foreach step {-6.0 -2.0 2.0 6.0} {
+        dict lappend sources $net [list M9 [format %.3f [expr {($x0 + $x1) / 2}]] [format %.3f [expr {$y + $step}]]]
       }
+      incr covered
     }
-    if {$strap eq ""} { fail "no $net strap on M9 under the bump at ($x, $y)" }
-    foreach step {-6.0 -2.0 2.0 6.0} {
-      dict lappend sources $net [list M9 [format %.3f [lindex $strap 0]] [format %.3f [expr {$y + $step}]]]
-    }
+    if {!$covered} { fail "no $net strap on M9 under the bump at ($x, $y)" }
   }
 }
 set out [open $build_dir/reports/power_sources.toml w]
