@@ -317,29 +317,36 @@ Keep-outs and layers
 Power grid
 ----------
 
+The grid is sized in :doc:`plan` ("Power") for the path along which sign-off loads
+it, from the bumps to each partition's vertical centre line.
+
 * Bumps stand at 50 um pitch over the whole block, 12 columns by 4 rows from
   (14.17, 21.39) um, VDD and VSS alternating along both axes.
-* M9 straps run north-south and M8 straps east-west, 1.6 um wide, in VDD and VSS
-  pairs whose centres are 8 um apart: one pair under every row and column of bumps
-  and one halfway between, so each 16 um pad covers a strap of its own net.
-* M7 straps, 0.544 um wide, run north-south every 6.912 um (VDD and VSS 3.456 um
-  apart). Every vertical channel holds one of each, and they land on the
-  partitions' M6 straps, which are the partitions' supply pins.
+* M9 straps run north-south and M8 straps east-west, 2 um wide, in VDD and VSS
+  pairs 1 um apart: on M9 every 7.896 um with a pair centred on each partition's
+  centre line, on M8 every 7.2 um with a pair centred on the spine.
+* M7 straps, 0.544 um wide, run north-south in VDD and VSS pairs 0.8 um apart,
+  every 11.844 um with one pair on each partition's centre line, so every vertical
+  channel holds a pair at its middle. They land on the partitions' M6 straps,
+  which are the partitions' supply pins.
 * The channels have M1 and M2 rails on their rows. M3 straps, 0.162 um wide with
   VDD and VSS alternating every 1.728 um, join the rails, and a pair of M6 straps,
-  0.16 um wide and 2 um apart, joins the M3 straps to the M7 straps through
-  sparse via arrays (two by two cuts, 0.34 um by 0.08 um apart, as on the
-  partitions' straps). The pairs repeat every 10.71 um, a ninth of the spine's
-  height above the south edge, so one lies in the middle of the south strip and
-  one in the middle of the spine, and the others remain as short pieces in the
-  vertical channels. A via stack from every rail to every M7 strap, as until top-6,
-  took a fifth to a third of the horizontal channels' M4 tracks and over half of
-  their M6 tracks from long wires. ``runs/top-rails.rst`` compares the grids' static
-  drop and gives the DRC faults of top-7's grid, which had no M2 rails and dense
-  M6 to M7 arrays.
-* Each bump is modelled as four feed points on its strap, 4 um apart under the
-  pad. ``power.tcl`` writes them to ``reports/power_sources.toml`` in the build
-  folder, in the form that sign-off's power sources take.
+  0.16 um wide and 2 um apart, joins the M3 straps to the M7 straps. The pairs
+  repeat every 10.71 um, a ninth of the spine's height above the south edge, so one
+  lies in the middle of the south strip and one in the middle of the spine, and the
+  others remain as short pieces in the vertical channels. A via stack from every
+  rail to every M7 strap, as until top-6, took a fifth to a third of the horizontal
+  channels' M4 tracks and over half of their M6 tracks from long wires.
+  ``runs/top-rails.rst`` compares the channel grids' static drop.
+* The M6 to M7 vias are arrays at 78 nm cut pitch, on the partitions' straps and on
+  the channels' pairs alike.
+* Below M7 the grid keeps off the partitions. The channel straps end at the
+  partition outlines, because blockages over the outlines hold them back while the
+  grid is built, and only the vias onto the partitions' M6 straps stand inside.
+* Each bump is modelled as four feed points, 4 um apart, on every strap of its net
+  under the pad. ``power.tcl`` writes them to ``reports/power_sources.toml`` in the
+  build folder, and sign-off reads the same points from
+  ``signoff/htp_top.bumps.toml``. The floorplan stage stops when the two differ.
 
 Checks
 ------

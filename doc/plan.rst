@@ -222,11 +222,10 @@ Test
 Power
 -----
 
-Bumps at 50 um pitch over the whole block, VDD and VSS alternating, feed wide M9
+Bumps at 50 um pitch over the whole block, VDD and VSS alternating, feed M9
 (north-south) and M8 (east-west) straps, which reach the partitions' M6 straps
-through M7. Each bump is modelled as feed points spread under its pad on the M9
-strap. Partitions use M1 and M2 rails, M5 and M6 straps, and macro grids that
-join the macros' M4 pins on M5.
+through M7. Partitions use M1 and M2 rails, M5 and M6 straps, and macro grids that
+join the macros' M4 pins on M5. Their M6 straps are their supply pins.
 
 The static drop at full-rate lookups is shared out as 2.5% for the top (bumps
 to partition pins and top cells) and 0.5% inside a partition, 3.0% in all,
@@ -234,6 +233,88 @@ since the drops of the two levels add. Each SRAM counts what its Liberty view
 gives, about 3 mW at a read every cycle (2.69 pJ of clock energy a cycle at
 1.06 GHz and 0.13 mW of leakage), which is the specification's estimate; nothing
 is added to it.
+
+Currents
+~~~~~~~~
+
+* A partition draws 20.96 mW, 29.9 mA at 0.7 V: its last sign-off run gave
+  32.96 mW while each macro still counted 3 mW on top of its Liberty power, and
+  the four macros' 12 mW come off.
+* The top's own cells draw 9.66 mW (13.8 mA), so each net carries 253 mA, about
+  10.6 mA for each of its 24 bumps.
+
+How sign-off loads the grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off feeds each net at the points that we give it, four under each bump on
+every M9 strap of the bump's net that the 16 um pad covers. It places each
+partition's whole current on one node, which it ties to the middle of every M6
+supply strap of that partition (15 VDD and 16 VSS straps, 0.288 um wide, 5.4 um
+apart, running east-west). The current therefore enters the top's grid along the
+partition's vertical centre line, and the grid is sized for that path.
+
+Without feed points sign-off takes a net's block pins on their highest layer,
+which for a grid extended to the die edge are the ends of the M9 straps at the
+north and south edges. The top's first sign-off drop (12.35%) was measured that
+way. The feed points therefore stand in the sign-off configuration, and the
+floorplan stage stops if the grid moves them.
+
+Grid
+~~~~
+
+* M7 pairs, 0.544 um wide with VDD and VSS 0.8 um apart, one on every partition's
+  centre line and one every 11.844 um from it (a twelfth of the column pitch), so
+  that each vertical channel also holds a pair at its middle.
+* M8 pairs, 2 um wide and 1 um apart, every 7.2 um, so that 12 straps of each
+  net cross every partition.
+* M9 pairs, 2 um wide and 1 um apart, every 7.896 um (an eighteenth of the
+  column pitch), centred on each partition's centre line. Every pad covers one or
+  two straps of its own net.
+* V6 arrays at 78 nm cut pitch: 28 cuts where M7 crosses a partition strap and
+  14 on the channels' M6 pairs. The cuts stand 46 nm apart against the 45 nm of
+  the V6 spacing rule. The V6 spacing markers of earlier tops came from the via
+  generator's own arrays, whose cuts stood 34 nm apart.
+* The bump array stays centred on the die, which puts a column of bumps within
+  11.9 um of every centre line. No other offset does better, because the four
+  centre lines fall 2.4 to 26.0 um past a multiple of 50 um.
+* In the channels, M1 and M2 rails, M3 straps and the M6 strap pairs stay as
+  before. They end at the partition outlines, and below M7 the top puts nothing
+  over a partition but the vias onto its M6 straps.
+
+Drop budget
+~~~~~~~~~~~
+
+The budget follows sign-off's path for the worst partitions, those of the outer
+columns, whose nearest bumps are 11.9 um from the centre line. Sheet resistance is
+0.380 ohm on M6 and 0.401 ohm on M7 to M9, a V6 or V7 cut 8.2 ohm and a V8 cut
+6.3 ohm.
+
+==========================================  ==========  ============  =========
+Stretch                                     Resistance  Current       Drop (mV)
+==========================================  ==========  ============  =========
+M6 strap, 0.4 um to the M7 strap, and V6    0.82 ohm    2.0 mA        1.6
+M7 to the nearest M8, at most 3.6 um        2.65 ohm    1.0 mA        2.7
+M8 to the M9 pair, 1.1 um                   0.22 ohm    2.5 mA        0.6
+M8 and M9 from the bumps, 11.9 um           0.20 ohm    29.9 mA       6.0
+Sum                                                                   10.9
+==========================================  ==========  ============  =========
+
+The last term carries all of a partition's current across 11.9 um of its net's
+twelve M8 straps (24 um of metal), as if it came from one side only. Part of it
+comes from bumps on the other side, so the term is an upper bound. The sum leaves
+6.6 mV of the 17.5 mV share. In top-8's grid the first two terms alone came to
+about 18 mV, because the nearest M7 strap stood 1.7 um from the middle node on a
+six-cut array (5 mV) and was drained only at M8 straps 25 um apart (13 mV).
+
+Sign-off's drop check of this grid, on top-8's layout with the partitions at
+20.96 mW, reads 7.55 mV (1.08%) on VDD and 7.47 mV (1.07%) on VSS
+(``runs/top-grid``).
+
+Over a partition the top routes north-south on M7 alone. A pair with its spacing
+closes about 24 of the 2,079 M7 tracks across a partition, and eleven pairs stand
+over each, so the grid takes about 261 tracks (12.6%). The grid of top-8, with a
+strap every 3.456 um, took about 433 (20.8%). The pair on the centre line is
+24 of them.
 
 Known limits
 ------------
