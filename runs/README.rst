@@ -58,3 +58,6 @@ project's own checks in :doc:`own-checks`, and the outline at RTL freeze in
 :doc:`die-area`. Top-5's sign-off row gives the markers of sign-off's own routing
 check; its timing could not run, and the same holds for top-6's. From top-7 on the
 top's parasitics read and sign-off times it, on a layout that still has shorts.
+
+The top's supply grid, rebuilt on top-8's layout for each change and judged by
+sign-off's drop check alone, is in :doc:`top-grid` (grid-0 and grid-1).
