@@ -310,11 +310,11 @@ Sign-off's drop check of this grid, on top-8's layout with the partitions at
 20.96 mW, reads 7.55 mV (1.08%) on VDD and 7.47 mV (1.07%) on VSS
 (``runs/top-grid``).
 
-Over a partition the top routes north-south on M7 alone. A pair with its spacing
-closes about 24 of the 2,079 M7 tracks across a partition, and eleven pairs stand
-over each, so the grid takes about 261 tracks (12.6%). The grid of top-8, with a
-strap every 3.456 um, took about 433 (20.8%). The pair on the centre line is
-24 of them.
+Over a partition the top routes north-south on M7 alone, on 2,079 tracks across
+each partition. A pair with its spacing closes 22 or 23 of them, and eleven pairs
+stand over each partition, so the grid takes 246 tracks (11.8%), 22 of them for
+the pair on the centre line. Top-8's grid, a strap every 3.456 um, took 418
+(20.1%).
 
 Known limits
 ------------

@@ -119,9 +119,9 @@ partitions at 5.3 to 5.9 mV against 7.5 to 7.8 mV in the outer ones, whose neare
 bumps are 11.9 um from the centre line. With the resistance of M8, M9 and V8 set to
 nothing the partitions read 2.5 mV, which is what M6, V6 and M7 leave on the
 centre line. M7 pairs every 23.688 um, half as many, read 8.3 mV and would give
-another 130 tracks over each partition back to signals, but they leave 18 um of
-each partition strap's ends unfed, which sign-off does not judge, so the grid keeps
-11.844 um.
+another 134 M7 tracks over each partition back to signals (112 closed against 246).
+They would leave 18 um at each end of every partition strap without a feed, which
+sign-off does not judge, so the grid keeps 11.844 um.
 
 What was not run
 ----------------
