@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # BUMPS
 # A 50 um array over the whole block, VDD and VSS alternating along both axes, centred on the die.
-# Centred, every column of bumps lies within 12 um of a partition's vertical centre line.
+# Centred, the array puts a column of bumps within 12 um of every partition's vertical centre line.
 set bump_pitch 50.0
 set pad_size   16.0
 set bump_columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
