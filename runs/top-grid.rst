@@ -123,6 +123,9 @@ another 134 M7 tracks over each partition back to signals (112 closed against 24
 They would leave 18 um at each end of every partition strap without a feed, which
 sign-off does not judge, so the grid keeps 11.844 um.
 
+Sign-off's grid check alone (``--only grid``) passes on the grid-1 DEF, 7 of 7
+items: both nets are in one piece, fed, and reach every supply pin.
+
 What was not run
 ----------------
 
