@@ -118,10 +118,11 @@ voltage files put the worst top cell at 5.3 mV on VDD (in the spine) and 6.0 mV 
 VSS (in the south strip), and the inner columns' partitions at 5.0 to 5.7 mV
 against 7.0 to 7.6 mV in the outer ones, whose nearest bumps are 11.9 um from the
 centre line. With the resistance of M8, M9 and V8 set to nothing the estimate's
-partitions read 2.5 mV, which is what M6, V6 and M7 leave on the centre line. M7 pairs every 23.688 um, half as many, read 8.3 mV and would give
-another 134 M7 tracks over each partition back to signals (112 closed against 246).
-They would leave 18 um at each end of every partition strap without a feed, which
-sign-off does not judge, so the grid keeps 11.844 um.
+partitions read 2.5 mV, which is what M6, V6 and M7 leave on the centre line. M7
+pairs every 23.688 um, half as many, read 8.3 mV and would give another 134 M7
+tracks over each partition back to signals (112 closed against 246). They would
+leave 18 um at each end of every partition strap without a feed, which sign-off
+does not judge, so the grid keeps 11.844 um.
 
 Sign-off's grid check alone (``--only grid``) passes on the grid-1 DEF, 7 of 7
 items: both nets are in one piece, fed, and reach every supply pin.
