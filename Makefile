@@ -107,7 +107,7 @@ $(STAMPS)/synth: $(STAMPS)/kit $(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl FORCE
 
 LAYOUT_SETTINGS := BLOCK DONT_USE_CELLS LAYOUT_VERSION LAYOUT_COMMAND
 
-$(STAMPS)/floorplan: flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl
+$(STAMPS)/floorplan: flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl $(wildcard signoff/$(BLOCK).bumps.toml)
 $(STAMPS)/eco: flow/$(BLOCK)/eco.tcl
 $(STAMPS)/place: flow/lib/stitch.tcl flow/lib/chains.tcl
 $(STAMPS)/final: flow/lib/chains.tcl
