@@ -97,3 +97,50 @@ way-4, top top-5) and, for the top, again on top-6 (commit 222a87f) and top-7 (c
 * R14: ``make bist-sim`` runs both BIST runs and the early status read in the final
   netlists in 41,909 cycles.
 * S3: the top's ``crossings`` check passes with the handshake's synchronizers listed.
+
+Corridors and the top's grid
+----------------------------
+
+R17 to R20 were found in the plan of the corridors and the grid before the work
+began. F1 to F7 were found by a reviewer who read only the requirements, the
+specification and the change (the corridor, the floorplan and the track budget
+at commit 6115490), looking for faults between the parts. Results are of top-9
+(commit adf723d) and way-5 (commit 6115490) unless a row says otherwise.
+
+=====  ========  ===========================================================  ===============================================================  ==================================================
+ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by, and result
+=====  ========  ===========================================================  ===============================================================  ==================================================
+R17    high      An abstract of real shapes opened every partition layer to   The abstract blocks M1 to M5 whole and M6 outside the corridor;  ``make check``: ``partition-abstract`` and
+                 the top (M5 over the SRAMs beside the read data), and ran    the top's channel straps stop at the partition outlines.         ``over-partitions`` pass on top-9; seen to fail on
+                 the top's die-wide M3 and M6 straps into the partitions.                                                                      top-8 (no layer open) and on corr-2 (3,241 grid
+                                                                                                                                               shapes in the corridors)
+R18    high      A 25 um corridor held about 300 free M6 tracks against       Corridor of 38.88 um (509 free tracks), sized from the budget;   budget in :doc:`floorplan`; way-5 routes with no
+                 868 asked over the stash datapath, 94%.                      the partition must still route with it.                          marker at +100.6 ps; top-9's corridor carries at
+                                                                                                                                               most 176 wires (35%)
+R19    high      Counting crossing nets gave 86% where the estimate asked     Acceptance by the estimate on two seeds, then the detailed       corr-2 and corr-2s2: 2,485 and 2,452 predicted,
+                 141% to 148%; pins, via stacks and the corridor's own        router; the budget counts pins and via stacks.                   tightest 123% and 121%, above the 100% aimed at
+                 stacks were left out.                                                                                                         (open); top-9 routes with no marker
+R20    high      Wider M8 and M9 could not meet 2.5%: sign-off's partition    M7 pairs on every partition's centre line, M8 pairs every        sign-off ``ir`` on top-8's layout with the new grid:
+                 load enters on the centre line, and the M6 and M7 terms      7.2 um, dense V6 arrays, feed points at the bumps; budget in     1.08% VDD, 1.07% VSS (:doc:`top-grid`); top-9's full
+                 alone came to 18 mV against 17.5 mV.                         :doc:`plan`, "Power".                                            sign-off below
+F1     high      The top's grid still ran its M6 strap pairs and V6 arrays    Blockages over the partitions on M1 to M6 while pdngen runs,     corr-2: 4,312 V6 cut spacing faults; top-9: 0
+                 through every corridor (56 pieces); corr-2's 4,312 V6 cut    removed after it; the check lets supply shapes onto partition    router markers, ``over-partitions`` passes
+                 spacing faults were these.                                   pins of their net only.
+F2     high      No run showed that the partition closes with the corridor,   The partition was run with the corridor before the top used it.  way-5: no router marker, +100.6 ps setup, +9.6 ps
+                 which takes M6 from half of the lower macros' data pins.     The smaller corridor proposed (17.28 um) was not taken, since    hold, every sign-off check passes but ``record``
+                                                                              way-5 closes and the corridor keeps the strip at margin.         (figures of way-4)
+F3     medium    The abstract opened the band from the settings alone, so a   The abstract writer checks the database for the blockage and     abstract writer fails on way-4's database and on a
+                 database without the blockage would get an open corridor;    for M6 wires in the band; ``over-partitions`` fails a corridor   copy of way-5's with a planted M6 wire;
+                 a top wire on a partition strap passed the check; the band   wire on another net's pin; ``partition-abstract`` wants the      ``over-partitions`` fails a copy of top-9's DEF with
+                 was not tied to the edge away from the pins.                 band away from the pins; ``make signoff`` runs the check on      one corridor wire moved onto a VSS strap
+                                                                              both final layouts.
+F4     medium    The budget overstated free tracks (M2 on the rail, the       Capacities recounted; shares per layer and channel; M7 entries   budget in :doc:`floorplan`: strip and corridor
+                 pair's spacing), pooled layers, left out M7 entries, and     counted; the unmet acceptance rule is written down.              under 80%, the spine 75% to 89% over columns 2 and
+                 the acceptance rule was not met.                                                                                              3 (open; top-9 routes there)
+F5     medium    No view holds the coupling between the top's M6 wires in a  None yet: the flat timing run reads each level's own             not run (open)
+                 corridor and the partition's M5 wires below.                 parasitics; an extraction of the merged layout is needed.
+F6     low       The partition's M4 and M6 tracks do not line up with the     The setup comment says so; the track counts allow for it.        read
+                 top's (6 nm lower row, 44 nm upper row).
+F7     low       Text in the documents and scripts still described the old    Updated.                                                         read
+                 abstract and checks.
+=====  ========  ===========================================================  ===============================================================  ==================================================

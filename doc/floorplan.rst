@@ -86,48 +86,57 @@ detailed routing fills there.
 East-west track budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A channel 9.99 um tall has 256, 208 and 156 tracks on M2, M4 and M6, 620 in all.
-The grid takes about 7 of the M6 tracks (its M6 strap pair), which leaves about
-613. The corridor has 607 M6 tracks, of which the partition's 14 supply straps
-(0.288 um wide, each closing about 7 tracks) take about 98, which leaves about
-509. The budget holds the nets that cross each stretch to at most 80% of the free
-tracks. The counts below come from run corr-2 (``runs/top-corridor.rst``): nets
-whose pins in the channel lie on both sides of the line after detailed placement,
-and nets with a routed horizontal wire across the line in the channel after
-detailed routing.
+A channel 9.99 um tall has 7 M2 tracks a row, of which one lies on the rail, so
+222 usable, and 208 on M4 and 156 on M6. The grid's M6 strap pair (two straps
+0.16 um wide, each closing its width and the 0.072 um spacing on both sides) takes
+about 11 of the M6 tracks, which leaves 145. The corridor has 607 M6 tracks, of
+which the partition's 14 supply straps (0.288 um wide, about 7 tracks each) take
+about 98, which leaves 509; the top's grid puts nothing there. The budget holds
+the wires that cross each stretch to at most 80% of the free tracks of each layer.
 
-=======  ================  ================  ================  ======  ===============  =============
-x (um)   Crossing, placed  Routed in strip   Routed in         Spine   Strip and        Spine share
-         (strip / spine)   (M2 / M4 / M6)    corridor (M6)     routed  corridor share
-=======  ================  ================  ================  ======  ===============  =============
-80       254 / 148         76 / 145 / 87     81                156     34%              25%
-160      252 / 234         89 / 142 / 79     161               264     42%              43%
-240      231 / 316         82 / 130 / 85     38                312     30%              51%
-320      309 / 394         92 / 154 / 106    85                367     39%              60%
-360      344 / 412         99 / 151 / 109    104               374     41%              61%
-400      341 / 459         102 / 167 / 103   135               445     45%              73%
-440      269 / 424         96 / 149 / 98     105               430     40%              70%
-480      284 / 370         90 / 163 / 105    64                373     37%              61%
-520      202 / 256         44 / 131 / 83     26                255     25%              42%
-=======  ================  ================  ================  ======  ===============  =============
+The counts below come from top-9 (``runs/top-corridor.rst``): nets whose pins in
+the channel lie on both sides of the line after detailed placement, and the share
+of each layer's free tracks that routed horizontal wires across the line take
+after detailed routing.
 
-The shares are of 1,122 free tracks in the strip and the lower corridor together,
-and of 613 in the spine. No stretch passes 80%. Counting crossings leaves out pin
-access and via stacks, and in top-7 it gave 86% where the router's own estimate
-asked for 141% to 148%, so the budget also counts them per 40 um of the strip: 3,700
-to 5,200 pins (M1 to M2 vias), and 240 to 820 via stacks to M7, two for every net
-that takes the corridor. Between x = 320 and 480 um the corridor carries a quarter
-of the horizontal wires of the stretch.
+=======  ================  =================  =============  =================
+x (um)   Crossing, placed  Strip routed       Corridor       Spine routed
+         (strip / spine)   (M2 / M4 / M6)     routed (M6)    (M2 / M4 / M6)
+=======  ================  =================  =============  =================
+80       249 / 161         25% / 61% / 52%    148 (29%)      25% / 31% / 41%
+160      272 / 240         30% / 76% / 57%    176 (35%)      51% / 53% / 64%
+240      204 / 342         19% / 55% / 37%    90 (18%)       65% / 70% / 79%
+320      291 / 424         31% / 70% / 68%    50 (10%)       83% / 84% / 89%
+360      326 / 435         34% / 77% / 71%    69 (14%)       77% / 79% / 83%
+400      327 / 461         35% / 77% / 70%    123 (24%)      87% / 75% / 85%
+440      275 / 425         35% / 71% / 62%    111 (22%)      85% / 87% / 86%
+480      283 / 384         31% / 76% / 61%    68 (13%)       70% / 75% / 83%
+520      214 / 283         21% / 53% / 52%    46 (9%)        45% / 63% / 51%
+=======  ================  =================  =============  =================
 
-A stretch is accepted by the layout tool's routability estimate at global route on
-two placement seeds, and then by the detailed router. For corr-2 and its second
-seed the estimate predicts 2,485 and 2,452 violations against 60,483 for top-8, and
-puts the tightest gcells, at 123% and 121%, in the west column at y = 46 um, where
-K1b's key runs north to the byte muxes. That is above the 100% that we aimed at.
-Over the strip the tightest gcells of both seeds lie below 115%. The detailed router
-closed every signal net of corr-2 in its own rounds; its final check then found
-4,312 V6 cut spacing faults in the grid's M6 strap pairs, which that run still ran
-through the corridors.
+The strip and the corridor keep under 80% on every layer. The spine does not: over
+columns 2 and 3 (x = 320 to 480 um) its layers are 75% to 89% full, because it
+carries the key's broadcast (K2's 112 data bits to every column), the candidates
+and S2's and S3's results, and has no corridor, since both rows turn their pin
+edge to it. Top-9 still routes there with no marker. The routed counts exceed the
+placed ones, since a net that the router takes round a crowded place crosses lines
+that its pins do not span.
+
+Counting crossings leaves out pin access and via stacks, and in top-7 it gave 86%
+where the router's own estimate asked for 141% to 148%. Per 40 um of the strip,
+top-9 has 3,700 to 5,200 pins (M1 to M2 vias) and up to 820 via stacks to M7. A net
+that takes the corridor climbs to M7 in the strip, crosses the partition's edge on
+M7 and drops to M6. At most 169 M7 wires cross the strip's north edge in 40 um
+(259 in corr-2), against about 550 M7 tracks that the grid leaves there.
+
+The budget's acceptance rule is the layout tool's routability estimate at global
+route, with the tightest gcells under 100% on two placement seeds, and then the
+detailed router. No run met the first part. Corr-2 and its second seed predict
+2,485 and 2,452 violations against 60,483 for top-8, with the tightest gcells at
+123% and 121% in the west column at y = 46 um, where K1b's key runs north to the
+byte muxes. Top-9, with the new grid, predicts 13,761, and the same sources with
+the old grid 2,059. The detailed router closed top-9 with no marker, and we took
+that result (``runs/top-corridor.rst``).
 
 ``make groute`` routes the placed top globally, reports the overflow from the
 router's own grid and writes the routability estimate (see ``flow/README.rst``).
@@ -362,7 +371,7 @@ Keep-outs and layers
 
 * Each partition has a halo of 0.27 um (one row) in which the rows are cut, so no
   top cell touches a partition.
-* Signals route on M2 to M7, clocks on M4 to M7 (see "Routing in the channels").
+* Signals route on M2 to M7, clocks on M4 to M7 (see "Routing over the partitions").
 * M8 and M9 carry only the supply.
 
 Power grid
@@ -448,6 +457,15 @@ chains, chain-balance  each ``scan_in[n]`` reaches ``scan_out[n]``, lengths with
 layer-settings         the flow's signal and clock layers against the limits' top layer
 pin-layers             no pin above the top layer
 signal-wires           no signal wire above the top layer, once nets are routed
+corridor-blockage      partition: a routing blockage of M6 over the corridor and its
+                       margin
+corridor-wires         partition: no signal wire or via on M6 in the corridor, once
+                       nets are routed
+partition-abstract     top: the partition's abstract blocks M1 to M5 whole and M6 but
+                       for one band along the edge away from its pins
+over-partitions        top: no shape below M7 over a partition, but signal wires on M6
+                       in a corridor that touch no pin of another net, and shapes on a
+                       partition pin of their own net
 supply-layers          the supply straps reach the limits' supply layer
 =====================  ===================================================================
 

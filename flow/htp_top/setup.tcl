@@ -96,7 +96,8 @@ set expected_setup_checks {
 }
 
 # LAYERS
-# The top routes signals over the partitions on M7 alone; M8 and M9 carry the supply.
+# Over the partitions the top routes signals on M7, and on M6 in their corridors; M8 and M9 carry
+# the supply.
 set signal_layers M2-M7
 
 # TAPS

@@ -2,7 +2,10 @@
 # The height is the least that holds a stack of two macros, and the width follows from the top's
 # outline (three times as wide as tall, channels of at most 10 um). At SLOTS = 6 that gives 55%
 # utilization at the floorplan. Sizes are multiples of 8.64 um in y and 1.728 um in x, so that rows,
-# sites and the M4 to M6 tracks repeat exactly at the edges, also in the MX copies at the top.
+# sites and the vertical M3 and M5 tracks repeat exactly at the edges, also in the MX copies at the
+# top. The horizontal M4 and M6 tracks do not: the rows' y origins at the top are no multiples of
+# their pitches, and the partition's M6 straps stand 6 nm (lower row) and 44 nm (upper row) off the
+# top's M6 tracks.
 set die_width   133.056
 set die_height  86.4
 set core_margin 1.08
