@@ -28,45 +28,33 @@
     "sync": true
   },
   "bench": {
-    "top": "htp_tb",
+    "top": "htp_way_tb",
     "files": [
-      "rtl/htp_ahb_slave.sv",
-      "rtl/htp_bist_ctrl.sv",
-      "rtl/htp_cand_merge.sv",
-      "rtl/htp_clk_mux.sv",
-      "rtl/htp_key_ingress.sv",
-      "rtl/htp_move_engine.sv",
-      "rtl/htp_reset_sync.sv",
-      "rtl/htp_stash.sv",
-      "rtl/htp_sync.sv",
-      "rtl/htp_tap.sv",
-      "rtl/htp_top.sv",
-      "tb/htp_model_pkg.sv",
-      "tb/htp_tb_pkg.sv",
-      "tb/htp_tb_if.sv",
-      "tb/htp_tb.sv"
+      "tb/htp_way_tb_model_pkg.sv",
+      "tb/htp_way_tb_pkg.sv",
+      "tb/htp_way_tb_if.sv",
+      "tb/htp_way_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_way0",
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=ways",
-      "+test=moving",
-      "+test=formats",
-      "+test=stash",
-      "+test=resets",
-      "+test=ahb",
+      "+test=operations",
+      "+test=layouts",
+      "+test=hash",
+      "+test=reset",
       "+test=bist",
-      "+test=commands",
-      "+test=collide",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=cell_faults",
+      "+test=rising_couplings",
+      "+test=falling_couplings",
+      "+test=bypass",
+      "+test=stream +seed=1",
+      "+test=stream +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/htp_model_pkg.sv",
+  "model": "tb/htp_way_tb_model_pkg.sv",
   "macros": [
     "fakeram_256x64"
   ],

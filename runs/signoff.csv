@@ -1,8 +1,8 @@
 name,figure,value
 htp_way,bench_bist_cycles,41909
-htp_way,bench_cycles,14357
-htp_way,bench_fullrate_end_ns,9936.6
-htp_way,bench_fullrate_start_ns,7673.4
+htp_way,bench_cycles,6352
+htp_way,bench_fullrate_end_ns,4461.3
+htp_way,bench_fullrate_start_ns,2199.1
 htp_way,bench_latency_cycles,11
 htp_way,bench_lookup_rate_pct,100
 htp_way,cell_area_um2,3681.04
@@ -12,7 +12,7 @@ htp_way,excepted_endpoints,0
 htp_way,exceptions,4
 htp_way,hold_slack_ns,0.009977
 htp_way,period_ns,0.943
-htp_way,power_mw,32.9612
+htp_way,power_mw,25.2503
 htp_way,setup_slack_ns,0.06886
 htp_way,synth_cells,24223
 htp_way,timed_endpoints,32163

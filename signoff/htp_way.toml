@@ -11,11 +11,12 @@ gds = "build/htp_way/final.gds"
 name = "fakeram_256x64"
 model = ["tb/htp_fault_pkg.sv", "tb/fakeram_256x64.sv"]
 
-# The partition's own bench at its ports, with memory faults planted for the BIST.
-[[extra_bench]]
-top = "htp_way_tb"
-files = ["tb/htp_way_tb_model_pkg.sv", "tb/htp_way_tb_pkg.sv", "tb/htp_way_tb_if.sv", "tb/htp_way_tb.sv"]
-plusargs = ["+test=operations", "+test=layouts", "+test=hash", "+test=reset", "+test=bist", "+test=cell_faults", "+test=rising_couplings", "+test=falling_couplings", "+test=bypass", "+test=stream +seed=1", "+test=stream +seed=2"]
+# The static drop is specified at full-rate lookups, so power is taken over the workload's window of
+# a key in every slot, without the fill before it and the commands after it.
+[power]
+workload = "test=workload"
+from_ns = "fullrate_start_ns"
+to_ns = "fullrate_end_ns"
 
 # MODES
 [[mode]]
