@@ -1,9 +1,7 @@
 name,figure,value
-htp_way,bench_bist_cycles,41909
 htp_way,bench_cycles,6352
 htp_way,bench_fullrate_end_ns,4461.3
 htp_way,bench_fullrate_start_ns,2199.1
-htp_way,bench_latency_cycles,11
 htp_way,bench_lookup_rate_pct,100
 htp_way,cell_area_um2,3681.04
 htp_way,core_area_um2,8024.37
