@@ -291,9 +291,44 @@ Run              Covers
 The sustained workload keeps a key in every cycle for 2,400 cycles, so all 32
 macros read in every cycle; it gives the activity for power.
 
-The partition is tested where it stands by the top's testbench, and at its own
-ports by ``tb/htp_way_tb.sv``, which also plants memory faults through the
-project's model of the macro to show that the BIST finds them.
+The partition has a testbench of its own (``tb/htp_way_tb.sv``), which drives
+the broadcast ports as the top does and checks every candidate against a model
+of one way (``tb/htp_way_tb_model_pkg.sv``). It is the partition's bench in
+sign-off, so its runs alone give the partition's coverage, mutant and power
+figures. The top's testbench still runs all eight partitions where they stand.
+
+=====================  ========================================================
+Partition run          Covers
+=====================  ========================================================
+``workload``           a table filled through the engine, a key in every slot for
+                       2,400 cycles, then inserts, removals, victim reads and
+                       probes between lookups; prints the window and lookup rate
+``operations``         every operation with ``bc_sel`` high and low, every PROBE
+                       outcome, the hit rule byte by byte, row clears
+``layouts``            sixteen layouts filled and read back, fields that wrap past
+                       byte 31, every layout bit at both values, every shifter
+                       offset
+``hash``               row bits from every CRC bit under several seeds
+``reset``              reset in mid-traffic and for one cycle, layouts and hash
+                       settings cleared, memories kept
+``bist``               both BIST runs, lookups during a run and in flight as it
+                       starts, runs abandoned by ``bist_run`` and by reset
+``cell_faults``        stuck-at, transition and bridge faults, each reported by
+                       its own macro's fail bit
+``rising_couplings``   a decoder fault and coupling faults that only one March
+                       element finds
+``falling_couplings``  the same for falling aggressors
+``bypass``             reads through the test bypass, the memory enable, a flush
+                       of both scan chains
+``stream``             random operations between lookups under two seeds
+=====================  ========================================================
+
+The partition's workload is the top's as one way sees it. Keys held in this way
+hit, keys held elsewhere and changed keys miss, and format 12 has no slot here.
+Sign-off takes the partition's power over its full-rate window alone, since the
+static drop is specified at full-rate lookups. The fault runs plant memory
+faults through the project's model of the macro to show that the BIST finds
+them.
 
 Test mode has a bench of its own (``tb/htp_testmode_tb.sv``, one run), because
 driving ``test_mode`` in the main bench slowed every run. It checks that the AHB
@@ -307,9 +342,9 @@ row, which tells a memory enable held on in idle slots by the bypassed read
 data, and ends with the same flush of its two chains. Its ``reset`` run gives
 every other format a layout before each reset and probes an empty word of each
 format after it, and its ``bist`` run checks the lookups in flight as
-``bist_run`` rises, each of which returns its candidate or a miss. Sign-off's
-coverage and mutant checks run both of these extra benches, while its bench
-check runs the main bench only.
+``bist_run`` rises, each of which returns its candidate or a miss. The test-mode
+bench is an extra bench of the top's sign-off, which its coverage and mutant
+checks run but its bench check and a release do not count.
 
 The netlists are checked by benches of their own (``make scan-sim``,
 ``capture-sim``, ``bist-sim`` and ``xcheck-sim``), which run in the four-state
@@ -319,7 +354,7 @@ files, one capture edge through clock gates and the SRAM test bypass, the
 after the resets with every flop starting unknown.
 
 Some mutants survive every bench because nothing at the ports can tell them from
-the design:
+the design. At the top:
 
 * the core reset synchronizer's second stage without its reset, which asserts
   the core reset one edge later; every register it drives resets synchronously,
@@ -329,3 +364,16 @@ the design:
 * one term of the engine's wait condition, which raises the read-data capture one
   cycle before any result can arrive;
 * BIST engine logic that changes only while the engine is idle.
+
+In the partition, judged by its own bench alone, two control mutants survive,
+both in the BIST engine:
+
+* the March element register changing while ``bist_run`` is low. The macros
+  then take the mission inputs and the comparator is idle, and the rise of
+  ``bist_run`` restarts the sequence from its first element, so the change
+  never reaches a port.
+* the BIST write enable raised while the engine is not running. The BIST mux
+  passes it to the macros only in the cycle that starts a run and after done,
+  both with the chip enable low, so the macros ignore it. Only the test bypass
+  word could show it, in a slot in flight as ``bist_run`` rises, whose candidate
+  the interface leaves free.
