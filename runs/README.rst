@@ -48,6 +48,7 @@ top-8     htp_top     7432e55   cts          +46.0      0         +8.4      --  
 top-8     htp_top     7432e55   groute       +85.8      0         +9.1      199        --    5,015        :doc:`top-rails`
 top-8     htp_top     7432e55   final        +46.9      0         +8.3      199        69k   5,015        :doc:`top-rails`
 top-8     htp_top     3a041a1   sign-off     -28.6      -264      +4.9      199        45k   5,015        :doc:`signoff-top-third`
+way-4     htp_way     a19e7cb   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-way-bench`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -57,4 +58,6 @@ The first complete CI run and its sign-off excerpts are in :doc:`signoff-ci`, th
 project's own checks in :doc:`own-checks`, and the outline at RTL freeze in
 :doc:`die-area`. Top-5's sign-off row gives the markers of sign-off's own routing
 check; its timing could not run, and the same holds for top-6's. From top-7 on the
-top's parasitics read and sign-off times it, on a layout that still has shorts.
+top's parasitics read and sign-off times it, on a layout that still has shorts. The
+partition's row at a19e7cb is a run with the release bars, on its own testbench
+(:doc:`signoff-way-bench`).
