@@ -80,11 +80,11 @@ way-4, top top-5) and, for the top, again on top-6 (commit 222a87f) and top-7 (c
   at x = 462 um; with each column's two ways merged at its pins 378 cross there
   in top-6, and the spine's global route is within capacity but for the rows above
   the lanes (x = 395 to 420 um). Open until the top routes.
-* R8: the partition's static drop is 0.40%, under its 0.5%. The top's was not
-  judged, since its layout has shorts. Top-7's grid of M3 and M6 straps has about
-  the old grid's drop by the layout tool's own static analysis at the typical
-  corner (1.84% and 1.70% against 1.89% and 1.33%, one placed layout), which only
-  ranks the grids (``runs/top-rails.rst``).
+* R8: the partition's static drop is 0.42% over its bench's full-rate window,
+  under its 0.5%. The top's was not judged, since its layout has shorts. Top-7's
+  grid of M3 and M6 straps has about the old grid's drop by the layout tool's own
+  static analysis at the typical corner (1.84% and 1.70% against 1.89% and 1.33%,
+  one placed layout), which only ranks the grids (``runs/top-rails.rst``).
 * R9: ``slack`` and ``sdc`` pass in ``tap`` in the partition. At the top, first timed
   on top-7, ``sdc`` passes and so does ``slack`` in ``tap`` on top-8 (``scan_en`` is free
   there); its misses lie in ``func`` and ``mbist``.
