@@ -116,11 +116,6 @@ set routability_estimate 1
 # extracted wires.
 set setup_margin 10
 set hold_margin  10
-# Slew margin in percent of the limit for repair on global routes. Detailed routing takes some nets
-# round the crowded spine, and sign-off's extraction gives up to 8% more slew than the flow's on the
-# same wire: top-9 met the limit at global route and left ten pins over it at sign-off, the worst a
-# net that the router had stretched from 34 to 203 um.
-set slew_margin 15
 # Repair keeps to the limits that sign-off judges: slew, load, fanout and timing. It does not buffer
 # nets against switching neighbours, which no limit asks for; at the top that took 22,936 buffers at
 # global route, on the nets that cross the partitions, and overflowed the channels.

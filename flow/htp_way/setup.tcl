@@ -85,5 +85,4 @@ set place_density 0.60
 # extracted wires.
 set setup_margin 10
 set hold_margin  10
-set slew_margin  0                         ;# percent of the slew limit, at global route
 set hold_buffer_percent 20               ;# most hold buffers, in percent of the cells

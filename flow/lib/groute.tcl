@@ -12,7 +12,7 @@ global_route -allow_congestion -congestion_report_file $build_dir/reports/6_grou
 # Repairs move and add cells, so their nets are routed again at the end of the incremental session.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
 detailed_placement
