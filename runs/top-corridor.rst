@@ -83,6 +83,38 @@ line): 368 in the strip (102 on M2, 167 on M4, 103 on M6) and 135 on M6 in the
 corridor, against 461 in the strip of top-8 (122, 175, 165). The corridor takes a
 quarter of the stretch's horizontal wires.
 
+Top-9's sign-off
+----------------
+
+Top-9's full sign-off (``signoff run -j 10``, 64 min, on the layout of adf723d)
+passes routing, LVS, DRC (no marker beyond the 17 rules that stock blocks break
+too), slack (+63.7 ps setup at SS, +4.8 ps hold at FF), IR (1.07%, 7.5 mV) and
+power (176.95 mW); its only misses were the stale pending rows of top-8, the
+partition's run, which then failed ``record``, and slew::
+
+    fail slew/func/SS: 10 pins over; worst rebuffer892/A 0.4818 ns (at most 0.32),
+        load_slew14084/Y 0.3467 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst rebuffer892/A 0.4009 ns (at most 0.32)
+
+The flow saw two of these pins (446 ps and 337 ps at SS): net14084 joins a
+buffer at x = 399 um to one at x = 365 um in the spine and was routed 203 um
+long, round the spine over columns 2 and 3, whose layers are 75% to 89% full.
+Three attempts on top-9's sources each left more:
+
+===========================================  ==================  ==========  ================
+Attempt                                      Pins over (flow)    Setup       Run
+===========================================  ==================  ==========  ================
+none (top-9, two ECO rounds)                 2                   +36.3 ps    top-9
+15% slew margin at global route              13                  -16.7 ps    top-9m
+ECO rounds to 290 ps, three rounds           19 over 290 ps      -35.9 ps    top-9e
+one ECO round for slew alone, to 290 ps      9                   -32.5 ps    top-9s
+===========================================  ==================  ==========  ================
+
+Every reroute in that stretch of the spine detours again: after the slew-only
+round ``u_column[3].sel_q[1]`` sees 510 ps. The margin was reverted (c1211a5).
+What would help is room in the spine, which has no corridor; the key's broadcast
+to column 3 and the candidates fill it.
+
 Checks
 ------
 
