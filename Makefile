@@ -225,10 +225,11 @@ $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(STAMPS)/abstr
 PICTURE_STAGE ?= final
 PICTURE_WIDTH ?= 2000
 PICTURE       ?= doc/images/$(BLOCK)_$(PICTURE_STAGE).png
+PICTURE_HIDE  ?= M8 M9 V7 V8                      # the top's supply straps, which hide all below
 
 .PHONY: picture
 picture: $(BUILD_DIR)/$(PICTURE_STAGE).def
-	@QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(PICTURE) WIDTH=$(PICTURE_WIDTH) \
+	@QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$(PICTURE) WIDTH=$(PICTURE_WIDTH) HIDE_LAYERS="$(PICTURE_HIDE)" \
 	  LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -exit -no_splash scripts/layout_picture.tcl \
 	  > $(LOG_DIR)/picture.log 2>&1 || { tail -5 $(LOG_DIR)/picture.log; exit 1; }
 	@echo "picture of $< in $(PICTURE)"
