@@ -49,6 +49,19 @@ top-8     htp_top     7432e55   groute       +85.8      0         +9.1      199 
 top-8     htp_top     7432e55   final        +46.9      0         +8.3      199        69k   5,015        :doc:`top-rails`
 top-8     htp_top     3a041a1   sign-off     -28.6      -264      +4.9      199        45k   5,015        :doc:`signoff-top-third`
 way-4     htp_way     a19e7cb   sign-off     +68.9      0         +10.0     --         0     3,681        :doc:`signoff-way-bench`
+way-5     htp_way     659458f   final        +45.6      0         +10.1     0          0     3,688        :doc:`top-corridor`
+way-5     htp_way     6115490   final        +82.2      0         +9.8      0          0     3,684        :doc:`top-corridor`
+way-5     htp_way     6115490   sign-off     +100.6     0         +9.6      --         0     3,684        :doc:`top-corridor`
+corr-1    htp_top     (work)    groute       +95.2      0         +10.0     0          --    4,856        :doc:`top-corridor`
+corr-2    htp_top     (work)    groute       +99.4      0         +10.0     0          --    4,886        :doc:`top-corridor`
+corr-2    htp_top     (work)    final        +78.5      0         +9.0      0          4,312 4,886        :doc:`top-corridor`
+corr-2s2  htp_top     (work)    groute       +100.2     0         +10.0     0          --    4,971        :doc:`top-corridor`
+top-9     htp_top     adf723d   cts          +23.4      0         +2.6      --         --    4,829        :doc:`top-corridor`
+top-9     htp_top     adf723d   groute       +72.1      0         +10.0     0          --    5,049        :doc:`top-corridor`
+top-9     htp_top     adf723d   final        +36.3      0         +7.5      0          0     5,057        :doc:`top-corridor`
+top-9     htp_top     adf723d   sign-off     +63.7      0         +4.8      0          0     5,057        :doc:`top-corridor`
+top-9m    htp_top     032b559   final        -16.7      -17       +8.3      0          0     5,036        :doc:`top-corridor`
+top-9e    htp_top     (work)    final        -35.9      -39       +7.5      0          0     5,061        :doc:`top-corridor`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -61,6 +74,13 @@ check; its timing could not run, and the same holds for top-6's. From top-7 on t
 top's parasitics read and sign-off times it, on a layout that still has shorts. The
 partition's row at a19e7cb is a run with the release bars, on its own testbench
 (:doc:`signoff-way-bench`).
+
+Way-5, the corr trials and top-9 are in :doc:`top-corridor`: the partition's M6
+corridor, the formats kept to the strip and the grid of :doc:`top-grid`. Corr
+trials ran on copies of the working tree; their rows before detailed routing are
+judged by the routability estimate in that record, and corr-2's markers are the
+grid's V6 faults in the corridors. Top-9m and top-9e are the slew attempts on
+top-9's sources.
 
 The top's supply grid, rebuilt on top-8's layout for each change and judged by
 sign-off's drop check alone, is in :doc:`top-grid` (grid-0 and grid-1).
