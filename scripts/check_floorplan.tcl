@@ -105,6 +105,15 @@ proc layer_number {name} {
   [$::tech findLayer $name] getRoutingLevel
 }
 
+# The routing levels of a wire's shape: its layer, or both layers of a via.
+proc shape_levels {shape} {
+  if {![$shape isVia]} {
+    return [list [[$shape getTechLayer] getRoutingLevel]]
+  }
+  set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+  list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]
+}
+
 # OUTLINE
 # A DEF keeps no core area, so the core is the die less the flow's margin.
 lassign [box_of $die] die_x0 die_y0 die_x1 die_y1

@@ -79,13 +79,7 @@ if {$block eq "htp_way"} {
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set layers [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
-      } else {
-        set layers [list [[$shape getTechLayer] getRoutingLevel]]
-      }
-      if {$corridor_level in $layers && [$shape yMin] < $corridor_top} {
+      if {$corridor_level in [shape_levels $shape] && [$shape yMin] < $corridor_top} {
         lappend intruders [$net getName]
         break
       }
@@ -435,13 +429,7 @@ if {$block eq "htp_top"} {
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
-      } else {
-        set levels [list [[$shape getTechLayer] getRoutingLevel]]
-      }
-      if {[over_partition [$net getName] $levels [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
+      if {[over_partition [$net getName] [shape_levels $shape] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
         lappend intruders "[$net getName] at [um [$shape xMin]] [um [$shape yMin]]"
         break
       }
