@@ -119,3 +119,34 @@ netlist simulations on top-8's final netlists at the same commit.
   9.99 um; 11 register stages from key to result on every path. The top's flops see
   clk 374 to 451 ps after the port at SS, 77.1 ps apart, the partitions' flops 374
   to 402 ps.
+
+Fifth runs: top-9
+-----------------
+
+``make figures`` on the final DEF files of top-9 (commit adf723d) and way-5 (commit
+6115490) and on the netlists and parasitics of their sign-off runs, with
+``FIGURES_BUILD`` and ``SIGNOFF_OUT`` pointed at those builds. It passes every
+limit and misses no figure, in 4 min 43 s on two threads:
+
+* SLVT 1.51% of the partition's cells, 4.39% of the top's and 1.86% of the
+  block's; channels 9.07 to 9.99 um; 11 register stages from key to result on
+  every path.
+* Clock arrival after the ``clk`` port, midway between early and late:
+
+  ===============================  ========  ===============  ===============
+  Registers                        Count     SS (ps)          FF (ps)
+  ===============================  ========  ===============  ===============
+  top's flip-flops                 7,279     345.7 to 377.3   210.5 to 235.2
+  partitions' flip-flops, flat     27,152    333.3 to 375.2   200.7 to 237.8
+  partitions' SRAMs, flat          32        338.9 to 366.0   204.3 to 230.0
+  partitions' ``clk`` pins         8         201.3 to 227.8   120.9 to 145.8
+  partition alone, flip-flops      3,394     149.0 to 164.2   87.2 to 99.4
+  ===============================  ========  ===============  ===============
+
+  ``hclk`` reaches the AHB slave's 320 flip-flops 222.3 to 237.1 ps after its
+  port at SS, and ``tck`` the TAP's 55 in 71.8 to 77.1 ps.
+
+``make flat-timing`` was not rerun, since its reports on the same netlists and
+parasitics were at hand (+63.9 ps setup at SS and +4.8 ps hold at FF in ``func``). The
+netlist simulations (``scan-sim``, ``capture-sim``, ``bist-sim`` and
+``xcheck-sim``) were not run on top-9 and way-5.
