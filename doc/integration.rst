@@ -2,39 +2,159 @@ Integration notes
 =================
 
 Gifhorn-HTP is delivered as one hard macro, ``htp_top``, with the eight way
-partitions inside it. The chip instances it once per match-action stage. These
-notes give what the chip team needs beyond :doc:`interface`.
+partitions (``htp_way``) inside it. The chip instances it once per match-action
+stage, 64 times in all. These notes give what the chip team needs beyond
+:doc:`interface`, which specifies the ports and registers.
+
+Figures are of the top's layout top-9 (commit adf723d) and the partition's layout
+way-5 (commit 6115490). A figure marked "at sign-off" comes from the sign-off run
+of that layout. Way-5 passes every sign-off check but ``record``, whose power and
+slack rows were still those of way-4. Top-9's run ends in FAIL on the slew item
+listed under `Known limits`_, on that partition report, on the record row it has
+yet to get, and on four pending rows that have since been removed because the
+checks under them pass. The macro is therefore not signed off.
 
 Placement and pins
 ------------------
 
-* The outline is a rectangle three times as wide as tall (sizes in
-  :doc:`floorplan`). The parser abuts the west edge, where the key ports are;
-  the result ports are on the east edge; AHB-Lite, TAP, scan, clocks and
-  resets are on the south edge, with ``clk`` at its middle.
-* The macro uses M1 to M7 for signals. M8 and M9 carry power straps, and the
-  chip's bumps at 50 um pitch land on M9 over the whole block.
+* The outline is 578.34 by 192.78 um (top-9 at sign-off), three times as wide as
+  tall (sizes in :doc:`floorplan`). The parser abuts the west edge, where the key
+  ports are. The result ports are on the east edge. AHB-Lite, TAP, scan, clocks
+  and resets are on the south edge, with ``clk`` at its middle.
+* The macro uses M1 to M7 for signals. M8 and M9 carry the supply grid, and the
+  chip's bumps land on M9 (see `Power`_).
 
-Clocks and timing
+Ports and budgets
 -----------------
 
-* ``clk`` at 943 ps in mission mode and BIST, 10 ns in scan; ``hclk`` at 2.5 ns;
-  ``tck`` at 20 ns. The three are asynchronous to each other.
-* Port budgets are counted from the mean clock arrival at the registers behind
-  the ports: the key input may arrive 425 ps after the clock edge, the result
-  is valid 380 ps before the next one, and AHB-Lite has 1.25 ns each way. Scan
-  and TAP ports take 40% of their period.
-* The result follows its key by exactly eleven cycles of ``clk``. There is no
-  backpressure in either direction.
+Budgets count from the mean arrival of the port's clock at the macro's own
+registers (see `Clocks`_). An input budget is the latest arrival after the clock
+edge, and an output budget is how long before the next edge the output is valid.
+Every minimum is zero. An input may therefore change at the edge itself, and an
+output changes no earlier than the edge. The constraints assume a
+``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each output.
+
+=============================================  ===  =====  =========================  =====================
+Ports                                          Dir  Clock  ``func`` and ``mbist``     ``shift`` and ``tap``
+=============================================  ===  =====  =========================  =====================
+``key_valid``, ``key_data``                    in   clk    425 ps after the edge      idle
+``res_*``                                      out  clk    valid 380 ps before        idle
+``ahb_*`` inputs                               in   hclk   1.25 ns after the edge     idle
+``ahb_*`` outputs                              out  hclk   valid 1.25 ns before       idle
+``tap_tms``, ``tap_tdi``                       in   tck    8 ns after the edge        8 ns after the edge
+``tap_tdo``                                    out  tck    valid 8 ns before          valid 8 ns before
+``scan_in``                                    in   clk    idle                       4 ns after the edge
+``scan_out``                                   out  clk    idle                       valid 4 ns before
+``test_mode``, ``scan_en``                     in   clk    held at 0                  4 ns after the edge
+``rst_n``                                      in   async  943 ps to the registers    10 ns
+``hresetn``                                    in   async  2.5 ns to the registers    10 ns
+``trst_n``                                     in   async  20 ns to the registers     20 ns
+=============================================  ===  =====  =========================  =====================
+
+An idle pin has no budget in that mode. Its path to or from the registers is
+bounded by one core period and has no hold check, since the tester applies it well
+ahead of the capture edge. ``tap_tdo`` leaves on the falling edge of ``tck`` and is
+taken on the next rising edge. ``test_mode`` is set before the clocks start and
+then held, and ``scan_en`` is set between patterns. The reset pins are
+asynchronous and each is bounded by one period of its own clock. The bounds in
+test are those of ``clk`` at 10 ns. ``hresetn`` resets the AHB slave, which runs
+on ``clk`` in test. The sources are the constraints in ``constraints/htp_top`` and
+the limits of ``signoff/htp_top.limits.toml``. Per-bit functions are in
+:doc:`interface`, "Top ports".
+
+``res_index`` is 14 bits wide in this build (``SLOTS`` = 6), not the 13 bits of a
+four-slot table, because the width follows ``SLOTS`` in ``htp_pkg``. A way hit
+reports ``(way * 256 + row) * 6 + slot``, 0 to 12,287, and a stash hit reports the
+entry number 0 to 7 with ``res_stash`` set.
+
+The result follows its key by exactly eleven cycles of ``clk``, and there is no
+backpressure in either direction. The sign-off testbench measured 11 cycles and
+a lookup in every cycle (top-9 at sign-off).
+
+Clocks
+------
+
+==========  ==============  =============  ===========  ======================  =============================
+Mode        ``test_mode``   ``scan_en``    ``clk``      Other clocks            Use
+==========  ==============  =============  ===========  ======================  =============================
+``func``    0               0              943 ps       hclk 2.5 ns, tck 20 ns  mission
+``mbist``   0               0              943 ps       hclk 2.5 ns, tck 20 ns  memory BIST at speed
+``shift``   1               1              10 ns        tck 20 ns, hclk low     scan shift
+``tap``     1               free           10 ns        tck 20 ns, hclk low     scan capture, TAP
+==========  ==============  =============  ===========  ======================  =============================
+
+``clk``, ``hclk`` and ``tck`` are asynchronous to each other, and the chip times
+no path between them. Every crossing inside the macro ends in a two-flop
+synchronizer or in a held register that is copied only after a synchronized
+request, and the macro's constraints bound each crossing to one core period.
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with 5% OCV
+derates.
+
+The clock trees are inside the macro. The latencies below run from the clock port
+to the clock pins of the registers, midway between the early and late derated
+arrivals. The top's own registers and the partitions' macro pins come from the
+top timed alone, and the partitions' registers from the top and its eight
+partitions timed flat, both from the sign-off netlists and parasitics of top-9
+and way-5 (``make figures``). Sign-off's own means for the top's registers agree
+with these rows within 0.2 ps.
+
+========  ==================================  ========  ===============  ===============  =========
+Clock     Registers                           Count     SS (ps)          FF (ps)          Skew SS
+========  ==================================  ========  ===============  ===============  =========
+``clk``   top's flip-flops                    7,279     345.7 to 377.3   210.5 to 235.2   31.6 ps
+``clk``   partitions' flip-flops              27,152    333.3 to 375.2   200.7 to 237.8   41.9 ps
+``clk``   partitions' SRAM macros             32        338.9 to 366.0   204.3 to 230.0   27.1 ps
+``clk``   ``clk`` pins of the partitions      8         201.3 to 227.8   120.9 to 145.8   26.5 ps
+``hclk``  AHB slave                           320       222.3 to 237.1   138.3 to 155.9   14.8 ps
+``tck``   TAP                                 55        71.8 to 77.1     42.8 to 45.8     5.3 ps
+========  ==================================  ========  ===============  ===============  =========
+
+The mean arrivals that the port budgets count from are, at sign-off, 361.3 ps
+(SS), 271.8 ps (TT) and 221.6 ps (FF) for ``clk``, 229.0, 176.2 and 146.4 ps for
+``hclk``, and 76.7, 56.9 and 45.3 ps for ``tck``. The registers at the ports lie
+within 15.5 ps of the mean for ``clk`` (242 registers), 8.0 ps for ``hclk`` (302)
+and 0.4 ps for ``tck`` (10) at SS (top-9 at sign-off). A partition alone sees
+``clk`` 149.0 to 164.2 ps after its pin at SS, with 15.2 ps of skew, and 158.4 ps
+on average (way-5, the mean also at sign-off). The top's tree reaches the
+partitions' pins about that much earlier than its own registers, so both levels'
+registers see ``clk`` within 333 to 377 ps of the port at SS.
 
 Resets
 ------
 
-Each domain has its own active-low reset, which may be asserted at any time
-and is released through a synchronizer inside the macro. The effect of each
-reset alone is given in :doc:`interface`. After ``rst_n`` the table sweeps
-itself for 256 cycles; software then writes key formats, layouts and hash
-settings again, since ``rst_n`` clears them.
+Each domain has its own active-low reset. It may be asserted at any time and
+asserts at once, and it is released through a two-flop synchronizer inside the
+macro. In ``test_mode`` the synchronizers pass the pin straight through. A reset
+affects only its own domain. What each one clears is given in :doc:`interface`,
+"Resets". The testbench's ``resets`` run applies each reset alone in mid-traffic
+and in the middle of a command, and makes an access in the first cycle after it.
+
+``rst_n``
+  Keys are ignored until the second rising edge of ``clk`` after ``rst_n`` rises.
+  A key presented in the next cycle is taken, and it misses because the table
+  then sweeps itself for 256 cycles. The AHB slave keeps working, so registers
+  can be read and ARG written at any time, but a CMD write is answered with
+  ERROR until the sweep has ended and STATUS.ready reads 1. Because ``rst_n``
+  clears the key formats, layouts, hash settings and the stash, software first
+  writes the formats, layouts and hash settings again and then inserts the
+  entries again. A BIST run is abandoned.
+``hresetn``
+  While ``hresetn`` is low the slave takes no transfer, drives ``ahb_hreadyout``
+  high and ``ahb_hresp`` low. Transfers are ignored until the second rising edge
+  of ``hclk`` after ``hresetn`` rises, and a transfer presented in the next cycle
+  is taken. Lookups are not affected. Software first reads STATUS. When busy is
+  set, a command that the core had copied is still running and completes
+  normally, and software waits for busy to fall. A command that had not been
+  copied is dropped. The ARG registers keep their values, so the command can be
+  given again with a single CMD write (an INSERT that had completed then reports
+  UPDATED, and a DELETE reports NOT_FOUND).
+``trst_n``
+  The TAP goes to Test-Logic-Reset with IDCODE selected, and ``tap_tdo`` reads 0.
+  Hold ``tap_tms`` high while ``trst_n`` rises and for two more rising edges of
+  ``tck``, so the controller stays in Test-Logic-Reset whichever edge the release
+  meets. A BIST run already requested goes on, and its status can be read
+  afterwards. The stored invert bit may be cleared, so it is written again with
+  the next start. Nothing outside the TAP is affected.
 
 Software rules
 --------------
@@ -47,10 +167,184 @@ Software rules
   header.
 * Write formats, layouts and hash settings only for formats that hold no entry.
   Clear the table (CLEAR) before changing a way's seed or bit selects.
-* Poll STATUS.busy after each command; read its result and the stash count when
-  busy falls. A CMD write answered with ERROR did nothing.
-* Choose a different seed and different bit selects for every way, so the ways
-  spread keys differently.
+* Poll STATUS.busy after each command, and read its result and the stash count
+  when busy falls. A CMD write answered with ERROR did nothing.
+* Choose a different seed and different bit selects for every way, so that the
+  ways spread keys differently.
+
+Power
+-----
+
+The macro has one supply, VDD and VSS at 0.7 V. Its grid is fed by a bump array
+at 50 um pitch over the whole block, which the grid and the drop figures below
+assume. The chip must place its bumps exactly there, or check the drop again.
+
+* Bumps: 12 columns and 4 rows, 48 in all, 16 um pads. The array is centred on
+  the macro, so bump (i, j) stands at x = 14.17 + 50 i um and y = 21.39 + 50 j um
+  from the macro's lower left corner, with i from 0 to 11 and j from 0 to 3.
+* Nets: VDD and VSS alternate along both axes. Bump (i, j) is VDD when i + j is
+  even, so the south-west bump is VDD. Each net has 24 bumps.
+* Landing: every pad covers one or two M9 straps of its own net (2 um wide, in
+  pairs 1 um apart). Sign-off feeds each net at four points 4 um apart on every
+  such strap, 160 points a net (``signoff/htp_top.bumps.toml``, written by the
+  floorplan stage).
+
+Sign-off's power runs at the typical corner on the activity of a testbench's
+``workload`` run, and gives these currents:
+
+==========================  ==========  ===========  =====================================================
+Load                        Power       Per rail     Source
+==========================  ==========  ===========  =====================================================
+one partition               20.93 mW    29.9 mA      way-5 at sign-off; 12.02 mW of it in the four macros
+the top's own cells         9.48 mW     13.5 mA      top-9 at sign-off
+macro                       176.95 mW   252.8 mA     top-9 at sign-off, the eight partitions at 20.93 mW
+one bump                    --          10.5 mA      a net's current over its 24 bumps
+==========================  ==========  ===========  =====================================================
+
+These figures are below full rate. Way-5's sign-off still took the top's
+testbench as the partition's bench, and its power averages that bench's whole
+workload run (13.54 us) as ``u_way0`` sees it, in which a key rides in about a
+third of the cycles. The top's own cells are averaged over the same run, since
+the top's sign-off configuration names no window. The partition's own testbench
+has a full-rate window in its ``workload`` run, with a key in every slot for
+2,400 cycles, and sign-off now takes the partition's power over that window
+alone. That was run only on way-4 (release run at commit a19e7cb), which drew
+25.25 mW (36.1 mA), 12.07 mW of it in the macros, with a static drop of 0.42%.
+Eight partitions at that figure draw 202 mW (289 mA a rail) before the top's
+own cells, whose full-rate power has not been measured either. Way-5 has not been
+run over that window.
+
+Both figures rest on the SRAM's Liberty view, which gives about 3 mW a macro at
+a read every cycle (2.69 pJ of clock energy a cycle and 0.13 mW of leakage). That
+is the specification's estimate, and nothing is added to it.
+
+The specification's 3% static drop per rail is shared between the levels,
+because their drops add:
+
+=========  =====  ========  ====================================  ====================================
+Level      Share  Limit     VDD at sign-off                       VSS at sign-off
+=========  =====  ========  ====================================  ====================================
+top-9      2.5%   17.5 mV   1.07% (7.52 mV, at ``u_way1``)        1.07% (7.47 mV, at ``u_way6``)
+way-5      0.5%   3.5 mV    0.27% (1.90 mV)                       0.39% (2.75 mV)
+both       3.0%   21.0 mV   1.35% (9.42 mV)                       1.46% (10.22 mV)
+=========  =====  ========  ====================================  ====================================
+
+The top's figure is measured with sign-off's static analysis from the bumps'
+feed points to the partitions' M6 straps, each partition loaded with its whole
+current on its vertical centre line. The partition's is measured from its own M6
+supply pins. The sum adds the worst node of each level, which is an upper bound.
+Both are taken at the currents above, below full rate. At full rate the
+partition measured 0.42% on way-4, and the top's drop has not been measured.
+Because the drop scales with the load currents, the top stays within its 2.5%
+while every load stays under 2.3 times its figure above. The chip's own drop to
+the bumps comes on top of these figures.
+
+Production test
+---------------
+
+Production test has two parts: full scan of the flip-flops in ``test_mode``, and
+the memory BIST, which runs at speed in mission mode and is started and read
+through the TAP.
+
+Scan
+~~~~
+
+For scan the tester sets ``test_mode`` high before starting the clocks and holds
+``hclk`` low. ``test_mode`` puts the AHB slave on ``clk``, passes the reset pins
+straight to the registers and replaces each SRAM's read data with the test bypass
+word, which is formed from the macro pins behind the BIST mux. ``scan_en`` high
+shifts every chain at 100 MHz on ``clk``, and ``scan_en`` low gives a capture edge.
+Clock gates take their test enable from ``scan_en``, so a capture observes every
+functional enable.
+
+There are sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Chain n
+runs through chain ``n mod 2`` of partition ``u_way(n/2)`` (1,697 flip-flops, left
+through a lockup latch) and then through 474 or 475 of the top's flip-flops, 2,171
+or 2,172 in all. Chain 15 enters the AHB slave's flip-flops behind a lockup latch
+of its own. The chain files (``htp_top.chains`` and ``htp_way.chains``, see
+`Scan chains`_) give every element in order, each chain's length and its number
+of inversions. A bit shifted in at ``scan_in[n]`` appears at ``scan_out[n]`` after
+``length`` edges, inverted when the count of inversions is odd. In top-9 and way-5
+the counts equal the lengths, so chains 0 to 6 (2,172) pass a bit unchanged and
+chains 7 to 15 (2,171) invert it.
+
+The netlist benches check this on the final netlists (run records "The
+project's own checks: first runs" and "Partition sign-off on its own bench"):
+
+* ``scan-sim`` shifts every chain through in its length with the polarity of the
+  chain file. It was last run on top-8 (commit 3a041a1) and way-4.
+* ``capture-sim`` gives one capture edge and finds 826 flip-flops behind clock
+  gates and behind both legs of the SRAM test bypass as the RTL gives them, last
+  run on top-8 and way-4.
+* The partition's ``bypass`` run reads through the test bypass and flushes both
+  chains, on way-4's final netlist in its release run.
+
+None of them has been run on top-9 and way-5.
+
+Scan does not reach everything. The following are off the chains or are no
+flip-flops, and are covered as the table gives:
+
+==================================  ======  ==========================================================
+Not on a chain                      Count   Covered by
+==================================  ======  ==========================================================
+SRAM macros                         32      the BIST (March C-, seven backgrounds); their address,
+                                            data and enable inputs, both legs of the BIST mux and the
+                                            comparator's read-data input by scan through the test
+                                            bypass
+TAP (``u_tap``)                     55      the BIST sequence below, which shifts IR and DR, reads
+                                            IDCODE, and sees done and every fail bit at both values;
+                                            of the TAP's three synchronizers into ``tck`` it
+                                            exercises the start acknowledge and done, and it does
+                                            not check running
+reset synchronizers                 8       not covered; ``test_mode`` bypasses them, so scan
+                                            controls the resets behind them, but no production step
+                                            tests their own flip-flops (``u_core_reset``,
+                                            ``u_result_reset``, and ``u_hreset_sync`` and
+                                            ``u_core_reset_sync`` in the AHB slave)
+clock gates                         162     scan capture, since their test enable is ``scan_en``
+                                            (26 at the top, 17 in each partition)
+==================================  ======  ==========================================================
+
+The synchronizers into ``clk`` and ``hclk``, first stages included, are scan
+flip-flops on the chains. In test every register but the TAP's runs on ``clk``,
+so they shift and capture like any other. The BIST status path from the
+partitions to the TAP is tested by the inverted BIST run, which must set every
+fail bit.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs in mission mode (``test_mode`` and ``scan_en`` low) with ``clk`` at
+943 ps and ``tck`` at 20 ns, which is the ``mbist`` mode. The TAP is an IEEE
+1149.1 controller with a 4-bit instruction register. Registers shift least
+significant bit first, and :doc:`interface`, "Memory BIST", gives them in full.
+
+===========  =======  ======  ===============================================================
+Instruction  Code     Length  Use
+===========  =======  ======  ===============================================================
+IDCODE       4'b0010  32      reads 32'h1485_4001; selected after ``trst_n``
+BYPASS       4'b1111  1       every code not listed
+MBIST_CTRL   4'b1000  2       [0] start, [1] invert
+MBIST_STAT   4'b1001  34      [0] done, [1] running, [33:2] fail bits, fail bit ``4w + m``
+                              for macro ``m`` of way ``w``
+===========  =======  ======  ===============================================================
+
+A run of the eight engines is 17,920 memory operations and lasts under 19,000
+``clk`` cycles. The production sequence is:
+
+1. Read IDCODE. The BIST does not need it, but it tests the TAP's capture path.
+2. Shift MBIST_CTRL with start 1 and invert 0, then read MBIST_STAT at once. Done
+   must read 0.
+3. After at least 19,000 ``clk`` cycles, read MBIST_STAT. Done must read 1 and no
+   fail bit may be set.
+4. Shift MBIST_CTRL with start 1 and invert 1, wait as before and read MBIST_STAT.
+   Done must read 1 and every fail bit must be set.
+
+Steps 2 to 4 took 41,909 ``clk`` cycles with TAP access in the final netlist of
+top-9 (the ``bist`` run at sign-off), within the specification's 50,000. A run
+overwrites the table, which is swept empty after every run, and lookups miss
+during it. The testbench's ``bist`` run also plants a coupling fault in every
+macro and sees every fail bit set by a normal run.
 
 Hand-off views
 --------------
@@ -61,7 +355,9 @@ abstract``, the top with the partition's views), then copies or writes every vie
 from the final database, and runs the checks below. A view that is up to date is
 not written again. A top routed with markers needs the limits it was built with
 (``TOP_GROUTE_OVERFLOW_LIMIT``, ``TOP_ROUTE_VIOLATION_LIMIT``), or its stages are
-redone.
+redone. The first build of the views came from way-4 and top-8 (run record
+"Hand-off views: first build"). Way-5's abstract and timing views were written for
+top-9's build and sign-off, and the top's views of top-9 have not been gathered.
 
 ===========  =================================================  ===================================================
 View         Files, for ``htp_top`` and ``htp_way``              Made from
@@ -89,11 +385,10 @@ Each level has the same set under its own name. Note the following about them:
   or ``-through``. The arcs from the reset pins, ``test_mode`` and ``scan_en``,
   and those to ``scan_out``, are therefore timed as single-cycle paths and are
   tighter than the constraints.
-* The partition's views carry its clock insertion delay (about 170 ps at the slow
-  corner), and the top's clock tree reaches the partitions' ``clk`` pins about
-  that much earlier than its own registers. The top's view gives ``clk`` 325 to
-  431 ps of insertion delay at the slow corner and 202 to 294 ps at the fast one,
-  from the earliest register to the latest. Port budgets count from the mean.
+* The timing views carry the clock insertion delay from ``clk`` to the registers
+  given under `Clocks`_. The partition's slow view gives 124 to 195 ps for its
+  own tree, depending on the slew at its pin (way-5). Port budgets count from
+  the mean.
 * The constraints are handed over as written files, not as the sources in
   ``constraints/``. The sources take their port budgets from the mean clock
   arrival at the block's own registers through procedures that sign-off provides,
@@ -118,8 +413,10 @@ Line                                                              Meaning
 ================================================================  ==========================================
 ``chain N in scan_in[N] out scan_out[N] length L inversions I``   starts chain N, with L flops and I inverting
                                                                   stages from ``scan_in`` to ``scan_out``
-``P flop NAME CELL CLOCK``                                        element P, a scan flop (``SDFHx1`` drives
-                                                                  only QN, so each inverts)
+``P flop NAME CELL CLOCK``                                        element P, a scan flop (the kit's ``SDFH``
+                                                                  cells drive only QN, so each inverts);
+                                                                  CLOCK ``clk/ahb`` marks the AHB slave's
+                                                                  flops behind the clock mux
 ``P lockup NAME CELL CLOCK``                                      element P, a lockup latch, not counted in L
 ``P partition INSTANCE chain K length L inversions I``            element P, chain K of the partition
                                                                   instance, as its own file gives it
@@ -158,28 +455,29 @@ An arc that promises more than the flat run gives, by over 5 ps and 2%, fails. A
 tighter arc only costs the chip margin and is noted. Ports whose worst path ends
 in an exception are not compared.
 
-Index width
------------
+Known limits
+------------
 
-``res_index`` is 14 bits wide in this build (``SLOTS`` = 6), not the 13 bits of a
-four-slot table; the width follows ``SLOTS`` in ``htp_pkg``. A way hit reports
-``(way * 256 + row) * 6 + slot``, 0 to 12,287, and a stash hit the entry number
-0 to 7 with ``res_stash`` set.
-
-Production test
----------------
-
-* Scan: sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at
-  100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` high. Chain n runs through
-  chain ``n mod 2`` of partition ``u_way(n/2)`` (1,697 flops, ending in a lockup
-  latch) and then 474 or 475 of the top's flops, 2,171 or 2,172 in all; one
-  chain enters the AHB slave's flops behind a lockup latch. The chain definitions
-  (``htp_top.chains`` and ``htp_way.chains``, written by the flow and traced again
-  in the final layout) give every element in order, each chain's length and its
-  number of inversions: a bit appears at ``scan_out[n]`` after ``length`` edges,
-  inverted when the count is odd.
-* Memory BIST from the TAP: shift MBIST_CTRL with start set, read MBIST_STAT at
-  once (done 0), then after 19,000 ``clk`` cycles or more (done 1, no fail bit),
-  then repeat with invert set (done 1, every fail bit set). A failing macro is
-  macro ``m`` of way ``w`` for fail bit ``4w + m``. BIST overwrites the table,
-  which is swept empty after every run.
+* Keys whose ``{format, key}`` vectors differ by a multiple of the CRC-32C
+  polynomial have equal CRCs in every way, whatever the seeds and bit selects.
+  More than ``8 * used + 8`` such keys of one format (40 for a four-slot layout)
+  cannot all be stored, and the insert that finds no room reports FULL and
+  changes nothing. For random keys the chance is 2^-32 per pair.
+* The engine uses only cycles without a key, so under a key in every cycle a
+  command waits without limit.
+* The SRAM macro (``fakeram_256x64``) has a Liberty view at the typical corner
+  only. Every path into or out of a macro is therefore an estimate at SS and FF,
+  and so are the arcs of the partition's timing views that pass through one.
+  The power and static drop figures above rest on its power and are estimates
+  too (sign-off notes both for way-5).
+* The top's M6 wires in a partition's corridor couple to the partition's M5
+  wires below. Neither level's parasitics hold that coupling, and the flat timing
+  reads each level's own. It needs an extraction of the merged layout, which has
+  not been run (:doc:`design_review`, F5).
+* Slew is open at the top. At sign-off 10 pins exceed the kit's 320 ps at SS in
+  every mode and one at TT and FF, worst 482 ps at ``rebuffer892/A`` and 347 ps at
+  ``load_slew14084/Y``. They lie on nets that the router takes round the spine
+  over columns 2 and 3, whose layers are 75% to 89% full (net14084 was stretched
+  from 34 to 203 um). The worst setup path (+63.7 ps at SS at sign-off) runs
+  through both pins. Three attempts left more pins over, and the item stays
+  listed as pending in ``signoff/pending``.
