@@ -108,7 +108,7 @@ $(STAMPS)/synth: $(STAMPS)/kit $(RTL_FILES) $(SDC_SOURCES) tools/synth.tcl FORCE
 LAYOUT_SETTINGS := BLOCK DONT_USE_CELLS LAYOUT_VERSION LAYOUT_COMMAND
 
 $(STAMPS)/floorplan: flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/power.tcl $(wildcard signoff/$(BLOCK).bumps.toml)
-$(STAMPS)/eco: flow/$(BLOCK)/eco.tcl
+$(STAMPS)/eco: flow/$(BLOCK)/eco.tcl flow/lib/rcx.tcl
 $(STAMPS)/place: flow/lib/stitch.tcl flow/lib/chains.tcl
 $(STAMPS)/final: flow/lib/chains.tcl
 $(STAMPS)/abstract: ABSTRACT_SETTINGS = ABSTRACT_SOURCE
