@@ -62,6 +62,16 @@ top-9     htp_top     adf723d   final        +36.3      0         +7.5      0   
 top-9     htp_top     adf723d   sign-off     +63.7      0         +4.8      0          0     5,057        :doc:`top-corridor`
 top-9m    htp_top     032b559   final        -16.7      -17       +8.3      0          0     5,036        :doc:`top-corridor`
 top-9e    htp_top     (work)    final        -35.9      -39       +7.5      0          0     5,061        :doc:`top-corridor`
+top-10a   htp_top     (work)    final        +81.6      0         +7.5      0          0     --           :doc:`top-drivers`
+top-10a   htp_top     (work)    sign-off     +70.5      0         +4.8      --         --    --           :doc:`top-drivers`
+top-10b   htp_top     (work)    final        +81.6      0         +7.5      0          0     5,058        :doc:`top-drivers`
+top-10b   htp_top     (work)    sign-off     +70.6      0         +4.8      --         --    5,058        :doc:`top-drivers`
+way-5     htp_way     af443f8   final        +82.2      0         +9.8      0          0     3,684        :doc:`signoff-release`
+way-5     htp_way     af443f8   sign-off     +100.6     0         +9.6      --         0     3,684        :doc:`signoff-release`
+top-10    htp_top     af443f8   cts          +23.4      0         +2.6      --         --    4,829        :doc:`signoff-release`
+top-10    htp_top     af443f8   groute       +72.1      0         +10.0     0          --    5,049        :doc:`signoff-release`
+top-10    htp_top     af443f8   final        +81.6      0         +7.5      0          0     5,058        :doc:`signoff-release`
+top-10    htp_top     af443f8   sign-off     +70.6      0         +4.8      0          0     5,058        :doc:`signoff-release`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ====  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -80,7 +90,10 @@ corridor, the formats kept to the strip and the grid of :doc:`top-grid`. Corr
 trials ran on copies of the working tree; their rows before detailed routing are
 judged by the routability estimate in that record, and corr-2's markers are the
 grid's V6 faults in the corridors. Top-9m and top-9e are the slew attempts on
-top-9's sources.
+top-9's sources. Top-10a and top-10b tried the ECO's stronger drivers on copies of
+the working tree (:doc:`top-drivers`); their sign-off rows are runs of the
+``electrical`` and ``slack`` checks alone. Way-5 and top-10 at af443f8 are the
+clean rebuild of the release (:doc:`signoff-release`).
 
 The top's supply grid, rebuilt on top-8's layout for each change and judged by
 sign-off's drop check alone, is in :doc:`top-grid` (grid-0 and grid-1).

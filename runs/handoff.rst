@@ -93,11 +93,34 @@ Chains            the top's chain 0 sent through ``u_way1``               ``MISS
                                                                           the chain file says scan_in[0]``
 ================  ======================================================  ==========================================================
 
+Release build: top-10 and way-5
+-------------------------------
+
+At commit af443f8 ``make handoff THREADS=2`` ran in the fresh clone of the clean
+rebuild (:doc:`signoff-release`), on the final databases that sign-off judged,
+once that run had built both levels. It rebuilt the top's LEF and its three timing
+views, one corner a session, wrote SPEF and the four mode SDC files of both levels,
+copied GDS, netlists and chain files, and ran every check, in 355 s with no fault::
+
+    PASS  lef_htp_top        357 pins and 3879 shapes in the DEF, 357 pins in the LEF, size 578.34 by 192.78 um
+    PASS  liberty_htp_way    218 signal pins, 1736 budget checks, least room 17.2 ps (fast func hold bc_data[8]), 434 arcs
+    PASS  liberty_htp_top    355 signal pins, 1404 budget checks, least room 11.3 ps (fast func hold tap_tms), 678 arcs
+    PASS  spef_htp_way       27311 nets, 117108 connections at each corner
+    PASS  spef_htp_top       30704 nets, 116362 connections at each corner
+    PASS  chains_htp_way     2 chains of 1697 flops, 2 lockup latches
+    PASS  chains_htp_top     16 chains of 2171 to 2172 flops, 1 lockup latch
+
+The largest difference from the flat run is again the top's hold arc of
+``scan_en`` at FF, now 136.1 ps in the view against -39.4 ps flat, 175.4 ps
+tighter (31.0 ps on top-8). A tighter arc costs the chip margin and promises
+nothing the layout does not give, so the check notes it. Its cause was not
+traced.
+
 Not run or not checked
 ----------------------
 
-* A build from a clean checkout. The views came from the existing builds, and the
-  top's stages were not redone after its views mode was added.
+* On the first build, a build from a clean checkout: the views came from the
+  existing builds. The release build above came from one.
 * ``signoff`` on the views. The GDS files were compared with sign-off's only byte
   by byte, as above.
 * The written mode SDC files were not read back into a session of their own.

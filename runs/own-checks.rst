@@ -150,3 +150,26 @@ limit and misses no figure, in 4 min 43 s on two threads:
 parasitics were at hand (+63.9 ps setup at SS and +4.8 ps hold at FF in ``func``). The
 netlist simulations (``scan-sim``, ``capture-sim``, ``bist-sim`` and
 ``xcheck-sim``) were not run on top-9 and way-5.
+
+Sixth runs: the release rebuild
+-------------------------------
+
+Every script ran as a step of ``make signoff`` in the clean rebuild at commit
+af443f8, on the final netlists and layouts of way-5 and top-10 and on the
+netlists and parasitics of their sign-off runs, and every one passed
+(:doc:`signoff-release`):
+
+* ``make check``: 20 of 20 items on the partition, 35 of 35 on the top.
+* ``make flat-timing``: every mode passes, setup +70.8 ps at SS and hold +4.8 ps
+  at FF in ``func`` and ``mbist``, 0.2 ps and 0.0 ps from the top's sign-off; within
+  the partitions +96.1 ps and +9.6 ps.
+* ``make figures``: SLVT 1.51%, 4.43% and 1.86% of the block; channels 9.07 to
+  9.99 um; 11 register stages from key to result; clock arrivals as in the table
+  above, within 0.1 ps.
+* ``scan-sim``: 16 chains of 2,171 or 2,172 flops at the top and 2 of 1,697 in the
+  partition shift through with the polarity of the traced chain files.
+* ``capture-sim``: 826 flops observed in 2 scenarios.
+* ``bist-sim``: 41,909 cycles for both runs from the TAP; the run with a coupling
+  fault in every macro sets all 32 fail bits.
+* ``xcheck-sim``: no control output unknown after the resets, in the RTL and in
+  the final netlists of both levels.

@@ -1,17 +1,36 @@
 name,figure,value
+htp_top,bench_bist_cycles,41909
+htp_top,bench_cycles,14357
+htp_top,bench_fullrate_end_ns,9936.6
+htp_top,bench_fullrate_start_ns,7673.4
+htp_top,bench_latency_cycles,11
+htp_top,bench_lookup_rate_pct,100
+htp_top,cell_area_um2,5057.66
+htp_top,core_area_um2,111492
+htp_top,die_area_um2,111492
+htp_top,excepted_endpoints,33672
+htp_top,exceptions,22
+htp_top,hold_slack_ns,0.004828
+htp_top,max_delays_ns,33.443
+htp_top,period_ns,0.943
+htp_top,power_mw,211.024
+htp_top,setup_slack_ns,0.070615
+htp_top,synth_cells,18984
+htp_top,timed_endpoints,73465
+htp_top,wire_length_um,652326
 htp_way,bench_cycles,6352
 htp_way,bench_fullrate_end_ns,4461.3
 htp_way,bench_fullrate_start_ns,2199.1
 htp_way,bench_lookup_rate_pct,100
-htp_way,cell_area_um2,3681.04
+htp_way,cell_area_um2,3683.52
 htp_way,core_area_um2,8024.37
 htp_way,die_area_um2,11496
 htp_way,excepted_endpoints,0
 htp_way,exceptions,4
-htp_way,hold_slack_ns,0.009977
+htp_way,hold_slack_ns,0.009562
 htp_way,period_ns,0.943
-htp_way,power_mw,25.2503
-htp_way,setup_slack_ns,0.06886
-htp_way,synth_cells,24223
+htp_way,power_mw,25.1927
+htp_way,setup_slack_ns,0.1006
+htp_way,synth_cells,24259
 htp_way,timed_endpoints,32163
-htp_way,wire_length_um,220269
+htp_way,wire_length_um,216919

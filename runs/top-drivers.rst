@@ -25,8 +25,9 @@ that brings the net under the target on the present wires, and routed what that
 moved. In the flow's view: 28 drivers swapped, 15 made larger (among them
 ``load_slew14084`` from BUFx2 to BUFx16f, the driver of top-9's worst net), the
 router's first pass left 35 markers and its last none, and 3 pins stayed over
-272 ps with none over the limit. Setup +81.6 ps at SS, hold +7.5 ps at FF,
-29,776 cells.
+272 ps with none over the limit. Setup +81.6 ps at SS and hold +7.5 ps at FF
+(its cell count and area were not kept, since top-10b was built in the same
+folder).
 
 Sign-off's ``electrical`` and ``slack`` on that layout (``--only``, 4 threads)::
 
