@@ -6,97 +6,124 @@ requirements and the plan, working concrete cases through it. A second reading
 of the plan and the requirements later added five cases (S1 to S5). Every
 finding below was checked against the plan and the plan fixed, except R16,
 which the requirements leave no fix for. Testbench runs are named by their
-``+test`` argument (see :doc:`plan`, "Verification"); "partition bench" runs are
-those of the partition's own testbench.
+``+test`` argument (see :doc:`plan`, "Verification"), and "partition bench" runs
+are those of the partition's own testbench.
 
-=====  ========  ===========================================================  ===============================================================  ==================================================
-ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by
-=====  ========  ===========================================================  ===============================================================  ==================================================
-R1     high      Ways 4 to 7 went from P5 straight into E1 a cycle ahead of   S3 registers ways 4 to 7 in step with S2; E1 takes S2 ahead      ``ways``: back-to-back lookups hitting each way in
-                 S2, so a key's result merged with the next key's candidate.  of S3.                                                           turn, each result and its latency checked
-R2     high      The commit of an eviction wrote the stash at the SRAM stage  Ordering rule: each change lands where lookups read that         ``moving``: lookups of the moving key in every slot
-                 while lookups read the stash four stages earlier, so the     structure, in the operation's own slot.                          around evictions and stash placements
+Results at release 1.0 come from the release run, a clean rebuild by
+``make signoff`` in a fresh clone at commit af443f8 (layouts way-5 and top-10).
+Sign-off gives SIGNOFF PASS at both levels, and every step of the project's own
+that follows it passes, from the floorplan checks to the four netlist
+simulations. The partition was signed off a second time with the release bars,
+again with SIGNOFF PASS. The top's sign-off ran without them. A run that
+"passes on RTL and netlists" passed in sign-off's ``bench`` check and in its
+``gatesim`` check on the synthesized and the final netlist, each from three
+random starting states and from all ones.
+
+=====  ========  ===========================================================  ===============================================================  ================================================================
+ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by, and result at release 1.0
+=====  ========  ===========================================================  ===============================================================  ================================================================
+R1     high      Ways 4 to 7 went from P5 straight into E1 a cycle ahead of   S3 registers ways 4 to 7 in step with S2; E1 takes S2 ahead      ``ways``, with back-to-back lookups hitting each way in turn and
+                 S2, so a key's result merged with the next key's candidate.  of S3.                                                           each result and its latency checked, passes on RTL and netlists.
+R2     high      The commit of an eviction wrote the stash at the SRAM stage  Ordering rule: each change lands where lookups read that         ``moving``, with lookups of the moving key in every slot around
+                 while lookups read the stash four stages earlier, so the     structure, in the operation's own slot.                          evictions and stash placements, passes on RTL and netlists.
                  moving key missed for four slots.
-R3     high      A long-format entry evicted into a word of short-format      Victims only from words of the entry's own format; a word of     ``formats``: short-format words filled, long-format
-                 entries and destroyed three of them.                         another format is taken only when empty.                         keys hashed onto them, earlier keys still hit
-R4     medium    A full stash failed every later insert for ever.             Stash space checked only when an eviction is needed; drain       ``stash``: stash filled, deletes, inserts succeed,
-                                                                              pass after every delete; occupancy in STATUS.                    stash drains, occupancy read over AHB
-R5     medium    At 5 slots, index 8,192 wrapped to 0 in 13 bits.             Index width ``$clog2(2048 * SLOTS)``: 14 bits at the six slots   ``ways`` and ``random``: indexes against the model
-                                                                              of this build.                                                   over every way, row range and slot
-R6     high      Key formats, K1, K2 and the byte muxes filled 74% of the     Format table in the south strip; only the selected format        top placement, region utilization
-                 10 um west column before scan and repair.                    reaches the west column (registered at K1b since the first       (``runs/top-first-global``)
-                                                                              top placement).
-R7     medium    The spine carried the key twice in its west half.            Broadcast east only, one S1 copy per column.                     top global route: overflow and the K2 to column 3
-                                                                                                                                               slack
-R8     medium    A 2.2% top share of the IR drop was unsafe at 1.6 W/mm2.     Top 2.5%, partition 0.5%; bumps as spread feed points on wide    sign-off ``ir`` at both levels (after routing)
-                                                                              M9 straps.
-R9     medium    ``scan_en`` was constant in every mode, so its tree was      ``scan_en`` free in ``tap`` and in the flow's constraints.       sign-off ``slack`` and ``sdc`` in ``tap``
-                 never timed.
-R10    high      A clock gate's test enable tied to ``test_mode`` hid an      Test enable from ``scan_en``.                                    scan capture simulation through a gated register
-                 enable stuck at 0.                                                                                                            (after stitching); ``slack`` in ``shift``, ``tap``
-R11    high      The mission inputs of the SRAM BIST mux were unobservable.   Test bypass in ``htp_sram``; see S1 for where it taps.           scan capture simulation through the bypass (after
-                                                                                                                                               stitching); slack of the SRAM-to-shifter path
-R12    high      After ``rst_n`` SRAM entries survived, after BIST an all-    Sweep of zero headers after ``rst_n`` and after BIST; misses     ``resets`` and ``bist``
+R3     high      A long-format entry evicted into a word of short-format      Victims only from words of the entry's own format; a word of     ``formats``, in which long-format keys hash onto filled
+                 entries and destroyed three of them.                         another format is taken only when empty.                         short-format words and earlier keys must still hit, passes on
+                                                                                                                                               RTL and netlists.
+R4     medium    A full stash failed every later insert for ever.             Stash space checked only when an eviction is needed; drain       ``stash``, which fills the stash, deletes, inserts again, drains
+                                                                              pass after every delete; occupancy in STATUS.                    the stash and reads the occupancy over AHB, passes on RTL and
+                                                                                                                                               netlists.
+R5     medium    At 5 slots, index 8,192 wrapped to 0 in 13 bits.             Index width ``$clog2(2048 * SLOTS)``: 14 bits at the six slots   ``ways`` and both seeds of ``random``, which check indexes
+                                                                              of this build.                                                   against the model over every way, row range and slot, pass on
+                                                                                                                                               RTL and netlists.
+R6     high      Key formats, K1, K2 and the byte muxes filled 74% of the     Format table in the south strip; only the selected format        The floorplan check in ``make signoff`` finds the rows of
+                 10 um west column before scan and repair.                    reaches the west column (registered at K1b since the first       top-10's west column 31.3% filled and those of the south strip
+                                                                              top placement).                                                  63.6%, under its 70% limit.
+R7     medium    The spine carried the key twice in its west half.            Broadcast east only, one S1 copy per column.                     Top-10's global route has no overflow, and sign-off times K2 to
+                                                                                                                                               column 3 at +89.5 ps at SS.
+R8     medium    A 2.2% top share of the IR drop was unsafe at 1.6 W/mm2.     Top 2.5%, partition 0.5%; bumps as spread feed points on wide    Sign-off's ``ir`` gives 0.34% (VDD) and 0.40% (VSS) in the
+                                                                              M9 straps.                                                       partition against its 0.5%, and 1.29% and 1.28% at the top
+                                                                                                                                               against its 2.5%. Both are estimates, as the SRAM's power is.
+R9     medium    ``scan_en`` was constant in every mode, so its tree was      ``scan_en`` free in ``tap`` and in the flow's constraints.       Sign-off's ``sdc`` passes in every mode at both levels, and so
+                 never timed.                                                                                                                  does ``slack`` in ``tap`` (hold +7.7 ps at the top and +9.6 ps
+                                                                                                                                               in the partition, at FF). Sign-off's ``constrained`` check finds
+                                                                                                                                               no reset or scan enable held at one value in every mode.
+R10    high      A clock gate's test enable tied to ``test_mode`` hid an      Test enable from ``scan_en``.                                    ``make capture-sim`` on the partition's final netlist observes
+                 enable stuck at 0.                                                                                                            826 flops, behind closed and open clock gates, with no mismatch.
+                                                                                                                                               ``slack`` passes in ``shift`` and ``tap`` at both levels.
+R11    high      The mission inputs of the SRAM BIST mux were unobservable.   Test bypass in ``htp_sram``; see S1 for where it taps.           The same capture simulation loads both legs of the SRAM's BIST
+                                                                                                                                               mux through the bypass (413 flops observed in each, no
+                                                                                                                                               mismatch). The SRAM-to-shifter path has +101.5 ps at SS, an
+                                                                                                                                               estimate, since the SRAM's timing views are typical only.
+R12    high      After ``rst_n`` SRAM entries survived, after BIST an all-    Sweep of zero headers after ``rst_n`` and after BIST; misses     ``resets`` and ``bist`` pass on RTL and netlists.
                  ones word could hit, lookups compared March data.            during sweep and BIST; commands refused until the sweep ends.
-R13    medium    ``hresetn`` between two copies of a command gave an insert   Held data without reset, one copy of every field; four-phase     ``resets``: pulses of each reset at several cycles
-                 with action zero; AHB accepted commands after ``rst_n``.     handshake, core-in-reset flag set at once.                       of a command
-R14    medium    A stuck fail-bit synchronizer passed a bad macro.            Inverted-expectation run and an early status read.               ``bist`` (RTL); netlist BIST simulation (after
-                                                                                                                                               routing)
-R15    medium    An entry (up to 176 bits) exceeded the 112-bit payload.      Key and action staged by separate operations.                    ``formats``: 14-byte keys with 8-byte actions
-R16    medium    Keys that differ by a multiple of the CRC polynomial share   None: the requirements fix a CRC hash with per-way seeds.        ``collide``: 41 such keys, the 41st reports FULL
-                 a row in every way; more than 40 cannot all be stored.       Listed as a known limit.                                         and every earlier key still hits
-S1     high      The test bypass tapped the mission inputs ahead of the BIST  Bypass word formed from the macro pins after the BIST mux;       partition bench ``bypass``; scan capture simulation
-                 mux, so a stuck mission leg of the mux escaped scan and      the BIST comparator reads after the bypass mux.                  (after stitching)
+R13    medium    ``hresetn`` between two copies of a command gave an insert   Held data without reset, one copy of every field; four-phase     ``resets``, with pulses of each reset at several cycles of a
+                 with action zero; AHB accepted commands after ``rst_n``.     handshake, core-in-reset flag set at once.                       command, passes on RTL and netlists.
+R14    medium    A stuck fail-bit synchronizer passed a bad macro.            Inverted-expectation run and an early status read.               ``bist`` passes on RTL and netlists. ``make bist-sim`` passes it
+                                                                                                                                               on the final netlists of both levels, with both BIST runs and
+                                                                                                                                               the early status read in 41,909 cycles.
+R15    medium    An entry (up to 176 bits) exceeded the 112-bit payload.      Key and action staged by separate operations.                    ``formats``, with 14-byte keys and 8-byte actions, passes on RTL
+                                                                                                                                               and netlists.
+R16    medium    Keys that differ by a multiple of the CRC polynomial share   None: the requirements fix a CRC hash with per-way seeds.        ``collide``, in which the 41st of 41 such keys reports FULL and
+                 a row in every way; more than 40 cannot all be stored.       Listed as a known limit.                                         every earlier key still hits, passes on RTL and netlists.
+S1     high      The test bypass tapped the mission inputs ahead of the BIST  Bypass word formed from the macro pins after the BIST mux;       Partition bench ``bypass`` passes on RTL and netlists. The
+                 mux, so a stuck mission leg of the mux escaped scan and      the BIST comparator reads after the bypass mux.                  capture simulation of R11 finds no mismatch on either leg.
                  BIST.
-S2     medium    March C- with one background misses bridges between bits     Seven backgrounds: solid, then groups of 1, 2, 4, 8, 16 and 32   partition bench ``cell_faults`` (a bridge found only
-                 that always carry the same value.                            bits (17,920 operations).                                        by the 32-bit background); ``bist``: both runs
-                                                                                                                                               within 50,000 cycles
-S3     medium    The asynchronously asserted core-in-reset flag fed the AHB   Two more ``hclk`` flip-flops before any use; CMD held in wait    ``resets`` (RTL); crossing check after layout
-                 response logic directly.                                     states until the core answers or the flag selects ERROR.
-S4     medium    After ``rst_n`` alone, AHB accepted an insert during the     The core itself accepts or refuses each command at its copy,     ``resets``: CMD in the first cycles after ``rst_n``
-                 sweep on a stale "not sweeping" status.                      and refuses during the sweep.                                    gets ERROR until the sweep ends
-S5     medium    An insert whose eight words all hold another format had no   Specified: the entry goes straight to the stash and the insert   ``stash``
+S2     medium    March C- with one background misses bridges between bits     Seven backgrounds: solid, then groups of 1, 2, 4, 8, 16 and 32   Partition bench ``cell_faults``, with a bridge that only the
+                 that always carry the same value.                            bits (17,920 operations).                                        32-bit background finds, passes on RTL and netlists. ``bist``
+                                                                                                                                               takes 41,909 cycles for both runs, within the specification's
+                                                                                                                                               50,000.
+S3     medium    The asynchronously asserted core-in-reset flag fed the AHB   Two more ``hclk`` flip-flops before any use; CMD held in wait    ``resets`` passes on RTL and netlists. The top's ``crossings``
+                 response logic directly.                                     states until the core answers or the flag selects ERROR.         check passes all 17 items, with the handshake's synchronizer and
+                                                                                                                                               the reset synchronizers listed.
+S4     medium    After ``rst_n`` alone, AHB accepted an insert during the     The core itself accepts or refuses each command at its copy,     ``resets``, in which CMD in the first cycles after ``rst_n``
+                 sweep on a stale "not sweeping" status.                      and refuses during the sweep.                                    gets ERROR until the sweep ends, passes on RTL and netlists.
+S5     medium    An insert whose eight words all hold another format had no   Specified: the entry goes straight to the stash and the insert   ``stash`` passes on RTL and netlists.
                  defined outcome.                                             succeeds; FULL only when the stash is full.
-=====  ========  ===========================================================  ===============================================================  ==================================================
+=====  ========  ===========================================================  ===============================================================  ================================================================
 
 Runs on the layout
 ------------------
 
-The findings whose test needs a layout were run on the first pass to GDS (partition
-way-4, top top-5) and, for the top, again on top-6 (commit 222a87f) and top-7 (commit
-0aa5519; see ``runs/``):
+The findings whose test needs a layout were first run on the first pass to GDS
+(partition way-4, top top-5) and then on each later top layout (see ``runs/``).
+Their history and their state in the release run:
 
-* R6: the south strip was 79% full and the west column held K1, K1b's copy and K2 at
-  placement (``make figures``). In top-5 the top's channels as a whole did not route:
-  global routing overflowed by 45,285 tracks. Top-6 lays the datapath out in lanes,
-  lets the key formats and the datapath's rest rise into the spine's edge rows and
-  drops the fences after global placement: 7,581 tracks, but the strip over the west
-  lanes is still 62% to 72% filled and the detailed router leaves 81,238 markers
-  (``runs/top-channels.rst``). Top-7 joins the channels' rails without a via stack
-  at every rail and pairs the lanes: 69,072 markers, still mostly over the datapath
-  (``runs/top-rails.rst``). Open.
-* R7: the broadcast runs east once. In top-5 the spine between columns 2 and 3 also
-  carried the candidates of ways 4 and 5, S2's result and S3's action, about 700 nets
-  at x = 462 um; with each column's two ways merged at its pins 378 cross there
-  in top-6, and the spine's global route is within capacity but for the rows above
-  the lanes (x = 395 to 420 um). Open until the top routes.
-* R8: the partition's static drop is 0.42% over its bench's full-rate window,
-  under its 0.5%. The top's was not judged, since its layout has shorts. Top-7's
-  grid of M3 and M6 straps has about the old grid's drop by the layout tool's own
-  static analysis at the typical corner (1.84% and 1.70% against 1.89% and 1.33%,
-  one placed layout), which only ranks the grids (``runs/top-rails.rst``).
-* R9: ``slack`` and ``sdc`` pass in ``tap`` in the partition. At the top, first timed
-  on top-7, ``sdc`` passes and so does ``slack`` in ``tap`` on top-8 (``scan_en`` is free
-  there); its misses lie in ``func`` and ``mbist``.
+* R6: in top-5 the top's channels did not route (a global overflow of 45,285
+  tracks), and the layouts of the old floorplan, top-6 to top-8 and their trials,
+  left 50,000 to 157,000 router markers, mostly over the datapath. The corridor
+  through each partition and the key formats kept to the south strip let top-9
+  route with no marker. Top-10 routes with none as well, and the floorplan check
+  finds the rows of its west column 31.3% filled and those of the south strip
+  63.6%.
+* R7: the broadcast runs east once. In top-5 the spine between columns 2 and 3
+  also carried the candidates of ways 4 and 5, S2's result and S3's action, about
+  700 nets at x = 462 um, and 378 in top-6 with each column's two ways merged at
+  its pins. In top-10 global routing has no overflow and the detailed router
+  leaves no marker, although the layout tool's estimate still puts its tightest
+  place in the spine near x = 398 um (143%). K2 to column 3 has +89.5 ps at SS.
+* R8: the partition's static drop was 0.42% on way-4 and is 0.40% on way-5 in the
+  release run, under its 0.5%. The top's was first judged on top-7 and top-8, at
+  12.39% and 12.35% with the grid fed at the die edge. Feed points at the bumps and the grid of
+  :doc:`top-grid` brought it to 1.08% on top-8's layout, and it is 1.29% on
+  top-10. Added per rail, the two levels come to 1.63% on VDD and 1.68% on VSS
+  against the specification's 3%.
+* R9: ``scan_en`` is free in ``tap``. ``slack`` and ``sdc`` passed in ``tap`` in the
+  partition from the first pass. At the top ``sdc`` passed from top-7 and ``slack``
+  in ``tap`` from top-8. In the release run both pass in every mode at both
+  levels.
 * R10, R11 and S1: ``make capture-sim`` shifts a state into the partition's chains,
   gives one capture edge and shifts it out. Behind a clock gate whose enable is 0 the
   register keeps its shifted value, and behind an open one it takes its input, so a
-  stuck enable shows; the bypass words of both legs of the SRAM's BIST mux reach the
-  registers behind them. 826 flops match. With the gate's test enable moved to
-  ``test_mode`` it fails on 164 of them.
+  stuck enable shows. The bypass words of both legs of the SRAM's BIST mux reach the
+  registers behind them. In the release run 826 flops match, 413 in each of its two
+  scenarios. With the gate's test enable moved to ``test_mode`` it failed on 164 of
+  them (first pass).
 * R14: ``make bist-sim`` runs both BIST runs and the early status read in the final
-  netlists in 41,909 cycles.
-* S3: the top's ``crossings`` check passes with the handshake's synchronizers listed.
+  netlists of both levels in 41,909 cycles, on top-5 to top-8 and in the release
+  run.
+* S3: the top's ``crossings`` check passes with the handshake's synchronizers
+  listed, all 17 items in the release run.
 
 Corridors and the top's grid
 ----------------------------
@@ -104,43 +131,51 @@ Corridors and the top's grid
 R17 to R20 were found in the plan of the corridors and the grid before the work
 began. F1 to F7 were found by a reviewer who read only the requirements, the
 specification and the change (the corridor, the floorplan and the track budget
-at commit 6115490), looking for faults between the parts. Results are of top-9
-(commit adf723d) and way-5 (commit 6115490) unless a row says otherwise.
+at commit 6115490), looking for faults between the parts. Results are of the
+release run (way-5 and top-10, commit af443f8). A figure of an earlier run
+(top-8, top-9 or a corr trial) is named with its run, and stands where the
+release run did not repeat the measurement.
 
-=====  ========  ===========================================================  ===============================================================  ==================================================
-ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by, and result
-=====  ========  ===========================================================  ===============================================================  ==================================================
-R17    high      An abstract of real shapes opened every partition layer to   The abstract blocks M1 to M5 whole and M6 outside the corridor;  ``make check``: ``partition-abstract`` and
-                 the top (M5 over the SRAMs beside the read data), and ran    the top's channel straps stop at the partition outlines.         ``over-partitions`` pass on top-9; seen to fail on
-                 the top's die-wide M3 and M6 straps into the partitions.                                                                      top-8 (no layer open) and on corr-2 (3,241 grid
-                                                                                                                                               shapes in the corridors)
-R18    high      A 25 um corridor held about 300 free M6 tracks against       Corridor of 38.88 um (509 free tracks), sized from the budget;   budget in :doc:`floorplan`; way-5 routes with no
-                 868 asked over the stash datapath, 94%.                      the partition must still route with it.                          marker at +100.6 ps; top-9's corridor carries at
-                                                                                                                                               most 176 wires (35%)
-R19    high      Counting crossing nets gave 86% where the estimate asked     Acceptance by the estimate on two seeds, then the detailed       corr-2 and corr-2s2: 2,485 and 2,452 predicted,
-                 141% to 148%; pins, via stacks and the corridor's own        router; the budget counts pins and via stacks.                   tightest 123% and 121%, above the 100% aimed at
-                 stacks were left out.                                                                                                         (open); top-9 routes with no marker
-R20    high      Wider M8 and M9 could not meet 2.5%: sign-off's partition    M7 pairs on every partition's centre line, M8 pairs every        sign-off ``ir`` on top-8's layout with the new grid:
-                 load enters on the centre line, and the M6 and M7 terms      7.2 um, dense V6 arrays, feed points at the bumps; budget in     1.08% VDD, 1.07% VSS (:doc:`top-grid`); top-9's full
-                 alone came to 18 mV against 17.5 mV.                         :doc:`plan`, "Power".                                            sign-off below
-F1     high      The top's grid still ran its M6 strap pairs and V6 arrays    Blockages over the partitions on M1 to M6 while pdngen runs,     corr-2: 4,312 V6 cut spacing faults; top-9: 0
-                 through every corridor (56 pieces); corr-2's 4,312 V6 cut    removed after it; the check lets supply shapes onto partition    router markers, ``over-partitions`` passes
-                 spacing faults were these.                                   pins of their net only.
-F2     high      No run showed that the partition closes with the corridor,   The partition was run with the corridor before the top used it.  way-5: no router marker, +100.6 ps setup, +9.6 ps
-                 which takes M6 from half of the lower macros' data pins.     The smaller corridor proposed (17.28 um) was not taken, since    hold, every sign-off check passes but ``record``
-                                                                              way-5 closes and the corridor keeps the strip at margin.         (figures of way-4)
-F3     medium    The abstract opened the band from the settings alone, so a   The abstract writer checks the database for the blockage and     abstract writer fails on way-4's database and on a
-                 database without the blockage would get an open corridor;    for M6 wires in the band; ``over-partitions`` fails a corridor   copy of way-5's with a planted M6 wire;
-                 a top wire on a partition strap passed the check; the band   wire on another net's pin; ``partition-abstract`` wants the      ``over-partitions`` fails a copy of top-9's DEF with
-                 was not tied to the edge away from the pins.                 band away from the pins; ``make signoff`` runs the check on      one corridor wire moved onto a VSS strap
-                                                                              both final layouts.
-F4     medium    The budget overstated free tracks (M2 on the rail, the       Capacities recounted; shares per layer and channel; M7 entries   budget in :doc:`floorplan`: strip and corridor
-                 pair's spacing), pooled layers, left out M7 entries, and     counted; the unmet acceptance rule is written down.              under 80%, the spine 75% to 89% over columns 2 and
-                 the acceptance rule was not met.                                                                                              3 (open; top-9 routes there)
-F5     medium    No view holds the coupling between the top's M6 wires in a  None yet: the flat timing run reads each level's own             not run (open)
-                 corridor and the partition's M5 wires below.                 parasitics; an extraction of the merged layout is needed.
-F6     low       The partition's M4 and M6 tracks do not line up with the     The setup comment says so; the track counts allow for it.        read
+=====  ========  ===========================================================  ===============================================================  ================================================================
+ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by, and result at release 1.0
+=====  ========  ===========================================================  ===============================================================  ================================================================
+R17    high      An abstract of real shapes opened every partition layer to   The abstract blocks M1 to M5 whole and M6 outside the corridor;  ``make signoff`` runs the floorplan check on both final layouts,
+                 the top (M5 over the SRAMs beside the read data), and ran    the top's channel straps stop at the partition outlines.         and ``partition-abstract`` and ``over-partitions`` pass on
+                 the top's die-wide M3 and M6 straps into the partitions.                                                                      top-10. They were seen to fail on top-8 (no layer open) and on
+                                                                                                                                               corr-2 (3,241 grid shapes in the corridors).
+R18    high      A 25 um corridor held about 300 free M6 tracks against       Corridor of 38.88 um (509 free tracks), sized from the budget;   Budget in :doc:`floorplan`. Way-5 routes with no marker at
+                 868 asked over the stash datapath, 94%.                      the partition must still route with it.                          +100.6 ps. Top-9's corridor carried at most 176 wires (35%), a
+                                                                                                                                               count not repeated on top-10.
+R19    high      Counting crossing nets gave 86% where the estimate asked     Acceptance by the estimate on two seeds, then the detailed       Top-10 routes with no marker, but no run meets the acceptance
+                 141% to 148%; pins, via stacks and the corridor's own        router; the budget counts pins and via stacks.                   rule (open). Top-10's estimate predicts 13,761 violations and
+                 stacks were left out.                                                                                                         143% at the tightest place, as top-9's did. Corr-2 and corr-2s2
+                                                                                                                                               predicted 2,485 and 2,452 (123% and 121%).
+R20    high      Wider M8 and M9 could not meet 2.5%: sign-off's partition    M7 pairs on every partition's centre line, M8 pairs every        Sign-off's ``ir`` on top-10 gives 1.29% on VDD and 1.28% on VSS
+                 load enters on the centre line, and the M6 and M7 terms      7.2 um, dense V6 arrays, feed points at the bumps; budget in     (9.04 mV and 8.95 mV), with each partition at its own 25.19 mW.
+                 alone came to 18 mV against 17.5 mV.                         :doc:`plan`, "Power".                                            Budget in :doc:`plan`, "Power". Top-8's layout with the new grid
+                                                                                                                                               gave 1.08% and 1.07% (:doc:`top-grid`).
+F1     high      The top's grid still ran its M6 strap pairs and V6 arrays    Blockages over the partitions on M1 to M6 while pdngen runs,     Top-10 has no router marker and ``over-partitions`` passes.
+                 through every corridor (56 pieces); corr-2's 4,312 V6 cut    removed after it; the check lets supply shapes onto partition    Sign-off's DRC finds no marker beyond the 17 rules that stock
+                 spacing faults were these.                                   pins of their net only.                                          blocks break, on 232 of the die's 1,160 windows. Corr-2 had
+                                                                                                                                               4,312 V6 cut spacing faults.
+F2     high      No run showed that the partition closes with the corridor,   The partition was run with the corridor before the top used it.  Way-5 has no router marker, +100.6 ps setup at SS and +9.6 ps
+                 which takes M6 from half of the lower macros' data pins.     The smaller corridor proposed (17.28 um) was not taken, since    hold at FF, and gives SIGNOFF PASS, also with the release bars
+                                                                              way-5 closes and the corridor keeps the strip at margin.         (``record`` passes all 18 items).
+F3     medium    The abstract opened the band from the settings alone, so a   The abstract writer checks the database for the blockage and     ``corridor-blockage`` and ``corridor-wires`` pass on way-5 and
+                 database without the blockage would get an open corridor;    for M6 wires in the band; ``over-partitions`` fails a corridor   ``over-partitions`` on top-10. The failing cases ran on earlier
+                 a top wire on a partition strap passed the check; the band   wire on another net's pin; ``partition-abstract`` wants the      layouts only. The abstract writer failed on way-4's database and
+                 was not tied to the edge away from the pins.                 band away from the pins; ``make signoff`` runs the check on      on a copy of way-5's with a planted M6 wire, ``over-partitions``
+                                                                              both final layouts.                                              on a copy of top-9's DEF with one corridor wire moved onto a VSS
+                                                                                                                                               strap.
+F4     medium    The budget overstated free tracks (M2 on the rail, the       Capacities recounted; shares per layer and channel; M7 entries   Budget in :doc:`floorplan`, with the strip and corridor under
+                 pair's spacing), pooled layers, left out M7 entries, and     counted; the unmet acceptance rule is written down.              80% and the spine at 75% to 89% over columns 2 and 3. Top-10
+                 the acceptance rule was not met.                                                                                              routes there with no marker, but the acceptance rule is still
+                                                                                                                                               unmet (open).
+F5     medium    No view holds the coupling between the top's M6 wires in a   None yet: the flat timing run reads each level's own             Not run, in the release run or before (open). The release run's
+                 corridor and the partition's M5 wires below.                 parasitics; an extraction of the merged layout is needed.        flat timing (+70.8 ps setup, +4.8 ps hold) reads each level's
+                                                                                                                                               own parasitics, so it leaves this coupling out.
+F6     low       The partition's M4 and M6 tracks do not line up with the     The setup comment says so; the track counts allow for it.        Checked by reading, with no run of its own.
                  top's (6 nm lower row, 44 nm upper row).
-F7     low       Text in the documents and scripts still described the old    Updated.                                                         read
+F7     low       Text in the documents and scripts still described the old    Updated.                                                         Checked by reading.
                  abstract and checks.
-=====  ========  ===========================================================  ===============================================================  ==================================================
+=====  ========  ===========================================================  ===============================================================  ================================================================
