@@ -6,18 +6,48 @@ partitions (``htp_way``) inside it. The chip instances it once per match-action
 stage, 64 times in all. These notes give what the chip team needs beyond
 :doc:`interface`, which specifies the ports and registers.
 
-Figures are of the top's layout top-9 (commit adf723d) and the partition's layout
-way-5 (commit 6115490). A figure marked "at sign-off" comes from the sign-off run
-of that layout. Way-5 passes every sign-off check but ``record``, whose power and
-slack rows were still those of way-4. Top-9's run ends in FAIL on the slew item
-listed under `Known limits`_, on that partition report, on the record row it has
-yet to get, and on four pending rows that have since been removed because the
-checks under them pass. The macro is therefore not signed off.
+Figures are of the release run, in which ``make signoff`` built commit af443f8
+from a clean checkout. Its layouts are top-10 for the top and way-5 for the
+partition. A figure marked "at sign-off" comes from that run's sign-off. Both
+levels pass sign-off, and the macro is signed off. The project's own steps that
+follow in ``make signoff`` pass as well (the floorplan checks of both levels, flat
+timing, the layout figures and the four netlist simulations), and so do the
+checks of the hand-off views.
+
+=================================  ===================  ===================
+Result                             way-5                top-10
+=================================  ===================  ===================
+Sign-off                           PASS, 28 checks      PASS, 29 checks
+Sign-off with the release bars     PASS, 29 checks      PASS, 30 checks
+Setup at SS                        +100.6 ps            +70.6 ps
+Hold at FF                         +9.6 ps              +4.8 ps
+Setup at SS, flat                  +96.1 ps             +70.8 ps
+Hold at FF, flat                   +9.6 ps              +4.8 ps
+Worst slew at SS (at most 320 ps)  241.5 ps             299.3 ps
+Static IR drop, worse rail         0.40% (VSS)          1.29% (VDD)
+Power at TT                        25.19 mW             211.02 mW
+Routing violations                 0                    0
+DRC markers beyond stock rules     0                    0
+=================================  ===================  ===================
+
+Every check that applies to a level ran. The frozen, rebuilt and faults checks have
+nothing listed at either level, the kit has no antenna rules, and the partition has
+no hardened block below it for the levels check. The record check wrote its figures
+without comparing them, except in the runs with the release bars, where it compared
+them and passed at both levels. The flat rows time the top with its eight
+partitions, and the partition's column gives the worst path inside them. DRC runs
+the deck on a sample of windows (36 of the partition's 126 and 232 of the top's
+1,160), and LVS traces metal and vias to the cells' pins, since the kit has no LVS
+deck.
+
+Slew is closed at the top. The ECO now makes the drivers of slow nets stronger
+(run record "Slew at the top: stronger drivers in the ECO"), and no pin exceeds
+the kit's 320 ps at SS, TT or FF in any mode.
 
 Placement and pins
 ------------------
 
-* The outline is 578.34 by 192.78 um (top-9 at sign-off), three times as wide as
+* The outline is 578.34 by 192.78 um (top-10 at sign-off), three times as wide as
   tall (sizes in :doc:`floorplan`). The parser abuts the west edge, where the key
   ports are. The result ports are on the east edge. AHB-Lite, TAP, scan, clocks
   and resets are on the south edge, with ``clk`` at its middle.
@@ -69,7 +99,7 @@ entry number 0 to 7 with ``res_stash`` set.
 
 The result follows its key by exactly eleven cycles of ``clk``, and there is no
 backpressure in either direction. The sign-off testbench measured 11 cycles and
-a lookup in every cycle (top-9 at sign-off).
+a lookup in every cycle (top-10 at sign-off).
 
 Clocks
 ------
@@ -94,17 +124,17 @@ The clock trees are inside the macro. The latencies below run from the clock por
 to the clock pins of the registers, midway between the early and late derated
 arrivals. The top's own registers and the partitions' macro pins come from the
 top timed alone, and the partitions' registers from the top and its eight
-partitions timed flat, both from the sign-off netlists and parasitics of top-9
-and way-5 (``make figures``). Sign-off's own means for the top's registers agree
+partitions timed flat, both from the sign-off netlists and parasitics of the
+release run (``make figures``). Sign-off's own means for the top's registers agree
 with these rows within 0.2 ps.
 
 ========  ==================================  ========  ===============  ===============  =========
 Clock     Registers                           Count     SS (ps)          FF (ps)          Skew SS
 ========  ==================================  ========  ===============  ===============  =========
-``clk``   top's flip-flops                    7,279     345.7 to 377.3   210.5 to 235.2   31.6 ps
+``clk``   top's flip-flops                    7,279     345.7 to 377.3   210.6 to 235.2   31.6 ps
 ``clk``   partitions' flip-flops              27,152    333.3 to 375.2   200.7 to 237.8   41.9 ps
 ``clk``   partitions' SRAM macros             32        338.9 to 366.0   204.3 to 230.0   27.1 ps
-``clk``   ``clk`` pins of the partitions      8         201.3 to 227.8   120.9 to 145.8   26.5 ps
+``clk``   ``clk`` pins of the partitions      8         201.3 to 227.8   121.0 to 145.8   26.5 ps
 ``hclk``  AHB slave                           320       222.3 to 237.1   138.3 to 155.9   14.8 ps
 ``tck``   TAP                                 55        71.8 to 77.1     42.8 to 45.8     5.3 ps
 ========  ==================================  ========  ===============  ===============  =========
@@ -113,7 +143,7 @@ The mean arrivals that the port budgets count from are, at sign-off, 361.3 ps
 (SS), 271.8 ps (TT) and 221.6 ps (FF) for ``clk``, 229.0, 176.2 and 146.4 ps for
 ``hclk``, and 76.7, 56.9 and 45.3 ps for ``tck``. The registers at the ports lie
 within 15.5 ps of the mean for ``clk`` (242 registers), 8.0 ps for ``hclk`` (302)
-and 0.4 ps for ``tck`` (10) at SS (top-9 at sign-off). A partition alone sees
+and 0.4 ps for ``tck`` (10) at SS (top-10 at sign-off). A partition alone sees
 ``clk`` 149.0 to 164.2 ps after its pin at SS, with 15.2 ps of skew, and 158.4 ps
 on average (way-5, the mean also at sign-off). The top's tree reaches the
 partitions' pins about that much earlier than its own registers, so both levels'
@@ -190,29 +220,24 @@ assume. The chip must place its bumps exactly there, or check the drop again.
   floorplan stage).
 
 Sign-off's power runs at the typical corner on the activity of a testbench's
-``workload`` run, and gives these currents:
+``workload`` run, and gives these currents at 0.7 V:
 
-==========================  ==========  ===========  =====================================================
+==========================  ==========  ===========  ==========================================================
 Load                        Power       Per rail     Source
-==========================  ==========  ===========  =====================================================
-one partition               20.93 mW    29.9 mA      way-5 at sign-off; 12.02 mW of it in the four macros
-the top's own cells         9.48 mW     13.5 mA      top-9 at sign-off
-macro                       176.95 mW   252.8 mA     top-9 at sign-off, the eight partitions at 20.93 mW
-one bump                    --          10.5 mA      a net's current over its 24 bumps
-==========================  ==========  ===========  =====================================================
+==========================  ==========  ===========  ==========================================================
+one partition               25.19 mW    36.0 mA      way-5 at sign-off, at full rate; 12.04 mW of it in the
+                                                     four macros
+the top's own cells         9.48 mW     13.5 mA      top-10 at sign-off, over the whole ``workload`` run
+macro                       211.02 mW   301.5 mA     top-10 at sign-off, the eight partitions at 25.19 mW
+one bump                    --          12.6 mA      a net's current over its 24 bumps
+==========================  ==========  ===========  ==========================================================
 
-These figures are below full rate. Way-5's sign-off still took the top's
-testbench as the partition's bench, and its power averages that bench's whole
-workload run (13.54 us) as ``u_way0`` sees it, in which a key rides in about a
-third of the cycles. The top's own cells are averaged over the same run, since
-the top's sign-off configuration names no window. The partition's own testbench
-has a full-rate window in its ``workload`` run, with a key in every slot for
-2,400 cycles, and sign-off now takes the partition's power over that window
-alone. That was run only on way-4 (release run at commit a19e7cb), which drew
-25.25 mW (36.1 mA), 12.07 mW of it in the macros, with a static drop of 0.42%.
-Eight partitions at that figure draw 202 mW (289 mA a rail) before the top's
-own cells, whose full-rate power has not been measured either. Way-5 has not been
-run over that window.
+The partition's sign-off takes its power over the full-rate window of its own
+testbench's ``workload`` run, from 2,199.1 to 4,461.3 ns, in which a key arrives in
+every cycle for about 2,400 cycles. The top's sign-off counts each partition at
+that figure. Its configuration names no window for the top's own cells, so they
+are averaged over the whole ``workload`` run of the top's testbench (13.54 us), and
+their power at full rate has not been measured.
 
 Both figures rest on the SRAM's Liberty view, which gives about 3 mW a macro at
 a read every cycle (2.69 pJ of clock energy a cycle and 0.13 mW of leakage). That
@@ -224,20 +249,19 @@ because their drops add:
 =========  =====  ========  ====================================  ====================================
 Level      Share  Limit     VDD at sign-off                       VSS at sign-off
 =========  =====  ========  ====================================  ====================================
-top-9      2.5%   17.5 mV   1.07% (7.52 mV, at ``u_way1``)        1.07% (7.47 mV, at ``u_way6``)
-way-5      0.5%   3.5 mV    0.27% (1.90 mV)                       0.39% (2.75 mV)
-both       3.0%   21.0 mV   1.35% (9.42 mV)                       1.46% (10.22 mV)
+top-10     2.5%   17.5 mV   1.29% (9.04 mV, at ``u_way1``)        1.28% (8.95 mV, at ``u_way6``)
+way-5      0.5%   3.5 mV    0.34% (2.39 mV)                       0.40% (2.80 mV)
+both       3.0%   21.0 mV   1.63% (11.43 mV)                      1.68% (11.75 mV)
 =========  =====  ========  ====================================  ====================================
 
 The top's figure is measured with sign-off's static analysis from the bumps'
 feed points to the partitions' M6 straps, each partition loaded with its whole
 current on its vertical centre line. The partition's is measured from its own M6
 supply pins. The sum adds the worst node of each level, which is an upper bound.
-Both are taken at the currents above, below full rate. At full rate the
-partition measured 0.42% on way-4, and the top's drop has not been measured.
-Because the drop scales with the load currents, the top stays within its 2.5%
-while every load stays under 2.3 times its figure above. The chip's own drop to
-the bumps comes on top of these figures.
+Both are taken at the currents above, with the partitions at full rate and the
+top's own cells below it. Because the drop scales with the load currents, the
+top stays within its 2.5% while every load stays under 1.9 times its figure
+above. The chip's own drop to the bumps comes on top of these figures.
 
 Production test
 ---------------
@@ -264,22 +288,20 @@ or 2,172 in all. Chain 15 enters the AHB slave's flip-flops behind a lockup latc
 of its own. The chain files (``htp_top.chains`` and ``htp_way.chains``, see
 `Scan chains`_) give every element in order, each chain's length and its number
 of inversions. A bit shifted in at ``scan_in[n]`` appears at ``scan_out[n]`` after
-``length`` edges, inverted when the count of inversions is odd. In top-9 and way-5
-the counts equal the lengths, so chains 0 to 6 (2,172) pass a bit unchanged and
-chains 7 to 15 (2,171) invert it.
+``length`` edges, inverted when the count of inversions is odd. In top-10 and
+way-5 the counts equal the lengths, so chains 0 to 6 (2,172) pass a bit unchanged
+and chains 7 to 15 (2,171) invert it.
 
 The netlist benches check this on the final netlists (run records "The
-project's own checks: first runs" and "Partition sign-off on its own bench"):
+project's own checks: first runs" and "Partition sign-off on its own bench"), and
+each passes on those of the release run:
 
 * ``scan-sim`` shifts every chain through in its length with the polarity of the
-  chain file. It was last run on top-8 (commit 3a041a1) and way-4.
+  chain file, 1,697 cycles in the partition and 2,171 or 2,172 at the top.
 * ``capture-sim`` gives one capture edge and finds 826 flip-flops behind clock
-  gates and behind both legs of the SRAM test bypass as the RTL gives them, last
-  run on top-8 and way-4.
+  gates and behind both legs of the SRAM test bypass as the RTL gives them.
 * The partition's ``bypass`` run reads through the test bypass and flushes both
-  chains, on way-4's final netlist in its release run.
-
-None of them has been run on top-9 and way-5.
+  chains, on way-5's final netlist at sign-off.
 
 Scan does not reach everything. The following are off the chains or are no
 flip-flops, and are covered as the table gives:
@@ -340,11 +362,11 @@ A run of the eight engines is 17,920 memory operations and lasts under 19,000
 4. Shift MBIST_CTRL with start 1 and invert 1, wait as before and read MBIST_STAT.
    Done must read 1 and every fail bit must be set.
 
-Steps 2 to 4 took 41,909 ``clk`` cycles with TAP access in the final netlist of
-top-9 (the ``bist`` run at sign-off), within the specification's 50,000. A run
-overwrites the table, which is swept empty after every run, and lookups miss
-during it. The testbench's ``bist`` run also plants a coupling fault in every
-macro and sees every fail bit set by a normal run.
+Steps 2 to 4 took 41,909 ``clk`` cycles with TAP access in the final netlists of
+the release run (``bist-sim``, and the ``bist`` run at sign-off), within the
+specification's 50,000. A run overwrites the table, which is swept empty after
+every run, and lookups miss during it. The testbench's ``bist`` run also plants a
+coupling fault in every macro and sees every fail bit set by a normal run.
 
 Hand-off views
 --------------
@@ -356,8 +378,9 @@ from the final database, and runs the checks below. A view that is up to date is
 not written again. A top routed with markers needs the limits it was built with
 (``TOP_GROUTE_OVERFLOW_LIMIT``, ``TOP_ROUTE_VIOLATION_LIMIT``), or its stages are
 redone. The first build of the views came from way-4 and top-8 (run record
-"Hand-off views: first build"). Way-5's abstract and timing views were written for
-top-9's build and sign-off, and the top's views of top-9 have not been gathered.
+"Hand-off views: first build"). The views handed over now come from the release
+run. ``make handoff`` wrote them in its build folder from the final databases of
+way-5 and top-10 that sign-off judged, and every check below passes on them.
 
 ===========  =================================================  ===================================================
 View         Files, for ``htp_top`` and ``htp_way``              Made from
@@ -387,8 +410,8 @@ Each level has the same set under its own name. Note the following about them:
   tighter than the constraints.
 * The timing views carry the clock insertion delay from ``clk`` to the registers
   given under `Clocks`_. The partition's slow view gives 124 to 195 ps for its
-  own tree, depending on the slew at its pin (way-5). Port budgets count from
-  the mean.
+  own tree, depending on the slew at its pin (way-5, release run). Port budgets
+  count from the mean.
 * The constraints are handed over as written files, not as the sources in
   ``constraints/``. The sources take their port budgets from the mean clock
   arrival at the block's own registers through procedures that sign-off provides,
@@ -455,6 +478,26 @@ An arc that promises more than the flat run gives, by over 5 ps and 2%, fails. A
 tighter arc only costs the chip margin and is noted. Ports whose worst path ends
 in an exception are not compared.
 
+The views of the release run pass every check:
+
+======================  ======================================================================  ======
+Check                   Figures                                                                 Result
+======================  ======================================================================  ======
+``lef_htp_top``         357 pins and 3,879 shapes, size 578.34 by 192.78 um                     PASS
+``liberty_htp_way``     218 pins, 1,736 budget checks (least room 17.2 ps, hold of              PASS
+                        ``bc_data[8]`` at FF), 434 arcs, within 0.3 ps of flat
+``liberty_htp_top``     355 pins, 1,404 budget checks (least room 11.3 ps, hold of              PASS
+                        ``tap_tms`` at FF), 678 arcs, looser than flat by at most 1.8 ps
+``spef_htp_way``        27,311 nets and 117,108 connections at each corner                      PASS
+``spef_htp_top``        30,704 nets and 116,362 connections at each corner                      PASS
+``chains_htp_way``      2 chains of 1,697 flops, 1,697 inversions each, 2 lockup latches        PASS
+``chains_htp_top``      16 chains of 2,171 or 2,172 flops, 1 lockup latch of its own            PASS
+======================  ======================================================================  ======
+
+The top's hold arc of ``scan_en`` at FF is 136.1 ps, against -39.4 ps in the flat
+run, so it is 175.4 ps tighter than it needs to be. It costs the chip margin on a
+pin that the tester sets between patterns, and its cause has not been traced.
+
 Known limits
 ------------
 
@@ -469,15 +512,12 @@ Known limits
   only. Every path into or out of a macro is therefore an estimate at SS and FF,
   and so are the arcs of the partition's timing views that pass through one.
   The power and static drop figures above rest on its power and are estimates
-  too (sign-off notes both for way-5).
+  too, as sign-off notes in the release run. The top's sign-off times the
+  partitions through their timing views, and the flat timing reads the same
+  SRAM view, so the paths through the macros are estimates at both levels.
 * The top's M6 wires in a partition's corridor couple to the partition's M5
   wires below. Neither level's parasitics hold that coupling, and the flat timing
   reads each level's own. It needs an extraction of the merged layout, which has
   not been run (:doc:`design_review`, F5).
-* Slew is open at the top. At sign-off 10 pins exceed the kit's 320 ps at SS in
-  every mode and one at TT and FF, worst 482 ps at ``rebuffer892/A`` and 347 ps at
-  ``load_slew14084/Y``. They lie on nets that the router takes round the spine
-  over columns 2 and 3, whose layers are 75% to 89% full (net14084 was stretched
-  from 34 to 203 um). The worst setup path (+63.7 ps at SS at sign-off) runs
-  through both pins. Three attempts left more pins over, and the item stays
-  listed as pending in ``signoff/pending``.
+* The top's own cells have not been measured at full rate (see `Power`_), so
+  their share of the power and of the drop is below full rate.
