@@ -13,8 +13,8 @@ Results at release 1.0 come from the release run, a clean rebuild by
 ``make signoff`` in a fresh clone at commit af443f8 (layouts way-5 and top-10).
 Sign-off gives SIGNOFF PASS at both levels, and every step of the project's own
 that follows it passes, from the floorplan checks to the four netlist
-simulations. The partition was signed off a second time with the release bars,
-again with SIGNOFF PASS. The top's sign-off ran without them. A run that
+simulations. Each level was signed off a second time with the release bars,
+again with SIGNOFF PASS at both. A run that
 "passes on RTL and netlists" passed in sign-off's ``bench`` check and in its
 ``gatesim`` check on the synthesized and the final netlist, each from three
 random starting states and from all ones.

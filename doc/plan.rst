@@ -446,6 +446,11 @@ the design. At the top:
   cycle before any result can arrive;
 * BIST engine logic that changes only while the engine is idle.
 
+A release counts the main bench alone, and there one more mutant survives: the
+lockup latch at the end of a partition's scan chain with its data stuck at 1.
+The main bench never shifts a chain, and the test-mode bench, which flushes every
+chain, catches it.
+
 In the partition, judged by its own bench alone, two control mutants survive,
 both in the BIST engine:
 

@@ -9,122 +9,116 @@ keeps an eight-entry stash, runs the cuckoo insert engine behind an AHB-Lite
 slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 1149.1 TAP.
 
-![The top after routing](doc/images/htp_top_final.png)
+<img src="doc/images/htp_top_final.png" width="720" alt="The routed top">
 
-The top after detailed routing (run top-8, commit 7432e55): eight partitions in two
-rows of four, the lower row facing up and the upper row mirrored so that both face
-the spine between them, the top's logic in channels of at most 10 um around them,
-its M7 wires (pink) crossing the partitions north to south, densest over the lower
-row where the datapath's lanes in the south strip reach the spine, the pair of M6
-supply straps along the middle of the strip and of the spine, and the M8 and M9
-straps and bumps over everything. `doc/images/htp_way_final.png` shows the routed
-partition. `make picture` draws both from the final DEF.
+The top after detailed routing (run top-10, commit af443f8), without its M8 and M9
+straps: eight partitions in two rows of four, the upper row mirrored so that both
+face the spine between them, the top's logic in channels of at most 10 um around
+them, and its M7 wires (pink) crossing the partitions north to south, densest
+over the lower row where the datapath's lanes in the south strip reach the
+spine. `doc/images/htp_way_final.png` shows the routed partition, and
+`make picture` draws both from the final DEF.
 
 ## Status
 
-The design is **not signed off**. The partition `htp_way` is: it went from RTL to
-GDS and passed every check of a full sign-off run (`SIGNOFF PASS htp_way`, layout
-way-4, first at commit e444328 and last at commit 0aa5519, with the same figures;
-its layout has not changed since 85430b8). With its own testbench as its sign-off
-bench, a run with the release bars (`--release`) at commit a19e7cb passes as well;
-the runs are in the record "Partition sign-off on its own bench".
-The top `htp_top` goes through its clock trees and both routing steps to a GDS,
-but its south strip is still too crowded to route. Since top-7 (commit 0aa5519)
-the channels' rails reach M7 through M3 and M6 straps instead of a via stack at
-every rail, which took a fifth to a third of the strip's M4 tracks and over half
-of its M6 tracks from long wires, and the datapath's lanes are fenced in pairs
-that keep the AHB argument words, write data and read data together. Top-8
-(commit 7432e55) mends the DRC faults of top-7's new vias. The detailed router
-leaves 69,206 markers (81,238 in top-6, 227,527 in top-5), most of them still over
-the datapath between x = 320 and 480 um, but no net is open, the parasitics now
-read in full, and the top was timed, its power computed and its static drop
-judged for the first time: setup misses by 28.6 ps on ten endpoints, hold is met,
-and the drop is 12.35%, five times its 2.5%, from the grid that carries the
-partitions' current. The full sign-off run at commit 3a041a1 ends `SIGNOFF OPEN`:
-23 checks pass, and routing, LVS, DRC, slack, slew, IR drop and the record stand
-in `signoff/pending` with their figures. The causes, the trials and what is left
-are in `runs/top-rails.rst` and `runs/top-channels.rst`, the sign-off excerpts in
-`runs/signoff-top-third.rst`.
+Both levels are signed off. A clean rebuild at commit af443f8 (`make signoff` in
+a fresh clone with an empty build folder) gave `SIGNOFF PASS htp_way` and
+`SIGNOFF PASS htp_top`, and every script of the project's own passed on the final
+netlists and layouts: the floorplan and scan targets, flat timing in every mode,
+the layout figures, and scan shift, scan capture, memory BIST and the check for
+unknowns after reset in the final netlists. `signoff run --release` passes at both
+levels. The partition's layout is way-5 and the top's is top-10; the rebuild is
+recorded in
+`runs/signoff-release.rst`, the hand-off views in `runs/handoff.rst`, and every
+layout run in `runs/README.rst`. `signoff/pending` lists no open item.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps uncertainty, partition | 943 ps | +68.9 ps setup, +10.0 ps hold at FF, extracted | sign-off of way-4, 0aa5519 |
-| Clock, top | 943 ps | -28.6 ps setup at SS (10 endpoints from `rst_n`), +4.9 ps hold at FF, extracted from the layout with shorts | sign-off of top-8, 3a041a1 |
-| Top global route | no overflow | 199 tracks (0.0% of the die over capacity) | top-8, 7432e55 |
-| Routing markers, partition / top | none | 0 / 44,930 (sign-off's check; 69,206 by the router), no open net | way-4 / sign-off of top-8, 3a041a1 |
-| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` (RTL and final netlists) |
-| Lookup rate, sustained | one per cycle | 100.0% | bench `workload` |
-| Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,223 (SLOTS = 6) | sign-off of way-4 |
-| Top cells of its own | planned 18,000, at most 36,000 | 19,007 synthesized; 29,760 placed after repair | top-8, 7432e55 |
-| SLVT share | at most 35% | 0.78% partition, 4.63% top, 1.25% of the block | `make figures`, top-8 at 3a041a1 |
-| Partition utilization at start | 54% | 54.5% at the floorplan, 59.1% routed | way-4 |
-| Outline | 3:1 rectangle | 578.34 x 192.78 um (111,492 um2) | `runs/die-area.rst` |
-| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, top-8 at 3a041a1 |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists | `make bist-sim`, top-8 at 3a041a1 |
-| Static IR drop | 2.5% top, 0.5% partition | 0.42% partition; 12.35% top | release run of way-4, a19e7cb; sign-off of top-8, 3a041a1 |
-| Power at the workload | (estimate) | 273.4 mW, 263.7 mW of it in the partitions; a partition alone 25.25 mW at full rate | sign-off of top-8, 3a041a1; release run of way-4, a19e7cb |
-| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | top-8; `make scan-sim`, 3a041a1 |
-| DRC and LVS | no error class beyond a stock block's | partition clean; top: 9 rule classes and 271 shorts, all from the routing | sign-off of top-8, 3a041a1 |
+| Clock at SS, 5% OCV, 28 ps setup uncertainty, partition | 943 ps | +100.6 ps setup, +9.6 ps hold at FF | sign-off of way-5, af443f8 |
+| Clock, top | 943 ps | +70.6 ps setup at SS, +4.8 ps hold at FF; flat with the partitions +70.8 ps and +4.8 ps | sign-off of top-10, `make flat-timing`, af443f8 |
+| Slew and capacitance | the kit's limits, 320 ps | worst slew 299.3 ps at the top, 241.5 ps in the partition | sign-off of top-10 and way-5, af443f8 |
+| Routing | no marker, no open net | 0 and 0 (30,704 and 27,597 nets) | sign-off of top-10 and way-5, af443f8 |
+| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` and `make figures`, af443f8 |
+| Lookup rate, sustained | one per cycle | 100.0% | bench `workload`, af443f8 |
+| Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,259 (SLOTS = 6) | sign-off of way-5, af443f8 |
+| Top cells of its own | planned 18,000, at most 36,000 | 18,982 synthesized, 29,776 after layout | sign-off of top-10, af443f8 |
+| SLVT share | at most 35% | 1.51% partition, 4.43% top, 1.86% of the block | `make figures`, af443f8 |
+| Partition utilization at start | 54% | 54.5% at the floorplan, 59.2% routed | way-5, af443f8 |
+| Outline | 3:1 rectangle; at most 111,500 um2 top, 11,500 um2 partition | 578.34 x 192.78 um (111,492 um2); 133.056 x 86.4 um (11,496 um2) | sign-off goals, af443f8 |
+| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, af443f8 |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists; a planted fault in every macro sets all 32 fail bits | `make bist-sim`, af443f8 |
+| Static IR drop | 2.5% top, 0.5% partition | 1.29% VDD and 1.28% VSS at the top; 0.34% and 0.40% in the partition (estimates) | sign-off of top-10 and way-5, af443f8 |
+| Power at the workload | (estimate) | 211.0 mW for the block at TT; a partition alone 25.19 mW at full rate | sign-off of top-10 and way-5, af443f8 |
+| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | `make scan-sim`, af443f8 |
+| DRC and LVS | no error class beyond a stock block's | pass at both levels (258 rules, on the windows that sign-off's deck draws: 232 of the top's 1,160, 36 of the partition's 126) | sign-off of top-10 and way-5, af443f8 |
+| Mutants at a release | 85%, control 70% | top 86.7% and 100%; partition 100% and 90% | sign-off of top-10 and way-5, af443f8 |
+| Coverage | lines and branches at least 90% | top 98.8% and 98.4%; partition 99.6% and 99.1% | sign-off of top-10 and way-5, af443f8 |
 
-Figures from runs before a commit are marked so in `runs/`.
+Every figure of the table comes from the clean rebuild of the release
+(`runs/signoff-release.rst`) unless the row names another run. Figures that
+rest on the SRAM's typical-only timing view or its Liberty power are estimates.
 
-Closed at the partition: every sign-off check, including its crossings, power,
-IR drop, DRC and LVS (traced, since the kit has no LVS deck), and the release
-bars. Its own testbench, which drives the broadcast ports as the top does, is
-its sign-off bench: it catches all 30 mutants of the partition's draw and 18 of
-the 20 control mutants in the release run at a19e7cb, where a release asks for
-85% and 70%, and its workload run's full-rate window gives the partition's
-power. The two survivors lie in the BIST engine and are explained in the
-specification, "Verification". The top's bench still runs all eight partitions
-where they stand, and catches 86.7% of the top's draw and all of its control
-draw. Closed at the top: the function checks, crossings, equivalence, the grid,
-the macros, power, the SDC and clock checks and the hierarchy (`levels`). The
-project's own scripts pass on the final netlists of both levels: scan shift
-through all sixteen chains (2,172 cycles at the top), scan capture through clock
-gates and the SRAM test bypass (826 flops), memory BIST (41,909 cycles), the
-four-state check that no control output is unknown after reset, and the layout
-figures (`make figures`), all on top-8; flat timing runs and misses by the top's
-own setup figure.
+Closed since the first full pass: the top's east-west routing (an M6 corridor
+along each partition's edge, away from its pins, which the top may use, and the
+formats kept out of the spine's bands), the top's grid (M7 pairs on every
+partition's centre line, M8 pairs every 7.2 um, bumps as the feed points), the
+reset paths (the flow's constraints hold each path to the bound of its strictest
+mode), slew (the ECO makes each slow net's driver stronger, timed on the
+extraction that sign-off uses, `runs/top-drivers.rst`), and the partition's
+release bars (its own testbench is its sign-off bench).
 
-Open:
+Open, none of them a sign-off item:
 
-- The top's routing. The south strip over the datapath still carries more
-  east-west wire than the detailed router finds room for: its cells fill 58% to
-  73% of the rows between x = 300 and 560 um (top-7), and the layout tool's own estimate
-  finds the tightest gcells there asking for 140% to 148% of what detailed routing
-  fills with ease in every trial. Moving whole slices of the datapath into the
-  spine or up gap 3, giving it more of the strip, and cutting the global router's
-  capacity there did not help (`runs/top-rails.rst`). What still crosses the hot
-  stretch is mostly the engine's operation data on its way to K2, the engine's
-  current action and the stash entries' gated clocks.
-- The top's static drop, 12.35% against 2.5%, first judged at top-7. The drop lies
-  in the grid from the bumps to the partitions (M9, M8 and M7), which carries the
-  partitions' 376 mA and has not changed since top-5; the channels' own rails and
-  straps changed at top-7, and the layout tool's estimate gives them about the
-  old grid's drop.
-- The top's timing on its shorted layout: setup misses by 28.6 ps on ten
-  endpoints at SS, all from `rst_n` into the key formats' banks, which the flow's
-  own constraints time at the test period (with `test_mode` free, as the
-  synchronizers' test bypass), so repair never saw them; slew exceeds 320 ps on
-  21 pins. Hold is met. Flat timing agrees with sign-off within 4.4 ps.
+- The layout tool's routability estimate at global route predicts 13,761
+  markers for top-10, and its tightest gcells, in the spine near x = 398 um, ask
+  for 143% of what detailed routing fills with ease, against the 100% that the
+  floorplan's track budget aimed at (the corridor trials reached 121% and 123%
+  on two seeds). The detailed router leaves no marker. The spine over columns 2
+  and 3 is 75% to 89% full (`doc/floorplan.rst`, `runs/top-corridor.rst`).
+- The coupling between the top's M6 wires in a corridor and the partition's M5
+  wires below is in no view, since neither level's extraction sees the other's
+  wires and no merged layout was extracted (finding F5, `doc/design_review.rst`).
+- Hold at the top has 4.8 ps at FF, on an AHB write-data input.
+- In the hand-off views the top's hold arc of `scan_en` at FF is 175.4 ps tighter
+  than the flat run, which costs the chip margin on a pin the tester sets between
+  patterns; its cause was not traced (`runs/handoff.rst`).
 - The SRAM model has a typical timing view only, and its Liberty power (about
-  3 mW a macro at a read every cycle, the specification's estimate, with nothing
-  added since the limits of 2026-12-21) is itself an estimate, so power, IR drop
-  and paths through the macros are estimates.
+  3 mW a macro at a read every cycle) is itself an estimate, so power, IR drop and
+  paths through the macros are estimates.
+- Mutants survive at both levels, each explained in the specification,
+  "Verification": at the top four by the main bench alone, one of them a
+  partition chain's lockup latch that the test-mode bench catches, and in the
+  partition two control mutants in the BIST engine. The top's release figure,
+  86.7%, is one mutant above the 85% bar.
+
+## Release 1.0
+
+Release 1.0 is the design, flow and constraints of commit af443f8. Later
+commits add records and documents only. On that commit:
+
+- `make signoff` in a fresh clone, from an empty build folder, gave SIGNOFF PASS
+  at `htp_way` (28 checks) and `htp_top` (29 checks), and every script of the
+  project's own passed, in 4,802 s (`runs/signoff-release.rst`).
+- `signoff run --release` gave SIGNOFF PASS at `htp_way` (29 checks) and
+  `htp_top` (30 checks), on the same builds.
+- `make handoff` built every view of both levels (GDS, LEF, Liberty at three
+  corners, netlists, SPEF at three corners, the SDC of each mode, chain files)
+  and passed its checks, in 355 s (`runs/handoff.rst`).
+- CI: `.ci/run` in a fresh clone with no home folder, recorded with its time
+  in `runs/signoff-release.rst`.
+
+`signoff/pending` is empty. The open points above lie outside sign-off's items
+and are listed so that integration can weigh them.
 
 ## RTL freeze
 
 The RTL is frozen at both levels: the partition's (`htp_way` and the units and
 wrappers it instantiates) at commit 85430b8, the top's at commit 54d6a92, where
 each column's two ways were merged at its pins and the stash's key compare was
-split into lane groups for the top's routing. The top's third pass (top-7)
-needed no further RTL change: a read-back mux in each lane, tried on the way,
-was not kept, since the lane pairs of its floorplan keep that mux local anyway
-(`runs/top-rails.rst`). The freeze is declared at the commit that adds this
-section. Coverage runs in CI at both levels: lines 99.6% and branches 99.1% in
-the partition (its own bench, at a19e7cb), 98.8% and 98.0% at the top. A change
-to the RTL now goes through an ECO, with its equivalence proved against the
-frozen RTL. The outline that the frozen RTL gives is in `runs/die-area.rst`.
+split into lane groups for the top's routing. No later change touched the RTL.
+Coverage runs in CI at both levels. A change to the RTL now goes through an ECO,
+with its equivalence proved against the frozen RTL. The outline that the frozen
+RTL gives is in `runs/die-area.rst`.
 
 ## Layout of the repository
 
@@ -133,12 +127,12 @@ frozen RTL. The outline that the frozen RTL gives is in `runs/die-area.rst`.
 | `rtl/` | the RTL, one module per file; `htp_pkg.sv` holds the sizes |
 | `tb/` | testbenches (top, partition, test mode, netlist scan, capture and unknowns), reference model, behavioural model of the SRAM macro and of the kit cells the RTL instantiates |
 | `doc/` | the specification (`plan.rst`), interface, floorplan, integration notes and design review |
-| `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`, `tap`) and the flow's own |
+| `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`, `tap`), the flow's own and the hand-off views' |
 | `flow/` | the layout flow: a small Tcl library and each level's setup, floorplan, power, clock and ECO files |
 | `tools/` | the command lines of synthesis, place and route, simulation and equivalence, the synthesis script, hooks and tool notes |
-| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, layout figures, chain files for the netlist benches, cell models for netlist runs, and the layout picture |
-| `make/` | make rules of the flat timing, layout figures and netlist simulations |
-| `signoff/` | sign-off configuration of each level, the specification's limits and the open items |
+| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, layout figures, hand-off view checks, chain files for the netlist benches, cell models for netlist runs, and the layout picture |
+| `make/` | make rules of the flat timing, layout figures, netlist simulations and hand-off views |
+| `signoff/` | sign-off configuration of each level, the specification's limits, the bump map and the list of open items (`pending`) |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 
 ## Building and testing
@@ -153,9 +147,10 @@ floorplan check and early sign-off, then the top's synthesis (which builds the
 partition to its views) with its early sign-off; the three lines run side by
 side. Other targets:
 
-    make final BLOCK=htp_way      # a level from RTL to GDS and its hand-off views
-    make abstract BLOCK=htp_way   # the partition's LEF and timing views for the top
     make signoff                  # both levels to GDS, both sign-off runs, the own scripts
+    make handoff                  # the hand-off views of both levels and their checks
+    make final BLOCK=htp_way      # a level from RTL to GDS
+    make abstract BLOCK=htp_way   # the partition's LEF and timing views for the top
     make flat-timing              # the top and eight partitions timed flat, every mode
     make figures                  # SLVT share, utilization, channels, clocks, latency
     make scan-sim capture-sim     # scan shift and capture in the final netlists
@@ -164,18 +159,15 @@ side. Other targets:
     make check BLOCK=htp_way      # floorplan and scan targets of a placed level
     make picture BLOCK=htp_top    # a picture of a level's final DEF
 
-Until the top's route closes, a pass through it to sign-off needs the limits
-raised: `make signoff TOP_GROUTE_OVERFLOW_LIMIT=1000000
-TOP_ROUTE_VIOLATION_LIMIT=1000000`.
-
-`flow/README.rst` describes the flow and its results, and `tools/README.rst`
-which tool runs each step and their versions.
+`build/` holds every product; a clean rebuild starts from an empty one.
+`flow/README.rst` describes the flow, and `tools/README.rst` which tool runs
+each step and their versions.
 
 ## Tools needed
 
 - `signoff` (version 1.6d), the project's sign-off, which judges every level.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`.
-- Verilator, OpenROAD with its GUI library (layout pictures), Yosys, KLayout's
-  Python module (the GDS merge, `$PYTHON_EXE`), and the ASAP7 platform of
-  OpenROAD-flow-scripts in `$FLOW_HOME`.
+- Verilator, OpenROAD (the ECO's slew extraction, and with its GUI library the
+  layout pictures), Yosys, KLayout's Python module (the GDS merge, `$PYTHON_EXE`),
+  and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
