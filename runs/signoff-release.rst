@@ -90,6 +90,14 @@ folder, after the rebuild, and passed at both levels:
   bench reaches and which a release does not count. One more survivor would
   take the top under the bar.
 
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit 481e40c, which adds only records and
+documents to af443f8, run without a home folder: ``ci: passed in 943 s``, with
+the specification's locked limits compared (``PASS  lock``) in each of its four
+sign-off runs.
+
 Hand-off views
 --------------
 

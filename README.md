@@ -104,8 +104,9 @@ commits add records and documents only. On that commit:
 - `make handoff` built every view of both levels (GDS, LEF, Liberty at three
   corners, netlists, SPEF at three corners, the SDC of each mode, chain files)
   and passed its checks, in 355 s (`runs/handoff.rst`).
-- CI: `.ci/run` in a fresh clone with no home folder, recorded with its time
-  in `runs/signoff-release.rst`.
+- CI: `.ci/run` passed in a fresh clone of commit 481e40c (records and
+  documents on top of af443f8) with no home folder, in 943 s
+  (`runs/signoff-release.rst`).
 
 `signoff/pending` is empty. The open points above lie outside sign-off's items
 and are listed so that integration can weigh them.
