@@ -14,6 +14,16 @@ set side [expr {$role eq "slow" ? "max" : "min"}]
 set clock_ports [lmap clock_object [all_clocks] { get_full_name [get_property $clock_object sources] }]
 proc ps {seconds} { format %.2f [sta::time_sta_ui $seconds] }
 
+proc port_figure {end check} {
+  set arrival [$end data_arrival_time]
+  set required [$end data_required_time]
+  switch $check {
+    setup { return [expr {$arrival - $required + [$end target_clk_time]}] }
+    hold  { return [expr {$required - $arrival}] }
+    default { return $arrival }
+  }
+}
+
 # PORT CLOCKS
 # FLAT_PORT_CLOCKS gives PATTERN=CLOCK,GENERATED... in order, the first match for each port: the
 # clock of its arcs in the views, and the clocks generated from it that may capture or launch its
@@ -66,18 +76,22 @@ foreach port [concat $inputs [list derates_off] $outputs] {
     puts $file "$name\t$check\t$clock\t$period\t-\tno path"
     continue
   }
-  set end [lindex $ends 0]
+  # The search gives one path for each path group, in the groups' order and not by slack. A port of
+  # the core clock can reach both clk and its copy ahb_clk at the clock mux, so the figure is the worst
+  # of the paths, which is the least for an early clock-to-output and the most for the other checks.
+  set end ""
+  foreach candidate $ends {
+    set figure [port_figure $candidate $check]
+    if {$end eq "" || ($check eq "early" ? $figure < $worst : $figure > $worst)} {
+      set end $candidate
+      set worst $figure
+    }
+  }
   set note ""
   if {[$end is_path_delay] || [$end is_unconstrained]} {
     set note "exception"
   }
-  set arrival [$end data_arrival_time]
-  set required [$end data_required_time]
-  switch $check {
-    setup { set value [ps [expr {$arrival - $required + [$end target_clk_time]}]] }
-    hold  { set value [ps [expr {$required - $arrival}]] }
-    default { set value [ps $arrival] }
-  }
+  set value [ps $worst]
   puts $file "$name\t$check\t$clock\t$period\t$value\t$note"
   incr counted
 }
