@@ -217,8 +217,38 @@ abstract: $(ABSTRACT_VIEWS)
 $(BUILD_DIR)/$(BLOCK).lef: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(STAMPS)/abstract
 	$(call run_layout,abstract,CORNER=slow VIEW=lef)
 
+ifneq ($(BLOCK),htp_top)
 $(BUILD_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb $(STAMPS)/abstract
 	$(call run_layout,abstract,CORNER=$* VIEW=lib)
+endif
+
+# The top's timing views come from the whole block flat, both levels' netlists with the parasitics
+# of one extraction of both levels' wires (flow/lib/flat_views.tcl), since the top's corridor wires
+# run over the partitions' own. The flat inputs are laid out as sign-off lays out its own.
+ifeq ($(BLOCK),htp_top)
+MERGED_BUILD := $(BUILD_DIR)/merged
+view_corner_name = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+$(STAMPS)/merged: scripts/flat_def.py flow/lib/rcx.tcl $(STAMPS)/kit FORCE
+	$(call stamp,$(filter-out FORCE,$^),MERGED_LAYER MERGED_UNDER)
+
+$(MERGED_BUILD)/flat.spef: $(BUILD_DIR)/final.def $(PARTITION)/final.def $(STAMPS)/merged
+	$(call merged_parasitics,$(MERGED_BUILD),$(BUILD_DIR)/final.def,$(PARTITION)/final.def)
+
+$(STAMPS)/flat_views: scripts/flat_load.tcl
+
+$(BUILD_DIR)/$(BLOCK)_%.lib: $(MERGED_BUILD)/flat.spef $(BUILD_DIR)/final.v $(PARTITION)/final.v $(BUILD_DIR)/$(BLOCK).lef \
+  $(STAMPS)/flat_views
+	@mkdir -p $(MERGED_BUILD)/htp_top/layout $(MERGED_BUILD)/htp_way/layout
+	@ln -sfn $(abspath $(BUILD_DIR)/final.v) $(MERGED_BUILD)/htp_top/layout/final.v
+	@ln -sfn $(abspath $(PARTITION)/final.v) $(MERGED_BUILD)/htp_way/layout/final.v
+	$(call run_layout,flat_views,VIEW_FILE=$@ VIEW_LEF=$(BUILD_DIR)/$(BLOCK).lef FLAT_MODE=views \
+	  FLAT_CORNER=$(call view_corner_name,$*) FLAT_LIBS="$(call flat_libs,$(call view_corner_name,$*))" \
+	  FLAT_TOP=htp_top FLAT_TOP_DIR=$(MERGED_BUILD)/htp_top FLAT_PARTITION=htp_way \
+	  FLAT_PARTITION_DIR=$(MERGED_BUILD)/htp_way FLAT_PARTITION_COUNT=8 FLAT_SPEF=$(MERGED_BUILD)/flat.spef \
+	  FLAT_SDC=constraints/htp_top/views.sdc FLAT_LIMITS=signoff/htp_top.limits.toml FLAT_OUT=$(MERGED_BUILD)/views \
+	  FLAT_BENIGN_WARNINGS="$(VIEWS_BENIGN_WARNINGS)")
+endif
 
 # LAYOUT PICTURE
 # A picture of a stage's DEF for the documents, drawn by OpenROAD without a display.
@@ -332,6 +362,7 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory check BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) CHECK_STAGE=final \
     CHAINS_EXPECTED=1 PARTITION_CHAIN_LENGTH=\$$(awk '/^chain 0 /{print \$$8}' $(WAY_BUILD)/htp_way.chains)" \
   "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory flat-merged" \
   "$(MAKE) --no-print-directory figures" \
   "$(MAKE) --no-print-directory scan-sim" \
   "$(MAKE) --no-print-directory capture-sim" \

@@ -21,9 +21,11 @@ handoff:
 	@$(MAKE) --no-print-directory handoff-check
 
 # VIEWS OF ONE LEVEL
-# BLOCK and BUILD_DIR name the level.
+# BLOCK and BUILD_DIR name the level. The top adds the parasitics of the whole block flat, from which
+# its timing views are written.
 LEVEL_VIEWS := $(addprefix $(HANDOFF_DIR)/$(BLOCK),.gds .lef .v .chains \
-  $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc))
+  $(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(c).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc)) \
+  $(if $(filter htp_top,$(BLOCK)),$(HANDOFF_DIR)/htp_top_flat.spef)
 
 handoff-level: $(LEVEL_VIEWS)
 
@@ -39,15 +41,30 @@ $(HANDOFF_DIR)/$(BLOCK)_%.lib: $(BUILD_DIR)/$(BLOCK)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# One session a corner for the parasitics, then one a mode for the constraints, which read all three.
+# The parasitics are OpenROAD's extraction from the kit's rules (flow/lib/rcx.tcl), which gives
+# sign-off's own file: the layout tool's extraction left the top's AHB hold arcs 11 ps apart from it.
+# Sign-off's extraction is the same at every corner, so one file serves all three. The constraints
+# follow, one mode a session, and read all three.
 HANDOFF_SPEFS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(BLOCK)_$(c).spef)
 
 # The logs take the view's name, apart from the timing views' logs of the same names.
-$(HANDOFF_DIR)/%.spef $(HANDOFF_DIR)/%.sdc: private STEP = handoff_$(notdir $(basename $@))
+$(HANDOFF_DIR)/%.sdc: private STEP = handoff_$(notdir $(basename $@))
 
-$(HANDOFF_DIR)/$(BLOCK)_%.spef: $(BUILD_DIR)/final.odb $(STAMPS)/views
+$(BUILD_DIR)/final.rcx.spef: $(BUILD_DIR)/final.def flow/lib/rcx.tcl
+	@mkdir -p $(@D) $(LOG_DIR)
+	@echo "parasitics of $(BLOCK) for the hand-off"
+	@RCX_DEF=$< RCX_SPEF=$@.part openroad -exit -no_splash -threads $(THREADS) flow/lib/rcx.tcl \
+	  > $(LOG_DIR)/handoff_spef.log 2>&1 && grep -q '^RCX DONE' $(LOG_DIR)/handoff_spef.log \
+	  && ! grep -qE '^\[(WARNING|ERROR)' $(LOG_DIR)/handoff_spef.log \
+	  || { grep -E '^\[(WARNING|ERROR)' $(LOG_DIR)/handoff_spef.log | head -10; tail -3 $(LOG_DIR)/handoff_spef.log; exit 1; }
+	@mv $@.part $@
+
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(BLOCK)_%.spef: $(BUILD_DIR)/final.rcx.spef
+	cp $< $@
+
+$(HANDOFF_DIR)/htp_top_flat.spef: $(BUILD_DIR)/merged/flat.spef
 	@mkdir -p $(@D)
-	$(call run_layout,views,VIEW=spef CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR))
+	cp $< $@
 
 $(HANDOFF_DIR)/$(BLOCK)_%.sdc: $(BUILD_DIR)/final.odb $(HANDOFF_SPEFS) $(STAMPS)/views
 	$(call run_layout,views,VIEW=sdc MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) BENIGN_WARNINGS="$(FLAT_BENIGN_WARNINGS)")
@@ -77,6 +94,7 @@ port_arcs = \
   FLAT_LIBS="$(call flat_libs,$(2))" FLAT_TOP=$(1) FLAT_TOP_DIR=$(HANDOFF_CHECK_DIR)/$(1) \
   $(if $(filter htp_top,$(1)),FLAT_PARTITION=htp_way FLAT_PARTITION_DIR=$(HANDOFF_CHECK_DIR)/htp_way FLAT_PARTITION_COUNT=$(PARTITION_COUNT)) \
   FLAT_SDC=constraints/$(1)/views.sdc FLAT_LIMITS=signoff/$(1).limits.toml FLAT_BENIGN_WARNINGS="$(VIEWS_BENIGN_WARNINGS)" \
+  $(if $(filter htp_top,$(1)),FLAT_SPEF=$(abspath $(HANDOFF_DIR)/htp_top_flat.spef)) \
   $(call run_script,scripts/flat_port_arcs.tcl) > $(HANDOFF_CHECK_DIR)/liberty_$(1)/$(2).log 2>&1
 
 # $(call handoff_step,NAME,COMMAND) runs one check into its log and counts a failure in the shell's failed.
@@ -84,6 +102,7 @@ handoff_step = { $(2); } > $(HANDOFF_CHECK_DIR)/$(1).log 2>&1 \
   && echo "PASS  $(1)" || { failed=$$((failed + 1)); echo "FAIL  $(1) ($(HANDOFF_CHECK_DIR)/$(1).log)"; }; \
   grep -hE '^(MISS|NOTE) |ERROR' $(HANDOFF_CHECK_DIR)/$(1).log | head -10;
 
+# The top's views are written from the whole block flat, so its flat run reads the same parasitics.
 handoff_liberty = $(call flat_inputs,$(1)) && mkdir -p $(HANDOFF_CHECK_DIR)/liberty_$(1) && \
   $(call port_arcs,$(1),SS) && $(call port_arcs,$(1),FF) && \
   python3 scripts/check_liberty.py --cell $(1) --lef $(HANDOFF_DIR)/$(1).lef \

@@ -24,7 +24,7 @@ flat_session = \
   FLAT_TOP=htp_top FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_PARTITION=htp_way FLAT_PARTITION_DIR=$(FLAT_PARTITION_DIR) \
   FLAT_PARTITION_COUNT=8 FLAT_SDC=$(FLAT_SDC_DIR)/$(1).sdc FLAT_LIMITS=signoff/htp_top.limits.toml \
   FLAT_OUT=$(FLAT_DIR) FLAT_COMPARE=$(FLAT_COMPARE) FLAT_PATHS=$(FLAT_PATHS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-  FLAT_BENIGN_WARNINGS="$(FLAT_BENIGN_WARNINGS)" \
+  FLAT_BENIGN_WARNINGS="$(FLAT_BENIGN_WARNINGS)" FLAT_SPEF=$(FLAT_SPEF) FLAT_NETS=$(FLAT_NETS) \
   $(TIMER) -o $(FLAT_DIR)/$(1).$(2).time $(call run_script,scripts/flat_timing.tcl) > $(FLAT_DIR)/$(1).$(2).log 2>&1 \
   && echo "PASS  $(1) $(2)" || { failed=1; echo "FAIL  $(1) $(2) ($(FLAT_DIR)/$(1).$(2).log)"; }; \
   grep -hE '^FLAT (ERROR|MISS)' $(FLAT_DIR)/$(1).$(2).log | head -5; \
@@ -36,6 +36,51 @@ flat-timing:
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
 	echo "flat timing report: $(FLAT_DIR)/report.txt"; exit $$failed
+
+# FLAT TIMING ACROSS THE LEVELS
+# Neither level's extraction sees the other's wires: the top's corridor wires on M6 run over the
+# partition's M5, and each is extracted with nothing there. Here the top's DEF with every partition
+# copy laid in flat (scripts/flat_def.py) is extracted once, by OpenROAD from the kit's rules as
+# sign-off extracts each level (flow/lib/rcx.tcl), and timed in every mode as flat-timing does. The
+# same sessions on each level's own parasitics follow the same nets (the top's corridor nets, the
+# partition's nets under a corridor by row, and the nets across a partition's edge), and
+# scripts/flat_compare.py sets the two runs side by side. Sign-off's extraction is the same at
+# every corner, so one file serves both.
+MERGED_DIR    ?= build/flat/merged
+MERGED_LAYER  ?= M6
+MERGED_UNDER  ?= M5
+MERGED_LEFS    = $(TECH_LEF) $(SC_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MERGED_SPEF   ?= $(MERGED_DIR)/flat.spef
+
+# $(call merged_parasitics,DIR,TOP_DEF,PARTITION_DEF) writes DIR/flat.def, DIR/nets.tsv and DIR/flat.spef.
+# A warning of the extraction fails it.
+merged_parasitics = \
+  @mkdir -p $(1) && rm -f $(1)/flat.spef && echo "flat DEF of both levels in $(1)" && \
+  python3 scripts/flat_def.py --top $(2) --partition $(3) --lef $(MERGED_LEFS) --corridor-layer $(MERGED_LAYER) \
+    --under-layer $(MERGED_UNDER) --out $(1)/flat.def --nets $(1)/nets.tsv > $(1)/flat_def.log 2>&1 \
+    || { grep -E 'MISS|FAILED|Error' $(1)/flat_def.log | head -10; exit 1; }; \
+  grep -vE '^(MISS|NOTE) ' $(1)/flat_def.log; \
+  echo "extraction of both levels"; \
+  RCX_DEF=$(1)/flat.def RCX_SPEF=$(1)/flat.spef.part MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+    $(TIMER) -o $(1)/rcx.time openroad -exit -no_splash -threads $(THREADS) flow/lib/rcx.tcl > $(1)/rcx.log 2>&1 \
+    && grep -q '^RCX DONE' $(1)/rcx.log && ! grep -qE '^\[(WARNING|ERROR)' $(1)/rcx.log \
+    || { grep -E '^\[(WARNING|ERROR)' $(1)/rcx.log | head -10; tail -3 $(1)/rcx.log; exit 1; }; \
+  grep 'RCX-0045' $(1)/rcx.log; mv $(1)/flat.spef.part $(1)/flat.spef
+
+.PHONY: flat-merged flat-merged-parasitics
+flat-merged-parasitics:
+	$(call merged_parasitics,$(MERGED_DIR),$(FLAT_TOP_DIR)/layout/final.def,$(FLAT_PARTITION_DIR)/layout/final.def)
+
+flat-merged: flat-merged-parasitics
+	@failed=0; \
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(MERGED_DIR)/own FLAT_NETS=$(MERGED_DIR)/nets.tsv > $(MERGED_DIR)/own.log 2>&1 & own=$$!; \
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(MERGED_DIR)/merged FLAT_NETS=$(MERGED_DIR)/nets.tsv \
+	  FLAT_SPEF=$(MERGED_SPEF) > $(MERGED_DIR)/merged.log 2>&1 || failed=1; \
+	wait $$own || { failed=1; echo "FAIL  the run on each level's own parasitics ($(MERGED_DIR)/own.log)"; }; \
+	echo "on merged parasitics:"; cat $(MERGED_DIR)/merged.log; \
+	python3 scripts/flat_compare.py --own $(MERGED_DIR)/own --merged $(MERGED_DIR)/merged --modes $(FLAT_MODES) \
+	  --corners $(FLAT_CORNERS) --out $(MERGED_DIR)/compare.txt || failed=1; \
+	echo "merged flat timing: $(MERGED_DIR)/merged/report.txt, comparison $(MERGED_DIR)/compare.txt"; exit $$failed
 
 # ESTIMATES FOR FLAT TIMING
 # Netlists and placement estimates of parasitics from a stage's databases, laid out as sign-off lays

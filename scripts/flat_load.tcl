@@ -4,13 +4,15 @@
 # LEVEL_DIR/layout/final.v and LEVEL_DIR/parasitics/CORNER.spef. FLAT_PARTITION names the module of the
 # hardened partition and FLAT_PARTITION_DIR its folder; with neither, the top is timed alone, and any
 # partition in it by its Liberty view among FLAT_LIBS.
+# FLAT_SPEF names one file that holds the parasitics of the whole design, extracted from both levels'
+# wires together, in place of each level's own.
 foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_TOP FLAT_TOP_DIR FLAT_SDC FLAT_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FLAT ERROR: $name is not set"
     exit 1
   }
 }
-foreach {name default} {FLAT_PARTITION "" FLAT_PARTITION_DIR "" FLAT_PARTITION_COUNT 0 FLAT_LIMITS ""} {
+foreach {name default} {FLAT_PARTITION "" FLAT_PARTITION_DIR "" FLAT_PARTITION_COUNT 0 FLAT_LIMITS "" FLAT_SPEF ""} {
   if {![info exists ::env($name)]} { set ::env($name) $default }
 }
 set mode   $::env(FLAT_MODE)
@@ -46,8 +48,9 @@ foreach lib $::env(FLAT_LIBS) {
 }
 foreach {level dir} $levels {
   if {![need_file $dir/layout/final.v "netlist of $level"]} { incr missing }
-  if {![need_file $dir/parasitics/$corner.spef "parasitics of $level at $corner"]} { incr missing }
+  if {$::env(FLAT_SPEF) eq "" && ![need_file $dir/parasitics/$corner.spef "parasitics of $level at $corner"]} { incr missing }
 }
+if {$::env(FLAT_SPEF) ne "" && ![need_file $::env(FLAT_SPEF) "parasitics of both levels"]} { incr missing }
 if {![need_file $::env(FLAT_SDC) "constraints"]} { incr missing }
 if {$missing} {
   puts "FLAT ERROR: $missing inputs missing, nothing timed"
@@ -109,6 +112,10 @@ proc read_spef_checked {spef args} {
   }
 }
 proc read_parasitics {} {
+  if {$::env(FLAT_SPEF) ne ""} {
+    if {[spef_header $::env(FLAT_SPEF) $::top]} { read_spef_checked $::env(FLAT_SPEF) }
+    return
+  }
   set spef $::env(FLAT_TOP_DIR)/parasitics/$::corner.spef
   if {[spef_header $spef $::top]} { read_spef_checked $spef }
   set spef $::env(FLAT_PARTITION_DIR)/parasitics/$::corner.spef
@@ -117,7 +124,8 @@ proc read_parasitics {} {
 }
 set start [clock milliseconds]
 read_parasitics
-puts [format "parasitics of %d levels read in %.1f s" [expr {1 + [llength $copies]}] [expr {([clock milliseconds] - $start) / 1000.0}]]
+puts [format "parasitics of %s read in %.1f s" [expr {$::env(FLAT_SPEF) ne "" ? "both levels from one file" : "[expr {1 + [llength $copies]}] levels"}] \
+  [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # Drivers whose net has no other pin (an adder's unused carry) need none.
 tee -variable text -quiet {report_parasitic_annotation -report_unannotated}

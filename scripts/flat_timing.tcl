@@ -113,6 +113,72 @@ foreach {level dir values} $comparisons {
   dict set figures flat_minus_signoff_${level}_ps [format %.1f [expr {$flat - $value}]]
 }
 
+# SLEW AND CAPACITANCE
+# The kit's Liberty limits, which sign-off applies in every mode and at every corner.
+set electrical {}
+# The worst pin's figures are read from the report, in the units of the session.
+foreach kind {slew capacitance} {
+  set count [sta::max_${kind}_violation_count]
+  tee -variable text -quiet [list report_check_types -max_$kind -no_line_splits -digits 2]
+  if {![regexp -line {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $text -> pin limit value slack]} {
+    fault "no pin with a $kind limit is reported"
+    continue
+  }
+  dict set figures ${kind}_over $count
+  dict set figures ${kind}_worst [format %.2f $value]
+  dict set figures ${kind}_limit [format %.2f $limit]
+  dict set figures ${kind}_pin $pin
+  lappend electrical $kind $count $value $limit $pin
+}
+
+# NETS FOLLOWED
+# FLAT_NETS lists nets by group (a TSV of group, net and a note). Each net gets its worst slew and its
+# worst slack over its pins, and each group its worst of both. Nets of a clock network are left out,
+# since a clock pin carries the slack of every path that its register starts or ends.
+set groups [dict create]
+set clock_nets [dict create]
+if {[info exists ::env(FLAT_NETS)] && $::env(FLAT_NETS) ne "" && [need_file $::env(FLAT_NETS) "list of nets"]} {
+  set file [open $::env(FLAT_NETS)]
+  gets $file
+  set rows [open $base.nets.tsv w]
+  puts $rows "group\tnet\tslew_ps\tslack_ps"
+  set missing {}
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] group name
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      lappend missing $name
+      continue
+    }
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength [get_property [lindex $pins 0] clocks]]} {
+      dict incr clock_nets $group
+      continue
+    }
+    set slew 0.0
+    set slack ""
+    foreach pin $pins {
+      set value [get_property $pin slew_max]
+      if {$value ne "" && $value > $slew} { set slew $value }
+      set value [get_property $pin slack_$side]
+      if {$value ne "" && abs($value) < 1e20 && ($slack eq "" || $value < $slack)} { set slack $value }
+    }
+    puts $rows [format "%s\t%s\t%.2f\t%s" $group $name $slew [expr {$slack eq "" ? "none" : [format %.2f $slack]}]]
+    if {![dict exists $groups $group]} { dict set groups $group [list 0 0.0 "" "" ""] }
+    lassign [dict get $groups $group] count worst_slew slew_net worst_slack slack_net
+    incr count
+    if {$slew > $worst_slew} { lassign [list $slew $name] worst_slew slew_net }
+    if {$slack ne "" && ($worst_slack eq "" || $slack < $worst_slack)} { lassign [list $slack $name] worst_slack slack_net }
+    dict set groups $group [list $count $worst_slew $slew_net $worst_slack $slack_net]
+  }
+  close $file
+  close $rows
+  if {[llength $missing]} {
+    fault "[llength $missing] nets of $::env(FLAT_NETS) are not in the design, such as [join [lrange $missing 0 4] {, }]"
+  }
+  if {![dict size $groups]} { fault "$::env(FLAT_NETS) names no net" }
+}
+
 # REPORT
 set out [open $base.rpt w]
 proc say {text} {
@@ -142,6 +208,15 @@ foreach row $rows {
   lassign $row slack region start finish
   say [format "    %8s  %-6s  %s -> %s" [ps $slack] $region $start $finish]
 }
+foreach {kind count worst limit pin} $electrical {
+  say [format "  max %-11s %d pins over, worst %.2f at %s (limit %.2f)" $kind $count $worst $pin $limit]
+}
+dict for {group values} $groups {
+  lassign $values count worst_slew slew_net worst_slack slack_net
+  set clocks [expr {[dict exists $clock_nets $group] ? [dict get $clock_nets $group] : 0}]
+  say [format "  %-26s %6d nets (%d of clocks left out), worst slew %.1f ps (%s), worst %s slack %s ps (%s)" $group $count \
+    $clocks $worst_slew $slew_net $check [expr {$worst_slack eq "" ? "none" : [ps $worst_slack]}] $slack_net]
+}
 if {[llength $copies]} {
   say "  $path_count worst paths across partition boundaries:"
   foreach row [lrange [lsort -real -index 0 $crossing] 0 $path_count-1] {
@@ -159,6 +234,13 @@ dict for {key value} $figures { puts $file "$key\t$value" }
 close $file
 
 # VERDICT
+set over 0
+foreach {kind count worst limit pin} $electrical {
+  if {$count > 0} {
+    puts "FLAT MISS: $label $count pins over the $kind limit, worst [format %.2f $worst] at $pin"
+    incr over
+  }
+}
 if {$worst < 0} { puts "FLAT MISS: $label $check slack [ps $worst] ps" }
 if {$faults} { puts "FLAT ERROR: $label has $faults faults" }
-exit [expr {$faults || $worst < 0 ? 1 : 0}]
+exit [expr {$faults || $worst < 0 || $over ? 1 : 0}]

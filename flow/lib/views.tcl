@@ -3,18 +3,6 @@ set clock_tree_built 1
 set handoff_dir $::env(HANDOFF_DIR)
 set corners {slow typical fast}
 
-# PARASITICS
-# One corner a session, as for the timing views.
-if {$::env(VIEW) eq "spef"} {
-  set corner $::env(CORNER)
-  read_libraries [list $corner]
-  read_db $build_dir/final.odb
-  set ::extract_options {}
-  hook extract_options
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::extract_options
-  write_spef $handoff_dir/${block}_$corner.spef
-}
-
 # CONSTRAINTS
 # One mode a session, with the parasitics of all three corners, so that the register that the port
 # budgets refer to is the one nearest the mean clock arrival at every corner together.
