@@ -267,6 +267,7 @@ def main():
     # FLAT FIGURES
     compared = 0
     worst = {"looser": (0.0, ""), "tighter": (0.0, "")}
+    differences = []
     for corner, path in zip(("slow", "fast"), args.ports):
         with open(path) as file:
             rows = list(csv.DictReader(file, delimiter="\t"))
@@ -289,6 +290,7 @@ def main():
             # positive where the arc promises more than the flat run gives
             looser = OPTIMISTIC_SIGN[row["check"]] * (value - flat)
             kind = "looser" if looser > 0 else "tighter"
+            differences.append((corner, looser, f"{row['check']} {name}"))
             if abs(looser) > abs(worst[kind][0]):
                 worst[kind] = (abs(looser), f"{corner} {row['check']} {name}")
             if abs(looser) > TOLERANCE_PS + TOLERANCE_SHARE * abs(flat):
@@ -299,6 +301,12 @@ def main():
           f"{compared} arcs compared with the flat run")
     for kind, (size, where) in worst.items():
         print(f"{args.cell}: largest {kind} arc than flat {size:.1f} ps{f' ({where})' if where else ''}")
+    for corner in ("slow", "fast"):
+        for kind, sign in (("looser", 1), ("tighter", -1)):
+            largest = sorted(((sign * size, where) for at, size, where in differences if at == corner and sign * size > 0),
+                             reverse=True)[:3]
+            print(f"{args.cell}: {corner}, three largest {kind}: " +
+                  (", ".join(f"{where} {size:.2f} ps" for size, where in largest) if largest else "none"))
     notes.sort(key=lambda note: "tighter" not in note)
     for note in notes[:10]:
         print(f"NOTE  {note}")
