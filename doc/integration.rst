@@ -388,9 +388,14 @@ View         Files, for ``htp_top`` and ``htp_way``              Made from
 Layout       ``htp_top.gds``                                     final DEF merged with the cells' layouts; the top's
                                                                  GDS holds the partition's
 Abstract     ``htp_top.lef``                                     final database, pins as placed, used layers blocked
-Timing       ``htp_top_slow.lib``, ``_typical``, ``_fast``       final database and its parasitics, one session a corner
+Timing       ``htp_top_slow.lib``, ``_typical``, ``_fast``       the top's: the whole block flat, both levels' netlists
+                                                                 with one extraction of both levels' wires; the
+                                                                 partition's: its final database and its parasitics;
+                                                                 one session a corner
 Netlist      ``htp_top.v``                                       final database, with the scan chains stitched
-Parasitics   ``htp_top_slow.spef``, ``_typical``, ``_fast``      final database, one extraction a corner
+Parasitics   ``htp_top_slow.spef``, ``_typical``, ``_fast``      final DEF, extracted as sign-off extracts; the top
+                                                                 adds ``htp_top_flat.spef``, both levels' wires
+                                                                 extracted together
 Constraints  ``htp_top_func.sdc``, ``_mbist``, ``_shift``,       the mode's sources, read with the parasitics of all
              ``_tap``                                            three corners and written out
 Scan chains  ``htp_top.chains``                                  stitching, traced again in the final layout
@@ -422,6 +427,13 @@ Each level has the same set under its own name. Note the following about them:
 * ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
   the same parasitics under the names of the corners they go with. The
   partition's file is read once for each of the eight instances.
+* The top's corridor wires on M6 run over the partitions' M5, and its M7 wires
+  over their M6. The per-level files see only their own level's wires;
+  ``htp_top_flat.spef`` holds both levels in one file, with each partition's nets
+  under its instance's name and each net across a partition's edge as one net
+  under the top's name. A flat run of the block should read that file. The top's
+  timing views are written from it, so they hold the coupling between the
+  levels (run record "Flat timing across the levels").
 
 Scan chains
 ~~~~~~~~~~~
@@ -465,9 +477,9 @@ Check            Compares                                                       
 ``liberty_*``    every LEF pin in each view; the arcs of every port that the      ``key_valid``'s setup arc
                  level's limits or configuration give a budget; those arcs with   dropped; ``res_valid`` 30 ps
                  the view's mean insertion delay against the budgets; each arc    faster; the key budget at
-                 at zero slew against a flat run of the hand-off's netlists and   0.9 ns
-                 parasitics in the views mode (setup and late clock-to-output at
-                 SS, hold and early at FF)
+                 at zero slew against a flat run of the hand-off's netlists and   0.9 ns; the top's 1.0 views
+                 parasitics in the views mode (setup and late clock-to-output at  against the merged flat run
+                 SS, hold and early at FF), the top's on ``htp_top_flat.spef``
 ``spef_*``       every SPEF net is a net of the netlist with the same instance    one load of a net dropped
                  pins and ports, and every net with two connections has one
 ``chains_*``     each chain's elements in order through the netlist's buffers     two flops swapped; the top's
@@ -478,25 +490,27 @@ An arc that promises more than the flat run gives, by over 5 ps and 2%, fails. A
 tighter arc only costs the chip margin and is noted. Ports whose worst path ends
 in an exception are not compared.
 
-The views of the release run pass every check:
+The views of release 1.1 pass every check:
 
 ======================  ======================================================================  ======
 Check                   Figures                                                                 Result
 ======================  ======================================================================  ======
 ``lef_htp_top``         357 pins and 3,879 shapes, size 578.34 by 192.78 um                     PASS
 ``liberty_htp_way``     218 pins, 1,736 budget checks (least room 17.2 ps, hold of              PASS
-                        ``bc_data[8]`` at FF), 434 arcs, within 0.3 ps of flat
-``liberty_htp_top``     355 pins, 1,404 budget checks (least room 11.3 ps, hold of              PASS
-                        ``tap_tms`` at FF), 678 arcs, looser than flat by at most 1.8 ps
+                        ``bc_data[8]`` at FF), 434 arcs, looser than flat by at most 1.8 ps
+``liberty_htp_top``     355 pins, 1,404 budget checks (least room 10.8 ps, hold of              PASS
+                        ``tap_tms`` at FF), 678 arcs, looser than flat by at most 0.3 ps
 ``spef_htp_way``        27,311 nets and 117,108 connections at each corner                      PASS
-``spef_htp_top``        30,704 nets and 116,362 connections at each corner                      PASS
+``spef_htp_top``        30,703 nets and 116,361 connections at each corner                      PASS
 ``chains_htp_way``      2 chains of 1,697 flops, 1,697 inversions each, 2 lockup latches        PASS
 ``chains_htp_top``      16 chains of 2,171 or 2,172 flops, 1 lockup latch of its own            PASS
 ======================  ======================================================================  ======
 
-The top's hold arc of ``scan_en`` at FF is 136.1 ps, against -39.4 ps in the flat
-run, so it is 175.4 ps tighter than it needs to be. It costs the chip margin on a
-pin that the tester sets between patterns, and its cause has not been traced.
+The top's hold arc of ``scan_en`` at FF is 136.1 ps, and the flat run gives the
+same. It is set by the key ingress registers on ``clk``. The AHB slave's
+registers, which ``clk`` reaches through the clock mux in test, need less
+(-39.4 ps), and the check once took that path group's figure in place of the
+worst of all (run record "Hand-off views", "The hold arc of scan_en").
 
 Known limits
 ------------
@@ -516,8 +530,11 @@ Known limits
   partitions through their timing views, and the flat timing reads the same
   SRAM view, so the paths through the macros are estimates at both levels.
 * The top's M6 wires in a partition's corridor couple to the partition's M5
-  wires below. Neither level's parasitics hold that coupling, and the flat timing
-  reads each level's own. It needs an extraction of the merged layout, which has
-  not been run (:doc:`design_review`, F5).
+  wires below. Each level's sign-off extracts it alone and misses that coupling.
+  The flat timing on one extraction of both levels passes in every mode:
+  +69.4 ps setup (1.4 ps less than on each level's own parasitics), +4.8 ps hold,
+  and a worst slew of 306.7 ps on a corridor net, 7.0 ps above its figure alone
+  (:doc:`design_review`, F5). The timer grounds the couplings, so crosstalk as a
+  delay change is not analysed.
 * The top's own cells have not been measured at full rate (see `Power`_), so
   their share of the power and of the drop is below full rate.

@@ -114,7 +114,197 @@ The largest difference from the flat run is again the top's hold arc of
 ``scan_en`` at FF, now 136.1 ps in the view against -39.4 ps flat, 175.4 ps
 tighter (31.0 ps on top-8). A tighter arc costs the chip margin and promises
 nothing the layout does not give, so the check notes it. Its cause was not
-traced.
+traced in that run; it is traced below.
+
+The hold arc of scan_en
+-----------------------
+
+In the release build (top-10 and way-5 at af443f8) the top's FF view gives
+``scan_en`` a hold arc to ``clk`` of 136.1 ps, where the flat run of the views
+check found -39.4 ps. On top-8 the two were 169.5 ps and 138.5 ps. We timed the
+release build's top again in two sessions. The first repeats the view's session
+(FF libraries, the partition as its FF view, ``final.odb``, ``views.sdc``,
+extraction as in ``flow/lib/abstract.tcl``). The second repeats the flat setup of
+``scripts/flat_port_arcs.tcl``, with both levels' netlists and hand-off SPEF, a
+zero input delay on ``scan_en`` and no uncertainty. Each ran
+``report_checks -path_delay min -from scan_en`` with the clock paths expanded.
+
+Cause
+~~~~~
+
+The view was right and the flat figure was wrong. The view's arc comes from the
+key ingress register ``u_key_ingress.k1b_format[7]``. ``scan_en`` reaches its SE
+pin through ``input199``, ``rebuffer4509`` and ``rebuffer7366`` in 87.13 ps, and
+``clk`` reaches its clock pin through the main tree (``clkbuf_0_clk`` to
+``clkbuf_leaf_115_clk``, propagated, no clock mux) at 219.82 ps. With the
+3.37 ps hold time that gives 136.06 ps. The flat session times this path to the
+same picosecond::
+
+    Endpoint: u_key_ingress.k1b_format[7]$_DFF_P_
+                     29.34    2.35   87.13 v u_key_ingress.k1b_format[7]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+                     16.39    0.71  219.82 ^ u_key_ingress.k1b_format[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                              3.37  223.19   library hold time
+                                   -136.06   slack (VIOLATED)
+
+The flat figure of -39.35 ps belongs to another path. It ends at the AHB slave
+(``u_ahb_slave.arg_q[0][0]``), which is clocked by ``ahb_clk``, the copy of
+``clk`` at the AHB clock mux (``u_ahb_clk_mux``, A1 to Y). The data takes
+252.04 ps through the far branch of the scan_en tree (``load_slew7811`` to
+``load_slew8359``), and the clock arrives at 215.70 ps with a hold time of
+-3.01 ps::
+
+    Endpoint: u_ahb_slave.arg_q[0][0]$_DFFE_PP_
+    Path Group: ahb_clk
+                     52.17    6.32  252.04 ^ u_ahb_slave.arg_q[0][0]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+                     19.06    3.49   90.32 ^ u_ahb_clk_mux.u_cell/A1 (AO22x2_ASAP7_75t_SL)
+                     15.01    1.65  215.70 ^ u_ahb_slave.arg_q[0][0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                     39.35   slack (MET)
+
+The flat script asks for the worst path of each path group, which returns one
+path for ``ahb_clk`` and one for ``clk`` in the order of the groups, and it took
+the first. The view's hold arc to ``clk`` is the worst over every register that
+a clock from the ``clk`` pin captures, so it covers both groups. No exception
+touches either path. The views mode leaves ``scan_en`` and ``test_mode`` free,
+so the AHB slave is clocked through the mux by ``ahb_clk``. The only bound on
+``scan_en`` is its setup bound. The partitions' entries are not the worst. In the
+view's session ``u_way2/scan_en`` needs -22.75 ps (clock at ``u_way2/clk`` at
+123.17 ps, the partition's hold arc 36.40 ps, data 182.32 ps). The partition's
+clock tree path arcs do not enter a hold check.
+
+The difference is the gap between the worst hold of the two groups, so it
+depends on the layout. It follows where the AHB slave and the key ingress
+registers sit on the scan_en tree, how many buffers repair adds on the branch to
+the AHB slave, and the latency of the two clock trees. On top-8 the gap was
+31.0 ps. On top-10 the branch to the AHB slave is 165 ps slower than the one to
+the key ingress registers, and the gap is 175.4 ps.
+
+Fix
+~~~
+
+``scripts/flat_port_arcs.tcl`` now works out the figure of every path that the
+search returns and keeps the worst. That is the largest for setup, hold and late
+clock-to-output, and the least for early clock-to-output. The views, the
+constraints and the check's tolerance are unchanged.
+
+We wrote the top's three views again from the release build's ``final.odb``
+with ``flow/lib/abstract.tcl``. They match the release's views apart from their
+dates. We then ran both levels' flat runs at SS and FF and
+``scripts/check_liberty.py`` as ``make handoff`` runs them. Both levels pass,
+and every arc of both levels is within the tolerance:
+
+==============================  =================================  =================================
+Figure                          Before                             After
+==============================  =================================  =================================
+``scan_en`` hold at FF, view    136.06 ps                          136.06 ps
+``scan_en`` hold at FF, flat    -39.35 ps                          136.06 ps
+Largest tighter arc, top        175.4 ps (``scan_en`` hold, FF)    1.7 ps (``scan_in[2]`` hold, FF)
+Largest looser arc, top         1.8 ps (``scan_in[9]`` setup, SS)  1.8 ps (``scan_in[9]`` setup, SS)
+Largest tighter arc, partition  0.3 ps                             0.3 ps
+Largest looser arc, partition   0.1 ps                             0.1 ps
+==============================  =================================  =================================
+
+The next largest differences of each view after the fix are:
+
+* Top SS: setup of ``scan_in[9]``, ``scan_in[10]``, ``scan_in[8]`` and
+  ``scan_in[6]``, 1.76 to 1.81 ps looser (7.1 to 8.0 ps allowed).
+* Top FF: hold of ``scan_in[2]``, ``scan_in[0]``, ``scan_in[14]`` and
+  ``scan_in[6]``, 1.70 to 1.74 ps tighter.
+* Partition SS: late clock-to-output of ``cand_data[61]``, ``bist_fail[1]`` and
+  ``cand_data[60]``, 0.26 to 0.28 ps tighter.
+* Partition FF: early clock-to-output of ``cand_data[44]``, ``cand_data[51]`` and
+  ``cand_data[53]``, 0.13 to 0.14 ps tighter.
+
+Only two other flat figures moved. They are the SS setup figures of ``rst_n``
+and ``hresetn``, whose paths all end in bounds and are not compared.
+
+The check failed once on a copy of the top's FF view whose ``scan_en`` hold arc
+to ``clk`` was set 175.4 ps lower, to the old flat figure. Against the old flat
+figures it passed. Against the new ones it fails::
+
+    MISS  fast: scan_en hold arc -39.3 ps, flat 136.1 ps
+    FAIL  Liberty views of htp_top: 1 faults
+
+Left out of the trace
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``make handoff`` itself. The views and checks ran out of band on copies of the
+  release build.
+* Top-8's numbers were not timed again. Its 31.0 ps was not traced to its two
+  paths.
+* In the flat setup, the partitions' entries of ``scan_en`` were not reported
+  one by one.
+* The typical views and the hold arc of ``scan_en`` to ``hclk`` are still not
+  compared with a flat run.
+
+Release 1.1: the top's views from the whole block flat
+-------------------------------------------------------
+
+The flat timing across the levels (:doc:`flat-merged`) showed that the top's
+views, written from its own database with each partition by its view and the
+layout tool's extraction of the top alone, promised more than the block gives.
+Set against a flat run of the views mode on the merged extraction, 186 of their
+arcs were looser beyond the check's tolerance, by up to 18.2 ps (late
+clock-to-output of ``res_hit`` at SS). Most were hold arcs at FF: the key inputs
+by about 9 ps and the AHB write data by about 11 ps. Against a flat run on
+sign-off's own parasitics of each level the same views had 54 such arcs (up to
+16.9 ps), so part of the gap is the layout tool's extraction and part the other
+level's wires.
+
+Three changes follow:
+
+* The top's Liberty views are written by ``write_timing_model`` from the whole
+  block flat: both levels' final netlists with the merged extraction
+  (``build/htp_top/merged/flat.spef``), the views mode's constraints, one corner a
+  session (``flow/lib/flat_views.tcl``). The netlists carry no supply nets, so the
+  view takes its supply pins from the top's LEF. The arcs, pins and tables are
+  those of the view written from the database, with the partitions' own arcs
+  taken from their netlists in place of their views.
+* The SPEF of each level is OpenROAD's extraction of its final DEF from the
+  kit's rules, which is sign-off's own file apart from its date, once for all
+  three corner names. The top adds ``htp_top_flat.spef``, the merged extraction
+  of the whole block that its views come from.
+* The top's view check times its flat run on ``htp_top_flat.spef``. The
+  partition's keeps the partition's own SPEF.
+
+``make handoff`` on the release 1.0 layouts, with the views check of the
+previous section, passes every check (the partition's views are unchanged and
+still written on the layout tool's extraction):
+
+======================  ======================================================================  ======
+Check                   Figures                                                                 Result
+======================  ======================================================================  ======
+``liberty_htp_way``     218 pins, 1,736 budget checks (least room 17.2 ps, hold of              PASS
+                        ``bc_data[8]`` at FF), 434 arcs, looser by 1.8 ps at most (early
+                        clock-to-output of ``scan_out[1]``), tighter by 8.5 ps at most
+                        (setup of ``test_mode``)
+``liberty_htp_top``     355 pins, 1,404 budget checks (least room 10.8 ps, hold of              PASS
+                        ``tap_tms`` at FF), 678 arcs, looser by 0.3 ps at most (late
+                        ``ahb_hreadyout``), tighter by 1.3 ps at most
+``spef_htp_way``        27,311 nets and 117,108 connections at each corner                      PASS
+``spef_htp_top``        30,703 nets and 116,361 connections at each corner                      PASS
+======================  ======================================================================  ======
+
+The three largest differences from the flat run of each view, as the check now
+lists them:
+
+=========  ===========================================================  ===========================================================
+View       Looser than flat                                             Tighter than flat
+=========  ===========================================================  ===========================================================
+top, SS    late ``ahb_hreadyout`` 0.26 ps, ``ahb_hresp`` 0.12 ps,       late ``ahb_hrdata[23]`` 1.30 ps, ``[21]`` 1.27 ps,
+           ``res_hit`` 0.01 ps                                          ``[24]`` 1.22 ps
+top, FF    early ``ahb_hrdata[15]`` 0.00 ps, no other                   early ``scan_out[8]`` 0.35 ps, ``[7]`` 0.34 ps,
+                                                                        ``[0]`` 0.33 ps
+way, SS    late ``bist_fail[1]`` 1.64 ps, setup ``bist_invert``         setup ``test_mode`` 8.50 ps, late ``cand_slot[1]`` 3.93 ps,
+           1.12 ps, setup ``bc_slot[0]`` 0.91 ps                        late ``bist_fail[3]`` 3.86 ps
+way, FF    early ``scan_out[1]`` 1.84 ps, ``cand_slot[1]`` 1.67 ps,     early ``bist_fail[1]`` 1.10 ps, hold ``bist_invert``
+           ``bist_fail[3]`` 1.64 ps                                     0.72 ps, hold ``bist_run`` 0.33 ps
+=========  ===========================================================  ===========================================================
+
+The partition's figures moved by up to 3.9 ps from the previous section's,
+since its flat run now reads OpenROAD's SPEF in place of the layout tool's. The
+top's SPEF has one net fewer than the layout tool's file had, a net without
+connections that OpenROAD does not write. The old views, checked against the new
+flat run, are the failing case of the changed check (186 faults, above).
 
 Not run or not checked
 ----------------------
@@ -130,3 +320,6 @@ Not run or not checked
 * The typical timing views were checked for their pins and arcs only, not against
   a flat run or the budgets. The AHB ports' arcs to ``clk``, which time the AHB
   slave through the clock mux in test, were not compared with the flat run.
+* The merged SPEF (``htp_top_flat.spef``) has no check of its own against the
+  netlists. The top's view check reads it in its flat run, which fails on any
+  loaded net without parasitics.
