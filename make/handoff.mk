@@ -50,7 +50,7 @@ HANDOFF_SPEFS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(BLOCK)_$(c).spe
 # The logs take the view's name, apart from the timing views' logs of the same names.
 $(HANDOFF_DIR)/%.sdc: private STEP = handoff_$(notdir $(basename $@))
 
-$(BUILD_DIR)/final.rcx.spef: $(BUILD_DIR)/final.def flow/lib/rcx.tcl
+$(BUILD_DIR)/final.rcx.spef: $(BUILD_DIR)/final.def flow/lib/rcx.tcl $(STAMPS)/kit
 	@mkdir -p $(@D) $(LOG_DIR)
 	@echo "parasitics of $(BLOCK) for the hand-off"
 	@RCX_DEF=$< RCX_SPEF=$@.part openroad -exit -no_splash -threads $(THREADS) flow/lib/rcx.tcl \
@@ -60,6 +60,7 @@ $(BUILD_DIR)/final.rcx.spef: $(BUILD_DIR)/final.def flow/lib/rcx.tcl
 	@mv $@.part $@
 
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/$(BLOCK)_%.spef: $(BUILD_DIR)/final.rcx.spef
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/htp_top_flat.spef: $(BUILD_DIR)/merged/flat.spef

@@ -13,6 +13,8 @@ set check [expr {$role eq "slow" ? "setup" : "hold"}]
 set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 10}]
 set compare [expr {![info exists ::env(FLAT_COMPARE)] || $::env(FLAT_COMPARE) ne "0"}]
 set base $::env(FLAT_OUT)/$mode.$corner
+# A session that dies leaves no figures of an earlier run behind for the comparison to read.
+file delete -force $base.tsv $base.nets.tsv
 set figures [dict create mode $mode corner $corner check $check]
 
 proc ps {value} { format %+.1f $value }
