@@ -171,11 +171,15 @@ F4     medium    The budget overstated free tracks (M2 on the rail, the       Ca
                  pair's spacing), pooled layers, left out M7 entries, and     counted; the unmet acceptance rule is written down.              80% and the spine at 75% to 89% over columns 2 and 3. Top-10
                  the acceptance rule was not met.                                                                                              routes there with no marker, but the acceptance rule is still
                                                                                                                                                unmet (open).
-F5     medium    No view holds the coupling between the top's M6 wires in a   ``make flat-merged``, a step of ``make signoff``: the top with   Top-10 and way-5 pass on the merged extraction in every mode:
-                 corridor and the partition's M5 wires below.                 every partition copy laid in flat, extracted once as sign-off    +69.4 ps setup (-1.4 ps against each level's own parasitics),
-                                                                              extracts, timed flat in every mode with the slew and             +4.8 ps hold, worst slew 306.7 ps (+7.0 ps, on a corridor net),
-                                                                              capacitance limits. The top's timing views are written from      paths within partitions -1.6 ps. The top's old views were up to
-                                                                              the whole block flat on that extraction.                         18.2 ps looser than the merged flat run, the new ones 0.3 ps
+F5     medium    No view holds the coupling between the top's M6 wires in a   ``make flat-merged``, a step of ``make signoff``: the top with   Top-10 and way-5 pass on the merged extraction in every mode, in
+                 corridor and the partition's M5 wires below.                 every partition copy laid in flat, extracted once as sign-off    the clean rebuild of release 1.1: +69.4 ps setup (-1.4 ps
+                                                                              extracts, timed flat in every mode with the slew and             against each level's own parasitics), +4.8 ps hold, worst slew
+                                                                              capacitance limits. The top's timing views are written from      306.7 ps (+7.0 ps, on a corridor net), paths within partitions
+                                                                              the whole block flat on that extraction.                         -1.6 ps, all of it in the upper row, where the top has almost no
+                                                                                                                                               corridor wire: the extraction's capacitance depends on position
+                                                                                                                                               (the partition alone, mirrored, gains 1.36%), which
+                                                                                                                                               ``scripts/rcx_position.py`` shows. The top's old views were up
+                                                                                                                                               to 18.2 ps looser than the merged flat run, the new ones 0.3 ps
                                                                                                                                                (:doc:`flat-merged`).
 F6     low       The partition's M4 and M6 tracks do not line up with the     The setup comment says so; the track counts allow for it.        Checked by reading, with no run of its own.
                  top's (6 nm lower row, 44 nm upper row).

@@ -135,7 +135,7 @@ detailed router. No run met the first part. Corr-2 and its second seed predict
 2,485 and 2,452 violations against 60,483 for top-8, with the tightest gcells at
 123% and 121% in the west column at y = 46 um, where K1b's key runs north to the
 byte muxes. Top-9, with the new grid, predicts 13,761, and the same sources with
-the old grid 2,059. The detailed router closed top-9 with no marker, and we took
+the old grid 2,059. The detailed router closed top-9 with no marker, and the floorplan takes
 that result (``runs/top-corridor.rst``).
 
 ``make groute`` routes the placed top globally, reports the overflow from the

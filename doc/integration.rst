@@ -6,13 +6,15 @@ partitions (``htp_way``) inside it. The chip instances it once per match-action
 stage, 64 times in all. These notes give what the chip team needs beyond
 :doc:`interface`, which specifies the ports and registers.
 
-Figures are of the release run, in which ``make signoff`` built commit af443f8
-from a clean checkout. Its layouts are top-10 for the top and way-5 for the
+Figures are of the release 1.1 run, in which ``make signoff`` built commit
+07802f0 from a clean checkout; it gave the figures of release 1.0 (commit
+af443f8) again. Its layouts are top-10 for the top and way-5 for the
 partition. A figure marked "at sign-off" comes from that run's sign-off. Both
 levels pass sign-off, and the macro is signed off. The project's own steps that
 follow in ``make signoff`` pass as well (the floorplan checks of both levels, flat
-timing, the layout figures and the four netlist simulations), and so do the
-checks of the hand-off views.
+timing on each level's own parasitics and on one extraction of both levels, the
+layout figures and the four netlist simulations), and so do the checks of the
+hand-off views.
 
 =================================  ===================  ===================
 Result                             way-5                top-10
@@ -379,7 +381,7 @@ not written again. A top routed with markers needs the limits it was built with
 (``TOP_GROUTE_OVERFLOW_LIMIT``, ``TOP_ROUTE_VIOLATION_LIMIT``), or its stages are
 redone. The first build of the views came from way-4 and top-8 (run record
 "Hand-off views: first build"). The views handed over now come from the release
-run. ``make handoff`` wrote them in its build folder from the final databases of
+1.1 run. ``make handoff`` wrote them in its build folder from the final databases of
 way-5 and top-10 that sign-off judged, and every check below passes on them.
 
 ===========  =================================================  ===================================================
@@ -506,8 +508,9 @@ Check                   Figures                                                 
 ``chains_htp_top``      16 chains of 2,171 or 2,172 flops, 1 lockup latch of its own            PASS
 ======================  ======================================================================  ======
 
-The top's hold arc of ``scan_en`` at FF is 136.1 ps, and the flat run gives the
-same. It is set by the key ingress registers on ``clk``. The AHB slave's
+The top's hold arc of ``scan_en`` at FF is 139.9 ps, and the flat run on the
+merged extraction gives the same (136.1 ps in both on the top's own
+parasitics). It is set by the key ingress registers on ``clk``. The AHB slave's
 registers, which ``clk`` reaches through the clock mux in test, need less
 (-39.4 ps), and the check once took that path group's figure in place of the
 worst of all (run record "Hand-off views", "The hold arc of scan_en").
@@ -536,5 +539,12 @@ Known limits
   and a worst slew of 306.7 ps on a corridor net, 7.0 ps above its figure alone
   (:doc:`design_review`, F5). The timer grounds the couplings, so crosstalk as a
   delay change is not analysed.
+* The extraction's capacitance depends on where a wire lies on the die: the
+  partition alone, mirrored as the upper row lies or moved by 1.08 um, has 1.4%
+  more capacitance in total, and single nets change by tens of percent. The
+  upper row's copies in ``htp_top_flat.spef``, and the top's views written from
+  it, carry that change; the partition's own SPEF carries its place at the
+  origin (run record "Flat timing across the levels", "Position of the
+  extraction").
 * The top's own cells have not been measured at full rate (see `Power`_), so
   their share of the power and of the drop is below full rate.

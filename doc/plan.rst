@@ -246,7 +246,7 @@ Currents
 How sign-off loads the grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off feeds each net at the points that we give it, four under each bump on
+Sign-off feeds each net at the points that the project gives it, four under each bump on
 every M9 strap of the bump's net that the 16 um pad covers. It places each
 partition's whole current on one node, which it ties to the middle of every M6
 supply strap of that partition (15 VDD and 16 VSS straps, 0.288 um wide, 5.4 um

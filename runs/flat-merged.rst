@@ -8,7 +8,10 @@ flat timing of release 1.0 read each level's own parasitics, so neither side
 held the other's wires (finding F5 of ``doc/design_review.rst``).
 
 ``make flat-merged`` closes that gap on the layouts that sign-off judged (top-10
-and way-5, design, flow and constraints of af443f8):
+and way-5, design and constraints of af443f8). The figures below come from its
+run in the clean rebuild of release 1.1 at commit 07802f0
+(:doc:`signoff-release-1-1`), which gave every figure that its first runs on
+the release 1.0 builds had given, to the digits shown here:
 
 * ``scripts/flat_def.py`` writes the top's DEF with every partition copy laid in
   flat. Each copy's cells, signal wires and supply wiring are moved and mirrored
@@ -35,17 +38,61 @@ The step is part of ``make signoff``, after ``make flat-timing``.
 Extraction
 ----------
 
-======================================  =====================================
-Figure                                  Value
-======================================  =====================================
-Cells of the partitions, flat           1,440,432 (8 copies)
-Nets                                    249,736, of which 1,233 cross an edge
-Top nets with M6 over a corridor        1,611 (1,594 without clocks)
-Partition nets with M5 under a corridor 18,280 (8,940 a row without clocks)
-Extraction                              2,812,869 resistors, 4,118,425
-                                        couplings, 313 s and 1.9 GB on 4 threads
-One session on the merged SPEF          28 to 30 s, 2.2 GB
-======================================  =====================================
+=========================================  ========================================
+Figure                                     Value
+=========================================  ========================================
+Cells of the partitions, flat              1,440,432 (8 copies)
+Nets                                       249,736, of which 1,233 cross an edge
+Top nets with M6 over a corridor           1,611 (1,594 without clocks)
+Partition nets with M5 under a corridor    18,280 (8,940 a row without clocks)
+Extraction                                 2,812,869 resistors, 4,118,425
+                                           couplings, 365 s and 1.9 GB on 8 threads
+One session on the merged SPEF             16 to 21 s, 2.0 to 2.2 GB
+=========================================  ========================================
+
+The flat DEF was checked against the levels' own files in two ways. Every
+internal net of a lower-row copy (``u_way0``, N) and of an upper-row copy
+(``u_way1``, FS) has the same total resistance in the merged SPEF as in the
+partition's own, to the last digit, on all 27,093 of them; the 218 port nets are
+the ones that join the top's. And the top's wires end on the moved pin shapes:
+the top's ``scan_en`` wire to ``u_way1`` ends at (32.652, 106.428) um, inside the
+pin's M5 shape at (32.652, 106.422) um after the mirror. The same nets' total
+capacitance rises by 0.25% in ``u_way0`` and by 1.42% in ``u_way1``, with a
+median change of 0.0% and 1.3%, rises of up to 17% and 33% and falls of up to
+18% and 23% on single nets. The top uses the lower row's corridors far more than
+the upper row's: 455, 359, 420 and 352 of its nets have an M6 wire over the
+corridors of ``u_way0``, ``u_way2``, ``u_way4`` and ``u_way6``, and only 52 over
+``u_way5``'s of the upper row, none over ``u_way1``'s.
+
+Position of the extraction
+--------------------------
+
+The upper row's gain does not come from the top's wires. ``scripts/rcx_position.py``
+extracts the partition as the only copy in a top of its own size, with no wire of
+the top, laid flat and extracted as above, and sets each internal net against the
+partition's own extraction (run rcx-pos, on the partition's final DEF of the
+release 1.1 rebuild):
+
+====================================  ===========  ======  ================  ==========
+Copy                                  Capacitance  Median  Single nets       Nets apart
+====================================  ===========  ======  ================  ==========
+At the origin, N (the partition)      0.00%        0.00%   -0.0% to +0.0%    10
+At the origin, FS (the upper row's)   +1.36%       +1.24%  -23.0% to +31.3%  26,936
+1.08 um higher, N                     +1.39%       +1.09%  -13.1% to +20.2%  22,633
+18 nm higher, N                       -0.03%       0.00%   -18.1% to +17.8%  23,522
+====================================  ===========  ======  ================  ==========
+
+Resistance is the same on all 27,093 nets in every case; at the origin, N, ten
+nets beside a port's pin shape differ by a trace, which the script allows. So
+OpenRCX's capacitance of the same wires changes with where they lie on the die:
+the mirror alone gives the upper row 1.36% of its 1.42%, and a move of 18 nm,
+half the M2 pitch, changes single nets by up to 18% either way while the total
+stays. The merged run carries that change into the upper row's nets and into the top's views, and the
+partition's own sign-off carries the one position at the origin. Neither is the
+more right; the spread is a limit of the extraction, listed below. The script
+fails where the copy at the origin, N, does not give the partition's own file
+again; it was seen to fail on a copy of the flat DEF writer that moved every point
+18 nm up (23,522 nets apart, up to 18.1%).
 
 Results
 -------
@@ -80,31 +127,43 @@ against the limit of 320 ps. The setup loss on the paths out of a partition is
 on the link of ``u_way2/cand_slot[1]``: its output buffer ``output213`` sees
 27.8 fF in place of 24.8 fF and the wire to the top's first gate 101.3 ps in
 place of 94.2 ps. The partitions' own nets under a corridor change little: the
-upper row, whose corridor lies over the partition's data path, loses 2.3 ps of
-setup at most, the lower row 1.0 ps, and hold does not move.
+upper row loses 2.3 ps of setup at most, from the extraction's position (above)
+rather than from the top's wires, the lower row, under most of the top's
+corridor wires, 1.0 ps, and hold does not move.
 
 Decision
 --------
 
-No margin that the partition's sign-off promises is taken: its worst path
-within loses 1.6 ps of its +96.1 ps, and hold inside it does not move. On the
-worst link the partition's output buffer is 2.1 ps slower, for the 3 fF that the
-top's wire gains over the partitions' wires. The partition's view gives that
-arc as a table over the load, so the difference lies in the load that the top's
-extraction gave, not in the view. The top's worst setup, hold and slew stay
-inside their limits with 69.4 ps, 4.8 ps and 13.3 ps to spare. So neither the partition's sign-off model nor the corridor
-nets' spacing, layer or drivers were changed. Since the step is part of
-``make signoff``, any later top that routes more in a corridor is timed the same
-way.
+The partitions' paths within lose 1.6 ps on the merged extraction, from +96.1 to
++94.5 ps flat, and none of their hold. The partition's sign-off, which times it
+alone with its port budgets, gives +100.6 ps; the flat run on each level's own
+parasitics already gives 4.5 ps less, from the clock that the top brings, and
+the merged run takes 1.6 ps more. That loss lies in the upper row:
+``scripts/flat_rows.sh`` (run rows, in the same rebuild) gives +94.5 ps within
+each of ``u_way1``, ``u_way3``, ``u_way5`` and ``u_way7`` and +96.0 or +95.9 ps
+within the lower row's copies, against +96.1 ps in every copy on each level's
+own parasitics, on the same path (to ``p2_row[2]``) in all sixteen. The top has
+no wire over ``u_way1`` but the M5 ends on its pins, and only 52 corridor nets
+over ``u_way5``, yet all four upper copies lose the same, while the lower row,
+under most of the top's corridor wires, loses 0.1 to 0.2 ps. So the loss is the
+extraction's position, not the top's coupling. Those paths are in no view. On
+the worst link the partition's output buffer is 2.1 ps slower, for the 3 fF that the top's wire gains over the
+partitions' wires. The partition's view gives that arc as a table over the load,
+so the difference lies in the load that the top's extraction gave, not in the
+view. The top's worst setup, hold and slew stay inside their limits with
+69.4 ps, 4.8 ps and 13.3 ps to spare. So neither the partition's sign-off model
+nor the corridor nets' spacing, layer or drivers were changed. Since the step is
+part of ``make signoff``, any later top that routes more in a corridor is timed
+the same way.
 
 The top's own timing views did take margin. They were written from the top's
-database, with each partition by its view and laypnr's extraction of the top
+database, with each partition by its view and the layout tool's extraction of the top
 alone. Set against a flat run of the views mode on the merged parasitics, 186 of
 their arcs were looser than the flat figure beyond the check's tolerance (5 ps
 and 2%), by up to 18.2 ps (late clock-to-output of ``res_hit`` at SS), most of
 them hold arcs at FF: the key inputs by about 9 ps, the AHB write data by about
 11 ps. Against a flat run on sign-off's own parasitics of each level it was 54
-arcs, so part of the gap is laypnr's extraction and part the other level's
+arcs, so part of the gap is the layout tool's extraction and part the other level's
 wires. The cause is mended in the views' source: the top's views are now written
 by ``write_timing_model`` from the whole block flat, both levels' netlists with
 the merged parasitics (``flow/lib/flat_views.tcl``), with the supply pins of the
@@ -137,5 +196,43 @@ Not run or not checked
 * Crosstalk as a delay change: the timer grounds the coupling capacitances, as
   sign-off's does. The coupling is counted once, at its full value, on both
   nets.
-* The merged SPEF was not compared net by net with the levels' own files, only
-  through the timing above.
+* The merged SPEF was compared net by net with the partition's own file for the
+  internal nets of ``u_way0`` and ``u_way1`` (resistance and total capacitance,
+  above), not for the other six copies, the port nets or the top's nets, which
+  only the timing above follows.
+* Extraction depends on position (above): the same partition, moved or
+  mirrored, changes its total capacitance by up to 1.4% and single nets by tens
+  of percent. Neither level's sign-off nor this run allows for that spread.
+
+Weaknesses of the step
+----------------------
+
+Found by reading the scripts and their output; none of them changes a figure
+above, and none is mended in this release:
+
+* ``scripts/flat_compare.py`` gives for each group the figure at the pin of
+  least slack in each run, and the two runs may find it at different pins. The
+  worst capacitance, for one, lies in ``u_way0`` on own parasitics and in
+  ``u_way1`` on the merged ones.
+* The group of nets across an edge follows only the top's side of each net:
+  the pins inside the partition are not in the group. The partition's port nets
+  are in neither corridor group.
+* ``scripts/flat_def.py`` handles the DEF that the layout tool writes for these
+  two layouts, and not all of DEF: a pin with several ports takes the first
+  port's place for all its shapes; via arrays (``DO ... BY ... STEP``) and via
+  orientations in supply wiring are moved as points, without their step or
+  orientation mirrored; vias defined by a rule or in the LEF are not checked for
+  symmetry, only those drawn as rectangles (the partition's wires use
+  ``VIA12`` to ``VIA56`` of the technology LEF, which are symmetric as the LEF
+  gives them); a supply net that only the partition
+  has is left out without a fault; sections other than those it rewrites (such
+  as blockages, regions or fill of the partition) are dropped; and a net
+  property written after its routing would be carried into the joined net's
+  wiring. The two final DEFs have none of these, as read from them: one port a pin,
+  no via array or turned via in the supply wiring, the same two supply nets, no
+  fill and no property after routing; the partition's blockages, which the flat
+  DEF leaves out, hold no metal.
+* The top's views check now reads the merged SPEF that the views were written
+  from, so a fault of the flat DEF or of the merged extraction would show in
+  neither; the flat run on the merged SPEF, beside the run on each level's own,
+  is where such a fault shows.

@@ -121,8 +121,8 @@ The hold arc of scan_en
 
 In the release build (top-10 and way-5 at af443f8) the top's FF view gives
 ``scan_en`` a hold arc to ``clk`` of 136.1 ps, where the flat run of the views
-check found -39.4 ps. On top-8 the two were 169.5 ps and 138.5 ps. We timed the
-release build's top again in two sessions. The first repeats the view's session
+check found -39.4 ps. On top-8 the two were 169.5 ps and 138.5 ps. The release
+build's top was timed again in two sessions. The first repeats the view's session
 (FF libraries, the partition as its FF view, ``final.odb``, ``views.sdc``,
 extraction as in ``flow/lib/abstract.tcl``). The second repeats the flat setup of
 ``scripts/flat_port_arcs.tcl``, with both levels' netlists and hand-off SPEF, a
@@ -186,10 +186,10 @@ search returns and keeps the worst. That is the largest for setup, hold and late
 clock-to-output, and the least for early clock-to-output. The views, the
 constraints and the check's tolerance are unchanged.
 
-We wrote the top's three views again from the release build's ``final.odb``
-with ``flow/lib/abstract.tcl``. They match the release's views apart from their
-dates. We then ran both levels' flat runs at SS and FF and
-``scripts/check_liberty.py`` as ``make handoff`` runs them. Both levels pass,
+The top's three views were written again from the release build's
+``final.odb`` with ``flow/lib/abstract.tcl``. They match the release's views
+apart from their dates. Both levels' flat runs at SS and FF and
+``scripts/check_liberty.py`` then ran as ``make handoff`` runs them. Both levels pass,
 and every arc of both levels is within the tolerance:
 
 ==============================  =================================  =================================
@@ -306,11 +306,27 @@ top's SPEF has one net fewer than the layout tool's file had, a net without
 connections that OpenROAD does not write. The old views, checked against the new
 flat run, are the failing case of the changed check (186 faults, above).
 
+Release 1.1 build
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` ran in the clean rebuild of release 1.1 (commit 07802f0, four
+threads, 884 s, :doc:`signoff-release-1-1`) from the final databases that
+sign-off judged there, and passed every check with the figures of the table
+above, to the digits shown, and the same three largest differences of each view.
+In that build:
+
+* The hand-off's SPEF of each level equals sign-off's own file
+  (``parasitics/SS.spef``) apart from the date line.
+* ``htp_top_flat.spef``, extracted for the views, equals the merged SPEF of the
+  flat timing across the levels in the same build apart from the date line.
+* The top's hold arc of ``scan_en`` to ``clk`` at FF is 139.86 ps in the view
+  (its fall table at the least slews) and 139.86 ps in the check's flat run,
+  both on the merged extraction. On the top's own parasitics, as in the section
+  above, both were 136.06 ps.
+
 Not run or not checked
 ----------------------
 
-* On the first build, a build from a clean checkout: the views came from the
-  existing builds. The release build above came from one.
 * ``signoff`` on the views. The GDS files were compared with sign-off's only byte
   by byte, as above.
 * The written mode SDC files were not read back into a session of their own.
@@ -323,3 +339,8 @@ Not run or not checked
 * The merged SPEF (``htp_top_flat.spef``) has no check of its own against the
   netlists. The top's view check reads it in its flat run, which fails on any
   loaded net without parasitics.
+* The top's views and the flat run that checks them read the same merged SPEF,
+  so a fault of the flat DEF or of the merged extraction would show in neither
+  of them. The flat timing across the levels, which sets the merged run beside
+  one on each level's own parasitics, is where such a fault shows
+  (:doc:`flat-merged`).

@@ -8,8 +8,8 @@ partition's named the top's bench, in which the partition stands as
 (75.0%). The partition's own bench, which drives the broadcast ports directly,
 stood in its sign-off as an extra bench, which a release leaves out.
 
-We made the partition's own bench its design bench (commit 48800bc) and dropped
-the extra bench entry, since it named the same bench. The bench gained a
+The partition's own bench became its design bench (commit 48800bc), and the
+extra bench entry was dropped, since it named the same bench. The bench gained a
 ``workload`` run (commit ae4ac0d): the table is filled through the engine with
 lookups in the gaps, a key rides in every slot for 2,400 cycles, and then
 inserts, removals, victim reads and probes run between lookups. Sign-off takes

@@ -75,8 +75,8 @@ violations, the ECO stage's incremental route too, at +36.3 ps setup and +7.5 ps
 hold after the ECO, 29,775 cells. Its estimate is far worse than corr-2's
 (13,761 predicted, mostly in the spine between x = 240 and 440 um), and grid-B,
 the same sources with the old grid, gives 2,059, so the new grid's dense V6 and V7
-arrays weigh on the estimate. The detailed router did not find them a problem. We
-did not find out why the two disagree.
+arrays weigh on the estimate. The detailed router did not find them a problem. Why
+the two disagree was not traced.
 
 Routed crossings at x = 400 um in corr-2 (nets with a horizontal wire across the
 line): 368 in the strip (102 on M2, 167 on M4, 103 on M6) and 135 on M6 in the

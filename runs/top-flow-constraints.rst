@@ -3,10 +3,10 @@ Top: the flow's mode against the signed-off modes
 
 Sign-off of top-8 (commit 3a041a1) missed setup by 28.6 ps on ten paths from
 ``rst_n`` into ``u_key_ingress.g_format[*].bank_q[116]`` in func and mbist, and
-found 21 pins over the 320 ps slew limit. We loaded the final layout of top-8
-and its extracted wires in the layout tool, with the slow and fast libraries as
-the flow's stages read them, once with each mode's SDC, and compared the worst
-slack of every endpoint.
+found 21 pins over the 320 ps slew limit. The final layout of top-8 was loaded
+with its extracted wires in the layout tool, with the slow and fast libraries as
+the flow's stages read them, once with each mode's SDC, and the worst slack of
+every endpoint was compared.
 
 Cause. The flow's mode gave ``rst_n`` and ``hresetn`` the 10 ns test period on
 every path into a reset load, for the synchronizers' test bypass. Synthesis had
