@@ -105,8 +105,10 @@ passed its checks (:doc:`handoff`, "Release 1.1 build").
 CI
 --
 
-CI ran on the records commit that follows this rebuild; its result is in the
-next commit's version of this section.
+``.ci/run`` passed in a fresh clone of commit e59ba52, which adds records and the
+two analysis scripts to 07802f0, run without a home folder: ``ci: passed in
+962 s``, with the specification's locked limits compared (``PASS  lock``) in each
+of its four sign-off runs.
 
 Not run
 -------

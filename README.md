@@ -157,7 +157,9 @@ runs (`scripts/rcx_position.py`, `scripts/flat_rows.sh`). On commit 07802f0:
   `htp_top` (30 checks), each with its own output folder, on the same builds.
 - `make handoff` built every view of both levels and passed its seven checks
   (`runs/handoff.rst`, "Release 1.1 build").
-- CI: `.ci/run` on the records of this release: `runs/signoff-release-1-1.rst`.
+- CI: `.ci/run` passed in a fresh clone of commit e59ba52 (records and the
+  two analysis scripts on top of 07802f0) with no home folder, in 962 s
+  (`runs/signoff-release-1-1.rst`).
 
 ## RTL freeze
 
