@@ -56,7 +56,6 @@ def main():
     args = parser.parse_args()
 
     lines = []
-    summary = {}
     for mode in args.modes:
         for corner in args.corners:
             own = figures(f"{args.own}/{mode}.{corner}.tsv")
@@ -99,7 +98,9 @@ def main():
                 worst_slew = [max((row[index] for row in rows if row[index] is not None), default=None) for index in (1, 2)]
                 worst_slack = [min((row[index] for row in rows if row[index] is not None), default=None) for index in (3, 4)]
                 lines.append(f"  {group} ({len(rows)} nets)")
-                lines.append(f"    {'worst slew (ps)':<32} {worst_slew[0]:>9.1f} {worst_slew[1]:>9.1f} {worst_slew[1] - worst_slew[0]:>+8.1f}")
+                if None not in worst_slew:
+                    lines.append(f"    {'worst slew (ps)':<32} {worst_slew[0]:>9.1f} {worst_slew[1]:>9.1f} "
+                                 f"{worst_slew[1] - worst_slew[0]:>+8.1f}")
                 if None not in worst_slack:
                     lines.append(f"    {'worst ' + check + ' slack (ps)':<32} {worst_slack[0]:>+9.1f} {worst_slack[1]:>+9.1f} "
                                  f"{worst_slack[1] - worst_slack[0]:>+8.1f}")
@@ -114,7 +115,6 @@ def main():
                     lines.append(f"    largest {check} slack losses (own -> merged):")
                     for name, _, _, slack_a, slack_b in slack_changes[:args.count]:
                         lines.append(f"      {name:<60} {slack_a:+7.1f} -> {slack_b:+7.1f}")
-                summary[(mode, corner, group)] = (worst_slew, worst_slack)
             lines.append("")
 
     with open(args.out, "w") as file:

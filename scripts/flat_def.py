@@ -426,7 +426,9 @@ def main():
             continue
         extra = [move_routing(part_special[name], place, via_names).replace("+ ROUTED", "NEW", 1) for place in copies.values()]
         pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
-        special_out.append(f"    - {name} {pins} {properties}\n      {routing}\n      " + "\n      ".join(extra) + " ;\n")
+        # A top supply net without wiring of its own starts with the first copy's.
+        wiring = [routing] if routing else ["+ ROUTED " + extra.pop(0).split(" ", 1)[1]] if extra else []
+        special_out.append(f"    - {name} {pins} {properties}\n      " + "\n      ".join(wiring + extra) + " ;\n")
 
     # OUTPUT
     with open(args.out, "w") as file:

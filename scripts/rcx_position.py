@@ -130,11 +130,6 @@ def main():
         if status != 0:
             print(f"FAILED  flat DEF of {name}, see {args.out}/flat_{name}.log")
             sys.exit(1)
-        # The top's supply nets hold no wire of their own, so the copy's wiring starts the net.
-        flat_text = open(flat).read()
-        flat_text = re.sub(r"(USE (POWER|GROUND))\n      \n      NEW", r"\1\n      + ROUTED", flat_text)
-        with open(flat, "w") as file:
-            file.write(flat_text)
         spef = os.path.join(args.out, f"{name}.spef")
         extract(flat, spef, os.path.join(args.out, f"rcx_{name}.log"), args.threads)
         caps, ress = spef_nets(spef, "u/")
