@@ -148,7 +148,10 @@ the layouts are way-5 and top-10 as in release 1.0.
 
 Release 1.1 is the design, flow and constraints of commit 07802f0. Later
 commits add records, documents and two analysis scripts that no make target
-runs (`scripts/rcx_position.py`, `scripts/flat_rows.sh`). On commit 07802f0:
+runs (`scripts/rcx_position.py`, `scripts/flat_rows.sh`), and one clean-up of
+the flat DEF writer and the comparison of `make flat-merged`, which, run again
+on the release 1.1 build, wrote the same flat DEF and comparison byte for byte.
+On commit 07802f0:
 
 - `make signoff` in a fresh clone, from an empty build folder, gave SIGNOFF PASS
   at `htp_way` (28 checks) and `htp_top` (29 checks), and every script of the
