@@ -23,6 +23,14 @@ top = "htp_testmode_tb"
 files = ["tb/htp_testmode_tb.sv"]
 plusargs = ["+test=clock_mux"]
 
+# The static drop is specified at full-rate lookups, so power is taken over the workload's window of
+# a key in every cycle, without the fill before it and the commands after it. Each partition copy
+# counts with its own run's power, which is taken over the partition's full-rate window.
+[power]
+workload = "test=workload"
+from_ns = "fullrate_start_ns"
+to_ns = "fullrate_end_ns"
+
 # MODES
 [[mode]]
 name = "func"
