@@ -152,3 +152,28 @@ figures:
 	  $(call run_script,scripts/layout_figures.tcl) > $(FIGURES_DIR)/summary.log 2>&1 || failed=1; \
 	grep -E '^(PASS|MISS|NOTE) |ERROR|limits missed' $(FIGURES_DIR)/summary.log; \
 	echo "figures: $(FIGURES_DIR)/figures.tsv, $(FIGURES_DIR)/report.txt"; exit $$failed
+
+# POWER BREAKDOWN
+# Each level's sign-off power by kind and by unit, with the registers' clock pins apart, from the
+# level's sign-off run in POWER_SIGNOFF_OUT (its instance table, activity and extraction) and its
+# final netlist. Reports go to POWER_DIR/LEVEL; the run fails where either script does.
+POWER_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+POWER_DIR         ?= build/power
+POWER_LEVELS      ?= htp_way htp_top
+
+.PHONY: power-breakdown
+power-breakdown:
+	@failed=0; for level in $(POWER_LEVELS); do \
+	  mkdir -p $(POWER_DIR)/$$level; rm -f $(POWER_DIR)/$$level/*; \
+	  if POWER_SIGNOFF=$(POWER_SIGNOFF_OUT)/$$level POWER_TOP=$$level POWER_OUT=$(POWER_DIR)/$$level \
+	       $(call run_script,scripts/power_split.tcl) > $(POWER_DIR)/$$level/split.log 2>&1 \
+	     && grep -q '^SPLIT DONE' $(POWER_DIR)/$$level/split.log \
+	     && python3 scripts/power_breakdown.py --level $$level --signoff $(POWER_SIGNOFF_OUT)/$$level \
+	          --netlist $(POWER_SIGNOFF_OUT)/$$level/layout/final.v --split $(POWER_DIR)/$$level \
+	          --tsv $(POWER_DIR)/$$level/breakdown.tsv > $(POWER_DIR)/$$level/breakdown.txt; then \
+	    cat $(POWER_DIR)/$$level/breakdown.txt; \
+	  else \
+	    failed=1; echo "FAILED  power breakdown of $$level ($(POWER_DIR)/$$level)"; \
+	    grep -h 'ERROR\|FAILED' $(POWER_DIR)/$$level/*.log $(POWER_DIR)/$$level/breakdown.txt 2> /dev/null | head -5; \
+	  fi; \
+	done; exit $$failed
