@@ -295,7 +295,7 @@ clean-block:
 # cells that the RTL instantiates. Each entry of the bench's plusargs is one run, with the first clock's
 # period added last, and a run passes when its last line is BENCH PASS.
 SIM_DIR    ?= build/sim
-SIM_MODELS := tb/htp_fault_pkg.sv tb/fakeram_256x64.sv tb/asap7_cells.sv
+SIM_MODELS := tb/htp_fault_pkg.sv tb/fakeram_256x64.sv tb/asap7_cells.sv tb/asap7_isolation_cells.sv
 SIM_WALL   ?= 600
 SIM_4STATE ?= +test=resets
 

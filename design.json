@@ -8,6 +8,7 @@
     "rtl/htp_clk_mux.sv",
     "rtl/htp_hash.sv",
     "rtl/htp_icg.sv",
+    "rtl/htp_isolate.sv",
     "rtl/htp_key_ingress.sv",
     "rtl/htp_layout_table.sv",
     "rtl/htp_lockup.sv",

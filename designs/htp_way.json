@@ -12,6 +12,7 @@
     "rtl/htp_word_update.sv",
     "rtl/htp_mbist.sv",
     "rtl/htp_icg.sv",
+    "rtl/htp_isolate.sv",
     "rtl/htp_lockup.sv"
   ],
   "inc": [],

@@ -54,16 +54,18 @@ Unit                 Level     Function
 ``htp_hash``         partition CRC-32C row hash with seed and bit selects
 ``htp_layout_table`` partition 16 word layouts
 ``htp_sram``         partition macro wrapper with BIST mux and test bypass
-``htp_slot_align``   partition byte shifters of one slot
+``htp_slot_align``   partition byte shifter of one slot's key
 ``htp_slot_compare`` partition masked compare of the slots
 ``htp_slot_select``  partition slot priority, free slot and victim flag, candidate data
 ``htp_word_update``  partition 256-bit holding register for read-modify-write
 ``htp_mbist``        partition March C- engine for the four macros
+``htp_isolate``      both      operand isolation of a bus, kit AND cells
 ==================== ========= ==========================================================
 
-The wrappers ``htp_sram``, ``htp_icg``, ``htp_sync``, ``htp_reset_sync``,
-``htp_clk_mux`` and ``htp_lockup`` hold every memory, clock gate, synchronizer,
-test clock mux and lockup latch, so the rest of the RTL contains no kit cell.
+The wrappers ``htp_sram``, ``htp_icg``, ``htp_isolate``, ``htp_sync``,
+``htp_reset_sync``, ``htp_clk_mux`` and ``htp_lockup`` hold every memory, clock
+gate, isolation gate, synchronizer, test clock mux and lockup latch, so the rest
+of the RTL contains no kit cell.
 
 Pipeline
 --------
@@ -86,8 +88,8 @@ Edge  Stage                                                              Place
                                                                          top, south strip
 6     P2 row address and layout; stash match per entry, stash writes     partition; top
 7     SRAM read or write; stash result                                   macros; top
-8     P4 slot keys and actions aligned by the byte shifters              partition, centre
-9     P5 masked compare, slot priority, candidate register               partition, spine edge
+8     P4 slot keys aligned by the byte shifters, and the word            partition, centre
+9     P5 masked compare, slot priority, action cut, candidate register   partition, spine edge
 10    S2 stash and ways 0 to 3, S3 ways 4 to 7, each column's two ways   top, spine
       merged first at the column's pins
 11    E1 result register                                                 top, east column
@@ -123,9 +125,10 @@ derates and 28 ps setup uncertainty, so a flip-flop-to-flip-flop path has about
 * K1b to K2: the 14 byte selects drive 18-to-1 byte muxes, ANDed with the mask.
 * P1 to P2: CRC-32C over 116 bits with the seed, an XOR network of depth about
   eight, then the 32-to-1 row bit selects.
-* SRAM to P4: 218 ps clock-to-output of the macro, the test bypass mux, then a
-  five-level byte rotator for each slot.
-* P4 to P5: a 112-bit masked equality, slot priority and the candidate mux.
+* SRAM to P4: 218 ps clock-to-output of the macro, the test bypass mux, the
+  isolation gate, then a five-level byte rotator for each slot's key.
+* P4 to P5: a 112-bit masked equality, slot priority, the hit slot's action
+  offset, and one five-level byte rotator that cuts the action from the word.
 
 The long wires are the broadcast from K2 to the four S1 copies (the longest
 about 540 um, to column 3) and the candidate hops from P5 to S2 and S3 (under

@@ -11,7 +11,7 @@ NETSIM_PERIOD ?= 0.943
 NETSIM_SRAM      = tb/htp_fault_pkg.sv tb/fakeram_256x64.sv
 NETSIM_CELLS     = $(NETSIM_DIR)/cells/asap7_L.v $(NETSIM_DIR)/cells/asap7_SL.v
 NETSIM_CELL_KIT ?= $(PLATFORM_DIR)/verilog/stdcell
-NETSIM_RTL_CELLS = tb/asap7_cells.sv
+NETSIM_RTL_CELLS = tb/asap7_cells.sv tb/asap7_isolation_cells.sv
 
 .PHONY: scan-sim capture-sim bist-sim xcheck-sim
 

@@ -4,6 +4,7 @@ module htp_mbist
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              run,
   input  logic                              invert,
 
@@ -142,12 +143,31 @@ module htp_mbist
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Expected data, loaded during a run
+  logic expected_clk;
+
+  htp_icg u_expected_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .gated_clk   (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk) begin
     expected <= pattern ^ {MACRO_BITS{read_one ^ inverted}};
   end
 
+  // Read data, isolated outside check cycles
+  logic [MACROS-1:0][MACRO_BITS-1:0] checked;
+
+  htp_isolate #(.WIDTH(MACROS * MACRO_BITS)) u_checked (
+    .data   (rd),
+    .enable (check),
+    .held   (checked)
+  );
+
   for (genvar m = 0; m < MACROS; m++) begin : g_compare
-    assign mismatch[m] = check && (rd[m] != expected);
+    assign mismatch[m] = check && (checked[m] != expected);
   end
 
   // RESULT

@@ -42,6 +42,21 @@ package htp_pkg;
     logic [USED_BITS-1:0]              used;
   } layout_t;
 
+  // Byte rotator of a way word, largest step first. Only the low output bytes are kept, so after
+  // trimming the later steps carry fewer bytes than in the other order.
+  function automatic logic [WORD_BITS-1:0] rotate_down(
+    input logic [WORD_BITS-1:0]   value,
+    input logic [OFFSET_BITS-1:0] bytes
+  );
+    logic [WORD_BITS-1:0] result;
+    result = value;
+    for (int k = OFFSET_BITS - 1; k >= 0; k--) begin
+      if (bytes[k])
+        result = (result >> (8 << k)) | (result << (WORD_BITS - (8 << k)));
+    end
+    return result;
+  endfunction
+
   // HASH
   localparam int SEED_BITS   = 32;
   localparam int HSEL_BITS   = 5;                      // CRC bit picked for each row bit

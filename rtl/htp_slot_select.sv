@@ -2,32 +2,36 @@
 module htp_slot_select
   import htp_pkg::*;
 (
-  input  logic                           search,          // lookup or probe
-  input  logic                           probe,
-  input  logic                           read_key_low,
-  input  logic                           read_key_high,
-  input  logic                           read_action,
-  input  logic [2:0]                     slot,
+  input  logic                              search,          // lookup or probe
+  input  logic                              probe,
+  input  logic                              read_key_low,
+  input  logic                              read_key_high,
+  input  logic                              read_action,
+  input  logic [2:0]                        slot,
 
-  input  logic [SLOTS-1:0]               slot_hit,
-  input  logic [SLOTS-1:0]               valid,
-  input  logic [SLOTS-1:0]               in_use,
-  input  logic                           format_match,
-  input  logic [KEY_BYTES-1:0]           key_enable,
-  input  logic [SLOTS-1:0][KEY_BITS-1:0] slot_key,
-  input  logic [SLOTS-1:0][ACT_BITS-1:0] slot_action,
+  input  logic [SLOTS-1:0]                  slot_hit,
+  input  logic [SLOTS-1:0]                  valid,
+  input  logic [SLOTS-1:0]                  in_use,
+  input  logic                              format_match,
 
-  output logic                           found,
-  output logic [SLOT_BITS-1:0]           found_slot,
-  output logic [ACT_BITS-1:0]            data,
-  output logic                           free,
-  output logic                           victim
+  // Held word and field offsets, loaded for a read or a candidate
+  input  logic [WORD_BITS-1:0]              word,
+  input  logic [SLOTS-1:0][OFFSET_BITS-1:0] action_offset,
+  input  logic [OFFSET_BITS-1:0]            key_offset,      // of the chosen slot
+  input  logic                              slot_exists,     // the chosen slot is below SLOTS
+  input  logic [KLEN_BITS-1:0]              key_length,
+  input  logic [ALEN_BITS-1:0]              action_length,
+
+  output logic                              found,
+  output logic [SLOT_BITS-1:0]              found_slot,
+  output logic [ACT_BITS-1:0]               data,
+  output logic                              free,
+  output logic                              victim
 );
 
   // LOWEST HIT AND LOWEST FREE SLOT
   logic                 empty;
   logic [SLOTS-1:0]     free_slot;
-  logic [SLOTS-1:0]     first_hit;
   logic [SLOT_BITS-1:0] hit_index;
   logic [SLOT_BITS-1:0] free_index;
 
@@ -35,12 +39,10 @@ module htp_slot_select
   assign free_slot = in_use & ~valid & {SLOTS{format_match || empty}};
 
   always_comb begin
-    first_hit  = '0;
     hit_index  = '0;
     free_index = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (slot_hit[s]) begin
-        first_hit = SLOTS'(1) << s;
         hit_index = SLOT_BITS'(s);
       end
       if (free_slot[s])
@@ -49,26 +51,38 @@ module htp_slot_select
   end
 
   // SLOT DATA
-  logic [ACT_BITS-1:0] hit_action;
-  logic [KEY_BITS-1:0] chosen_key;
-  logic [KEY_BITS-1:0] masked_key;
-  logic [ACT_BITS-1:0] chosen_action;
+  // One rotator cuts the hit slot's action, or the chosen slot's key half or action.
+  logic [KEY_BYTES-1:0]   key_enable;
+  logic [ACT_BYTES-1:0]   action_enable;
+  logic [OFFSET_BITS-1:0] offset;
+  logic [ACT_BYTES-1:0]   byte_enable;
+  logic [ACT_BITS-1:0]    field;
+
+  assign key_enable    = KEY_BYTES'((16'(1) << key_length) - 16'(1));
+  assign action_enable = ACT_BYTES'((16'(1) << action_length) - 16'(1));
 
   always_comb begin
-    hit_action    = '0;
-    chosen_key    = '0;
-    chosen_action = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      hit_action = hit_action | (slot_action[s] & {ACT_BITS{first_hit[s]}});
-      if (slot == 3'(s)) begin
-        chosen_key    = slot_key[s];
-        chosen_action = slot_action[s];
-      end
+    offset      = '0;
+    byte_enable = '0;
+    if (found) begin
+      offset      = action_offset[hit_index];
+      byte_enable = action_enable;
+    end else if (read_key_low) begin
+      offset      = key_offset;
+      byte_enable = key_enable[ACT_BYTES-1:0] & {ACT_BYTES{slot_exists}};
+    end else if (read_key_high) begin
+      offset      = key_offset + OFFSET_BITS'(ACT_BYTES);
+      byte_enable = ACT_BYTES'(key_enable[KEY_BYTES-1:ACT_BYTES]) & {ACT_BYTES{slot_exists}};
+    end else if (read_action) begin
+      offset      = slot_exists ? action_offset[slot[SLOT_BITS-1:0]] : '0;
+      byte_enable = action_enable & {ACT_BYTES{slot_exists}};
     end
   end
 
-  for (genvar i = 0; i < KEY_BYTES; i++) begin : g_key_byte
-    assign masked_key[8*i +: 8] = chosen_key[8*i +: 8] & {8{key_enable[i]}};
+  assign field = ACT_BITS'(rotate_down(word, offset));
+
+  for (genvar i = 0; i < ACT_BYTES; i++) begin : g_byte
+    assign data[8*i +: 8] = field[8*i +: 8] & {8{byte_enable[i]}};
   end
 
   // CANDIDATE
@@ -83,19 +97,6 @@ module htp_slot_select
       found_slot = free_index;
     else
       found_slot = '0;
-  end
-
-  always_comb begin
-    if (found)
-      data = hit_action;
-    else if (read_key_low)
-      data = masked_key[ACT_BITS-1:0];
-    else if (read_key_high)
-      data = ACT_BITS'(masked_key[KEY_BITS-1:ACT_BITS]);
-    else if (read_action)
-      data = chosen_action;
-    else
-      data = '0;
   end
 
 endmodule

@@ -148,13 +148,20 @@ module htp_way
   logic [OFFSET_BITS-1:0] p2_merge_offset;
   logic [KLEN_BITS-1:0]   p2_merge_length;
 
+  logic p2_stage;
+
+  assign p2_stage = p2_op inside {OP_STAGE_KEY, OP_STAGE_ACT, OP_STAGE_CLEAR};
+
   always_comb begin
     p2_merge_offset = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (p2_slot == 3'(s))
-        p2_merge_offset = (p2_op == OP_STAGE_ACT) ? p2_layout.aoff[s] : p2_layout.koff[s];
+    p2_merge_length = '0;
+    if (p2_stage) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (p2_slot == 3'(s))
+          p2_merge_offset = (p2_op == OP_STAGE_ACT) ? p2_layout.aoff[s] : p2_layout.koff[s];
+      end
+      p2_merge_length = (p2_op == OP_STAGE_ACT) ? p2_layout.alen : p2_layout.klen;
     end
-    p2_merge_length = (p2_op == OP_STAGE_ACT) ? p2_layout.alen : p2_layout.klen;
   end
 
   // BIST OWNERSHIP
@@ -206,17 +213,18 @@ module htp_way
   assign read_word = read_data;
 
   htp_mbist u_mbist (
-    .clk    (clk),
-    .rst_n  (rst_n_q),
-    .run    (bist_hold),
-    .invert (bist_invert),
-    .ce     (bist_ce),
-    .we     (bist_we),
-    .addr   (bist_addr),
-    .wd     (bist_wd),
-    .rd     (read_data),
-    .done   (bist_done),
-    .fail   (bist_fail)
+    .clk     (clk),
+    .rst_n   (rst_n_q),
+    .scan_en (scan_en),
+    .run     (bist_hold),
+    .invert  (bist_invert),
+    .ce      (bist_ce),
+    .we      (bist_we),
+    .addr    (bist_addr),
+    .wd      (bist_wd),
+    .rd      (read_data),
+    .done    (bist_done),
+    .fail    (bist_fail)
   );
 
   // P3 SRAM CYCLE
@@ -261,6 +269,25 @@ module htp_way
   assign p3_stage_action = p3_op == OP_STAGE_ACT;
   assign p3_stage_clear  = p3_op == OP_STAGE_CLEAR;
 
+  // Merge inputs, isolated outside stage operations
+  logic                 p3_stage;
+  logic [KEY_BITS-1:0]  p3_stage_source;
+  logic [WORD_BITS-1:0] p3_stage_word;
+
+  assign p3_stage = p3_stage_key || p3_stage_action || p3_stage_clear;
+
+  htp_isolate #(.WIDTH(KEY_BITS)) u_stage_source (
+    .data   (p3_data),
+    .enable (p3_stage),
+    .held   (p3_stage_source)
+  );
+
+  htp_isolate #(.WIDTH(WORD_BITS)) u_stage_word (
+    .data   (read_word),
+    .enable (p3_stage),
+    .held   (p3_stage_word)
+  );
+
   htp_word_update u_word_update (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -270,50 +297,81 @@ module htp_way
     .slot         (p3_slot),
     .format       (p3_fmt),
     .row          (p3_row),
-    .source       (p3_data),
+    .source       (p3_stage_source),
     .offset       (p3_merge_offset),
     .length       (p3_merge_length),
-    .read_word    (read_word),
+    .read_word    (p3_stage_word),
     .word         (holding_word),
     .word_row     (holding_row)
   );
 
-  // Slot alignment
+  // Header and layout masks
+  logic                 p3_format_match;
+  logic [SLOTS-1:0]     p3_valid;
+  logic [SLOTS-1:0]     p3_in_use;
+  logic [KEY_BYTES-1:0] p3_key_enable;
+  logic                 p3_search;
+
+  assign p3_format_match = read_word[FMT_BITS-1:0] == p3_fmt;
+  assign p3_valid        = read_word[FMT_BITS +: SLOTS];
+  assign p3_in_use       = SLOTS'((8'(1) << p3_layout.used) - 8'(1));
+  assign p3_key_enable   = KEY_BYTES'((16'(1) << p3_layout.klen) - 16'(1));
+  assign p3_search       = p3_lookup || p3_op == OP_PROBE;
+
+  // Slot alignment, isolated for slots not in use
   logic [SLOTS-1:0][KEY_BITS-1:0] slot_key;
-  logic [SLOTS-1:0][ACT_BITS-1:0] slot_action;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_align
+    logic [WORD_BITS-1:0] word;
+
+    htp_isolate #(.WIDTH(WORD_BITS)) u_word (
+      .data   (read_word),
+      .enable (p3_search && p3_in_use[s]),
+      .held   (word)
+    );
+
     htp_slot_align u_align (
-      .word          (read_word),
-      .key_offset    (p3_layout.koff[s]),
-      .action_offset (p3_layout.aoff[s]),
-      .action_length (p3_layout.alen),
-      .key           (slot_key[s]),
-      .action        (slot_action[s])
+      .word       (word),
+      .key_offset (p3_layout.koff[s]),
+      .key        (slot_key[s])
     );
   end
 
-  // Header and layout masks
-  logic                 p3_format_match;
-  logic [SLOTS-1:0]     p3_in_use;
-  logic [KEY_BYTES-1:0] p3_key_enable;
+  // P4 GATE ENABLES
+  // A gated P4 register keeps stale data while its gate is shut. Each of its uses is then masked
+  // by the ungated format match, valid and in-use bits, or by the operation.
+  localparam int HALF_BYTES = KEY_BYTES / 2;
+  localparam int HALF_BITS  = 8 * HALF_BYTES;
 
-  assign p3_format_match = read_word[FMT_BITS-1:0] == p3_fmt;
-  assign p3_in_use       = SLOTS'((8'(1) << p3_layout.used) - 8'(1));
-  assign p3_key_enable   = KEY_BYTES'((16'(1) << p3_layout.klen) - 16'(1));
+  logic [SLOTS-1:0]       p3_candidate;
+  logic                   p3_long_key;
+  logic                   p3_word_load;
+  logic                   p3_slot_exists;
+  logic [OFFSET_BITS-1:0] p3_key_offset;
 
-  // P4 ALIGNED SLOTS
-  logic                           p4_lookup;
-  op_t                            p4_op;
-  logic [2:0]                     p4_slot;
-  logic [ROW_BITS-1:0]            p4_row;
-  logic [KEY_BITS-1:0]            p4_key;
-  logic [SLOTS-1:0][KEY_BITS-1:0] p4_slot_key;
-  logic [SLOTS-1:0][ACT_BITS-1:0] p4_slot_action;
-  logic                           p4_format_match;
-  logic [SLOTS-1:0]               p4_valid;
-  logic [SLOTS-1:0]               p4_in_use;
-  logic [KEY_BYTES-1:0]           p4_key_enable;
+  assign p3_candidate   = p3_valid & p3_in_use & {SLOTS{p3_search && p3_format_match}};
+  assign p3_long_key    = p3_layout.klen > KLEN_BITS'(HALF_BYTES);
+  assign p3_word_load   = (|p3_candidate) || (p3_op inside {OP_READ_KEY_LO, OP_READ_KEY_HI, OP_READ_ACT});
+  assign p3_slot_exists = p3_slot < 3'(SLOTS);
+  assign p3_key_offset  = p3_slot_exists ? p3_layout.koff[p3_slot[SLOT_BITS-1:0]] : '0;
+
+  // P4 ALIGNED KEYS AND HELD WORD
+  logic                              p4_lookup;
+  op_t                               p4_op;
+  logic [2:0]                        p4_slot;
+  logic [ROW_BITS-1:0]               p4_row;
+  logic                              p4_format_match;
+  logic [SLOTS-1:0]                  p4_valid;
+  logic [SLOTS-1:0]                  p4_in_use;
+  logic [SLOTS-1:0][KEY_BITS-1:0]    p4_slot_key;
+  logic [KEY_BITS-1:0]               p4_key;
+  logic [KEY_BYTES-1:0]              p4_key_enable;
+  logic [WORD_BITS-1:0]              p4_word;
+  logic [SLOTS-1:0][OFFSET_BITS-1:0] p4_action_offset;
+  logic [OFFSET_BITS-1:0]            p4_key_offset;
+  logic                              p4_slot_exists;
+  logic [KLEN_BITS-1:0]              p4_key_length;
+  logic [ALEN_BITS-1:0]              p4_action_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
@@ -328,13 +386,74 @@ module htp_way
   always_ff @(posedge clk) begin
     p4_slot         <= p3_slot;
     p4_row          <= p3_row;
-    p4_key          <= p3_data;
-    p4_slot_key     <= slot_key;
-    p4_slot_action  <= slot_action;
     p4_format_match <= p3_format_match;
-    p4_valid        <= read_word[FMT_BITS +: SLOTS];
+    p4_valid        <= p3_valid;
     p4_in_use       <= p3_in_use;
-    p4_key_enable   <= p3_key_enable;
+  end
+
+  // Aligned keys, two gated halves a slot
+  for (genvar s = 0; s < SLOTS; s++) begin : g_key_gate
+    logic [1:0] key_clk;
+
+    htp_icg u_low_gate (
+      .clk         (clk),
+      .enable      (p3_candidate[s]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk[0])
+    );
+
+    htp_icg u_high_gate (
+      .clk         (clk),
+      .enable      (p3_candidate[s] && p3_long_key),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk[1])
+    );
+
+    always_ff @(posedge key_clk[0]) begin
+      p4_slot_key[s][HALF_BITS-1:0] <= slot_key[s][HALF_BITS-1:0];
+    end
+
+    always_ff @(posedge key_clk[1]) begin
+      p4_slot_key[s][KEY_BITS-1:HALF_BITS] <= slot_key[s][KEY_BITS-1:HALF_BITS];
+    end
+  end
+
+  // Held word, key and field offsets
+  logic [MACROS-1:0] word_clk;
+  logic              key_high_clk;
+
+  for (genvar m = 0; m < MACROS; m++) begin : g_word_gate
+    htp_icg u_gate (
+      .clk         (clk),
+      .enable      (p3_word_load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk[m])
+    );
+
+    always_ff @(posedge word_clk[m]) begin
+      p4_word[MACRO_BITS*m +: MACRO_BITS] <= read_word[MACRO_BITS*m +: MACRO_BITS];
+    end
+  end
+
+  htp_icg u_key_high_gate (
+    .clk         (clk),
+    .enable      ((|p3_candidate) && p3_long_key),
+    .test_enable (scan_en),
+    .gated_clk   (key_high_clk)
+  );
+
+  always_ff @(posedge word_clk[0]) begin
+    p4_key[HALF_BITS-1:0] <= p3_data[HALF_BITS-1:0];
+    p4_key_enable         <= p3_key_enable;
+    p4_action_offset      <= p3_layout.aoff;
+    p4_key_offset         <= p3_key_offset;
+    p4_slot_exists        <= p3_slot_exists;
+    p4_key_length         <= p3_layout.klen;
+    p4_action_length      <= p3_layout.alen;
+  end
+
+  always_ff @(posedge key_high_clk) begin
+    p4_key[KEY_BITS-1:HALF_BITS] <= p3_data[KEY_BITS-1:HALF_BITS];
   end
 
   // Slot compare
@@ -385,9 +504,12 @@ module htp_way
     .valid         (p4_valid),
     .in_use        (p4_in_use),
     .format_match  (p4_format_match),
-    .key_enable    (p4_key_enable),
-    .slot_key      (p4_slot_key),
-    .slot_action   (p4_slot_action),
+    .word          (p4_word),
+    .action_offset (p4_action_offset),
+    .key_offset    (p4_key_offset),
+    .slot_exists   (p4_slot_exists),
+    .key_length    (p4_key_length),
+    .action_length (p4_action_length),
     .found         (select_found),
     .found_slot    (select_slot),
     .data          (select_data),
