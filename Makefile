@@ -367,7 +367,8 @@ SIGNOFF_STEPS = \
   "$(MAKE) --no-print-directory scan-sim" \
   "$(MAKE) --no-print-directory capture-sim" \
   "$(MAKE) --no-print-directory bist-sim" \
-  "$(MAKE) --no-print-directory xcheck-sim"
+  "$(MAKE) --no-print-directory xcheck-sim" \
+  "$(MAKE) --no-print-directory power-breakdown"
 
 .PHONY: signoff
 signoff:

@@ -31,6 +31,13 @@ workload = "test=workload"
 from_ns = "fullrate_start_ns"
 to_ns = "fullrate_end_ns"
 
+# The top's own cells at full-rate lookups, without the partitions: 13.10 mW at release 1.1. With
+# the partition's goal, the block outside its SRAM macros stays under 79 mW against 118.33 mW.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.0
+
 # MODES
 [[mode]]
 name = "func"

@@ -18,6 +18,12 @@ workload = "test=workload"
 from_ns = "fullrate_start_ns"
 to_ns = "fullrate_end_ns"
 
+# The partition's own cells at full-rate lookups, without the macros: 13.15 mW at release 1.1.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.0
+
 # MODES
 [[mode]]
 name = "func"
