@@ -166,13 +166,16 @@ On commit 07802f0:
 
 ## RTL freeze
 
-The RTL is frozen at both levels: the partition's (`htp_way` and the units and
-wrappers it instantiates) at commit 85430b8, the top's at commit 54d6a92, where
-each column's two ways were merged at its pins and the stash's key compare was
-split into lane groups for the top's routing. No later change touched the RTL.
-Coverage runs in CI at both levels. A change to the RTL now goes through an ECO,
-with its equivalence proved against the frozen RTL. The outline that the frozen
-RTL gives is in `runs/die-area.rst`.
+The RTL is frozen at both levels at commit f6a4d69. Release 1.2 lifted the
+freeze of release 1.1 for the partition's power changes alone (`htp_way`,
+`htp_slot_select`, `htp_slot_align`, `htp_mbist`, the new `htp_isolate` and the
+rotator that `htp_pkg` now holds for both), each with its reason from the power
+breakdown in `runs/power.rst`, and declared it again at that commit before the
+clean rebuild of release 1.2. The top's own modules are those of release 1.1.
+Release 1.1's freeze stood at commit 85430b8 for the partition and 54d6a92 for
+the top. Coverage runs in CI at both levels. A change to the RTL now goes
+through an ECO, with its equivalence proved against the frozen RTL. The outline
+that the frozen RTL gives is in `runs/die-area.rst`.
 
 ## Layout of the repository
 
