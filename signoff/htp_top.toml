@@ -38,6 +38,13 @@ figure = "own_power_mw"
 value = "power_mw - macro_power_mw"
 max = 15.0
 
+# Lookups where a partition holds one slot alone behind its deleted neighbours, and a full row with
+# every slot of every way; they reach the P4 clock gates and the slot aligners' isolation.
+[[extra_bench]]
+top = "htp_gates_tb"
+files = ["tb/htp_model_pkg.sv", "tb/htp_tb_pkg.sv", "tb/htp_tb_if.sv", "tb/htp_gates_tb.sv"]
+plusargs = ["+test=gates"]
+
 # MODES
 [[mode]]
 name = "func"
