@@ -186,3 +186,45 @@ F6     low       The partition's M4 and M6 tracks do not line up with the     Th
 F7     low       Text in the documents and scripts still described the old    Updated.                                                         Checked by reading.
                  abstract and checks.
 =====  ========  ===========================================================  ===============================================================  ================================================================
+
+Release 1.2 changed the partition's microarchitecture to lower its power at
+full-rate lookups (:doc:`power`). The change was read by one fresh reviewer
+with the specification, the plan, the requirements and the change alone. The
+reviewer also ran a bench of its own in the simulator (kept outside the
+repository) that drove the old and the new partition RTL side by side with one
+random stream of lookups, probes, stage and commit operations, reads of slots 0
+to 7, layout writes with wrapping and overlapping fields, klen 0 and 15, used 7,
+resets and BIST holds, and compared every ``cand_*`` output, the BIST outputs and
+the macro pins in every cycle: 327,586 cycles with 5,069 hits and no difference.
+That run is two-state from zero and reached no March read. Results are those of
+release 1.2's build (:doc:`signoff-release-1-2`): the clean rebuild at commit
+9815a9e, with the top's ECO redone at 241118e.
+
+=====  ========  ===========================================================  ===============================================================  ================================================================
+ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by, and result at release 1.2
+=====  ========  ===========================================================  ===============================================================  ================================================================
+P1     note      A gated P4 register (aligned key, key, key mask, word,       None needed: each use of a gated register is masked by the       The partition bench (every run, ``layouts`` with fields that
+                 offsets) holds stale data while its gate is shut; a use of   ungated format match, valid and in-use bits of the same cycle,   wrap and overlap among them) and the top bench pass on RTL and
+                 it in that cycle would change a candidate.                   which equal the gate's enable one cycle on, or by the            netlists; the reviewer's differential run found no difference.
+                                                                              operation; the upper halves are read only for klen above 7.
+P2     risk      P4 to P5 is longer: compare, slot priority, the hit slot's   Kept, since it closes with margin; the plan's timing budget      The partition's worst setup path is now p4_key to cand_data,
+                 action offset, then a five-level rotator into cand_data.     names the new stage.                                             +67.3 ps at SS (+100.6 ps at release 1.1, on the hash).
+P3     risk      The gated registers have no reset and stay unknown after     None in the RTL: every control output is masked by a reset       ``make xcheck-sim`` (no control output unknown after the resets,
+                 reset until the first candidate; so does the BIST's          register or by ``check``; the netlist's four-state run is the    every flop starting unknown) and sign-off's ``gatesim`` from
+                 expected data until the first run.                           test.                                                            random and all-ones starts pass on the final netlists.
+P4     note      Scan shift and capture through 18 new clock gates.           Every gate takes ``scan_en`` as its test enable.                 ``make scan-sim`` and ``make capture-sim`` pass on the final
+                                                                                                                                               netlists; sign-off's hold in ``shift`` and ``tap`` passes.
+P5     note      The BIST compare is isolated outside check cycles and its    ``check`` needs ``running`` in the cycle of the read, when the   The partition bench's ``bist`` and ``make bist-sim`` (41,909
+                 expected data gated by ``running``.                          expected data load.                                              cycles, a planted fault in every macro) pass.
+P6     risk      The clock gates' enables come from the macro outputs at P3,  Kept: the enable path is shorter than the aligner path.          Sign-off's ``slack`` passes its gating checks at every corner.
+                 and a gate's setup counts at its clock pin, ahead of its
+                 registers.
+P7     risk      2,160 isolation cells stand behind the macro outputs, where  Kept: the partition places and routes with no overflow or        Way-6 routes with no marker; 53.5% utilization routed against
+                 the hold buffers sit.                                        marker.                                                          59.2% at release 1.1 (the removed registers and aligners more
+                                                                                                                                               than make up for them).
+P8     note      The plan described aligned actions and named no isolation    Plan updated (stage table, wrappers, timing budget, units).      Checked by reading.
+                 wrapper.
+P9     note      At full rate with a filled table the word loads on most      None: the gate saves what the format leaves unused, and the      The power breakdown of way-6: the held word's registers draw
+                 lookups, so most of the saving comes from the removed        breakdown records where the saving came from.                    0.27 mW (:doc:`power`).
+                 aligners and registers.
+=====  ========  ===========================================================  ===============================================================  ================================================================

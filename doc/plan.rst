@@ -240,11 +240,16 @@ is added to it.
 Currents
 ~~~~~~~~
 
+The grid was sized for release 1.1's currents, the worst the block has drawn:
+
 * A partition draws 20.96 mW, 29.9 mA at 0.7 V: its last sign-off run gave
   32.96 mW while each macro still counted 3 mW on top of its Liberty power, and
   the four macros' 12 mW come off.
 * The top's own cells draw 9.66 mW (13.8 mA), so each net carries 253 mA, about
   10.6 mA for each of its 24 bumps.
+
+At full-rate lookups in release 1.2 a partition draws 19.00 mW (27.1 mA) and the
+top's own cells 13.27 mW, so each net carries 236 mA, 9.8 mA a bump.
 
 How sign-off loads the grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,6 +435,13 @@ format after it, and its ``bist`` run checks the lookups in flight as
 bench is an extra bench of the top's sign-off, which its coverage and mutant
 checks run but its bench check and a release do not count.
 
+A second extra bench of the top (``tb/htp_gates_tb.sv``, one run) reuses the
+main bench's class for lookups that reach the partition's P4 clock gates and
+aligner isolation of release 1.2. It lays out six slots of four key bytes, fills
+one row in every slot of every way and looks each key up, and it leaves one slot
+of a word alone in way 0 behind deleted neighbours, then looks that key up right
+after a hit on another word, so that its action must come from its own word.
+
 The netlists are checked by benches of their own (``make scan-sim``,
 ``capture-sim``, ``bist-sim`` and ``xcheck-sim``), which run in the four-state
 simulator with the kit's cell models: a flush of every chain against the chain
@@ -438,31 +450,31 @@ files, one capture edge through clock gates and the SRAM test bypass, the
 after the resets with every flop starting unknown.
 
 Some mutants survive every bench because nothing at the ports can tell them from
-the design. At the top:
+the design. The partition's clock gates and isolation gates of release 1.2 only
+save power, so a mutant that holds one of them open changes no output. In
+release 1.2's draw at the top (30 mutants, 26 caught in sign-off):
 
+* the merge's isolation held open at one cell of ``u_way1``, which changes power
+  only;
 * the core reset synchronizer's second stage without its reset, which asserts
   the core reset one edge later; every register it drives resets synchronously,
   and the sweep after reset clears what that edge may have written;
-* one aligner bit that only a slot-5 key offset of 12 to 15 with a key of 11 or
-  more bytes reaches, which the layout rules forbid at six slots;
+* one bit inside slot 5's key aligner of ``u_way3``, which only a key in that
+  slot of a six-slot format, with its field over that byte, reaches;
 * one term of the engine's wait condition, which raises the read-data capture one
-  cycle before any result can arrive;
-* BIST engine logic that changes only while the engine is idle.
+  cycle before any result can arrive.
 
-A release counts the main bench alone, and there one more mutant survives: the
-lockup latch at the end of a partition's scan chain with its data stuck at 1.
-The main bench never shifts a chain, and the test-mode bench, which flushes every
-chain, catches it.
+A release counts the main bench alone, and there two more survive: a slot-3
+candidate of ``u_way0`` that does not load the held word, which the extra bench
+``tb/htp_gates_tb.sv`` catches, and the lockup latch at the end of a partition's
+scan chain with its data stuck at 1, which the test-mode bench catches. That is
+80%, under the release bar of 85%.
 
-In the partition, judged by its own bench alone, two control mutants survive,
-both in the BIST engine:
-
-* the March element register changing while ``bist_run`` is low. The macros
-  then take the mission inputs and the comparator is idle, and the rise of
-  ``bist_run`` restarts the sequence from its first element, so the change
-  never reaches a port.
-* the BIST write enable raised while the engine is not running. The BIST mux
-  passes it to the macros only in the cycle that starts a run and after done,
-  both with the chip enable low, so the macros ignore it. Only the test bypass
-  word could show it, in a slot in flight as ``bist_run`` rises, whose candidate
-  the interface leaves free.
+In the partition, judged by its own bench alone, 28 of 30 mutants and 16 of 20
+control mutants are caught. The survivors are one aligner bit of slot 4, the
+merge's isolation held open at one cell, the upper key halves' gate held open,
+the merge's isolation enable held on for a stage action or a stage clear (these
+four change power only), and in the BIST engine the March element register
+changing while ``bist_run`` is low. The macros then take the mission inputs and
+the comparator is idle, and the rise of ``bist_run`` restarts the sequence from
+its first element, so the change never reaches a port.

@@ -80,6 +80,17 @@ top-10    htp_top     07802f0   final        +81.6      0         +7.5      0   
 top-10    htp_top     07802f0   sign-off     +70.6      0         +4.8      0          0       5,058        :doc:`signoff-release-1-1`
 rcx-pos   htp_way     4a19cc2   extraction   --         --        --        --         --      --           :doc:`flat-merged`
 rows      both        1aaae83   flat         +94.5      0         --        --         --      --           :doc:`flat-merged`
+top-10    htp_top     1238c6a   power        --         --        --        --         --      5,058        :doc:`power`
+way-6a    htp_way     (work)    final        +45.9      0         +8.5      0          0       3,106        :doc:`power`
+way-6a    htp_way     (work)    sign-off     +71.1      0         +8.3      --         0       3,106        :doc:`power`
+way-6     htp_way     9815a9e   final        +52.2      0         +9.7      0          0       3,063        :doc:`signoff-release-1-2`
+way-6     htp_way     9815a9e   sign-off     +67.3      0         +9.3      --         0       3,063        :doc:`signoff-release-1-2`
+top-11    htp_top     9815a9e   cts          +35.8      0         -0.7      --         --      4,864        :doc:`signoff-release-1-2`
+top-11    htp_top     9815a9e   groute       +103.7     0         +10.1     0          --      5,058        :doc:`signoff-release-1-2`
+top-11    htp_top     9815a9e   final        +16.0      0         +9.5      0          0       5,063        :doc:`signoff-release-1-2`
+top-11    htp_top     9815a9e   sign-off     +34.3      0         +8.3      0          0       5,063        :doc:`signoff-release-1-2`
+top-12    htp_top     241118e   final        +15.9      0         +9.5      0          0       5,064        :doc:`signoff-release-1-2`
+top-12    htp_top     241118e   sign-off     +34.1      0         +8.3      0          0       5,064        :doc:`signoff-release-1-2`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ======  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -107,6 +118,16 @@ figures. Rcx-pos is the extraction of the partition alone at other places and
 orientations (``scripts/rcx_position.py``), on way-5's final DEF; rows is the
 worst setup within each partition copy, flat on the merged extraction
 (``scripts/flat_rows.sh``), in the release 1.1 rebuild.
+
+Top-10 at 1238c6a is release 1.1's top layout measured again with its power
+and drop over the full-rate window (``--only power,ir``). Way-6a was the first
+trial of the partition's power changes, on the working tree; way-6 and top-11 are
+the layouts of the clean rebuilds at 761d2bc and 9815a9e, the same byte for
+byte as on the working tree (:doc:`power`, :doc:`signoff-release-1-2`). Top-12
+is top-11 with the ECO redone under a lower slew target, the layout of release
+1.2; a fresh clone of 241118e gives it again. Final rows are the layout tool's
+own extraction; on OpenROAD's, which sign-off uses, the ECO ended at +34.3 ps
+for top-11 and +34.1 ps for top-12.
 
 The top's supply grid, rebuilt on top-8's layout for each change and judged by
 sign-off's drop check alone, is in :doc:`top-grid` (grid-0 and grid-1).
