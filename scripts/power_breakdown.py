@@ -62,8 +62,6 @@ UNITS = {
     ],
 }
 
-OUTPUT_PINS = None   # filled from Liberty
-
 
 def opener(path):
     return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
@@ -153,7 +151,6 @@ def main():
             power[f[0]] = (f[1], float(f[2]), float(f[3]), float(f[4]), float(f[5]))
 
     activity = {}
-    clock_density = None
     with open(f"{args.signoff}/activity/activity.tcl") as handle:
         for line in handle:
             am = re.match(r'set "::so::activity\((.*)\)" \{(\S+) (\S+)\}', line)
@@ -179,7 +176,6 @@ def main():
     # Drivers and loads of each net
     driver = {}
     loads = collections.defaultdict(list)
-    kind = {}
     for name, cell, pins in instances:
         pin_dirs = directions.get(cell)
         if pin_dirs is None:
