@@ -1,0 +1,197 @@
+Release 1.2: clean rebuild and sign-off
+=======================================
+
+Release 1.2 lowers the block's power at full-rate lookups (:doc:`power`). The
+partition's RTL changed (commit f6a4d69), the top's sign-off takes its power over
+the workload's full-rate window, both levels have a goal on their own cells'
+power, the top has a second extra bench, and ``make signoff`` ends with the power
+breakdown. The top's RTL, the constraints and the layout scripts are those of
+release 1.1, apart from the top's ECO slew target (below). It was judged on a
+clean rebuild: a fresh clone of commit 9815a9e with an empty build folder,
+beside the specification's locked limits, and one command::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="-j 12 --record"
+
+It gave SIGNOFF PASS at both levels (layouts way-6 and top-11) and ended
+``make signoff: 1 steps failed``: the flat timing across the levels found one
+pin 0.2 ps over the slew limit (320.22 ps at ``rebuffer2116/A``, on a top net
+over a corridor, 296.65 ps on the top's own parasitics). The top's ECO made
+drivers stronger only above 300 ps, and a corridor net gains up to 24 ps from the
+partition's wires below, which the top's own extraction does not hold. The ECO's
+target went to 285 ps (commit d2c2a61), and a net that no larger driver mends is
+now buffered 12% under the limit, 281.6 ps (commit 241118e; with the old 6% the
+net stayed at its largest driver). The same build was then taken on from the
+ECO stage, which its stamps redid, to top-12, with the top's sign-off and every
+own step after it run again. A fresh clone of 241118e, built from an empty
+folder through both layouts, gives way-6 and top-12 again: the same DEF and
+netlists byte for byte, and GDS that KLayout's layout compare finds equal.
+
+=========================================================  ===========  =========================================
+Step                                                       Time (s)     Result
+=========================================================  ===========  =========================================
+partition, RTL to GDS and its views                        84           way-6: no marker, +52.2 ps, +9.7 ps
+sign-off of ``htp_way``                                    717          SIGNOFF PASS, 28 checks
+top, synthesis to GDS                                      1,366        top-11: no marker, +16.0 ps, +9.5 ps
+sign-off of ``htp_top`` (top-11)                           2,777        SIGNOFF PASS, 29 checks
+floorplan and scan targets, both final layouts             2, 6         pass
+flat timing, every mode                                    115          pass
+flat timing across the levels, every mode                  372          fail: one pin 0.22 ps over the slew limit
+layout figures                                             140          pass
+scan shift, scan capture, BIST, unknowns after reset       33           pass
+power breakdown                                            36           pass
+top, ECO to GDS again at 241118e                           about 150    top-12: no marker, +15.9 ps, +9.5 ps
+sign-off of ``htp_top`` (top-12)                           3,382        SIGNOFF PASS, 29 checks
+floorplan and scan targets, flat timing, every mode        2, 6, 90     pass
+flat timing across the levels, every mode                  596          pass
+layout figures, the four netlist benches, power breakdown  167, 41, 49  pass
+=========================================================  ===========  =========================================
+
+The flow's figures in the table are the layout tool's own extraction. On
+OpenROAD's, which sign-off uses, the ECO ends at +34.1 ps for top-12. The
+top's sign-off took longer at top-12 because the partition's release run and CI
+ran beside it.
+
+A first clean rebuild at 761d2bc, before the extra bench, gave the same layouts
+byte for byte and SIGNOFF PASS at the partition, and failed the top's
+``mutants`` check: 83.3% (25 of 30) against the bar of 85%. Its run was stopped
+once that was known. An earlier start of that rebuild had been stopped after a
+minute to commit the RTL freeze's declaration first, and started again from an
+empty build folder.
+
+Sign-off
+--------
+
+From the two reports of the final layouts::
+
+    SIGNOFF PASS htp_way: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS htp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    htp_top  slack       setup/func/SS: 0.034054 ns, u_key_ingress.k2_data[94] to u_column[3].data_q[94]
+                         hold/func/FF: 0.008292 ns, u_ahb_slave.hrdata_q[13] to u_ahb_slave.arg_q[3][13]/SI
+    htp_top  electrical  slew/func/SS: 0 pins over; worst rebuffer5621/A 0.2803 ns (at most 0.32)
+    htp_top  routing     opens: 0 of 30908 signal nets open; rules: 0 violations; shorts: 0 shorts
+    htp_top  ir          drop/VDD: 0.98471 % (at most 2.5); drop/VSS: 1.2373 % (at most 2.5)
+    htp_top  power       total: 165.3 mW on the run test=workload, mode func, corner TT
+    htp_top  goals       own_power_mw: 13.275 (at most 15)
+    htp_top  mutants     all: 86.667 %, 26 of 30 caught; control: 100 %, 20 of 20 caught
+    htp_top  size        cells: 18938 cells (at most 54000)
+    htp_way  slack       setup/func/SS: 0.06727 ns, p4_key[92] to cand_data[12]; hold at FF 0.009316 ns
+    htp_way  electrical  slew/func/SS: 0 pins over; worst g_align[3].u_word.g_bit[13].u_cell/A 0.221 ns
+    htp_way  routing     opens: 0 of 20676 signal nets open; rules: 0 violations; shorts: 0 shorts
+    htp_way  ir          drop/VDD: 0.34243 % (at most 0.5); drop/VSS: 0.33914 % (at most 0.5)
+    htp_way  power       total: 19 mW on the run test=workload, mode func, corner TT
+    htp_way  goals       own_power_mw: 6.9936 (at most 8)
+    htp_way  mutants     all: 93.333 %, 28 of 30 caught; control: 80 %, 16 of 20 caught
+    htp_way  coverage    lines: 99.6 %; branches: 98.198 %
+    htp_way  size        cells: 17680 cells (at most 81000)
+
+The top's coverage is 98.8% of lines and 98.0% of branches. Power, drop and
+paths through the SRAMs rest on the macro's typical-only timing view and its
+Liberty power, and are estimates.
+
+Mutants
+-------
+
+The partition's changes add logic that only saves power: isolation gates whose
+enable held at 1 changes no output, and gate enables that load a register more
+often. Such a mutant survives every bench, since nothing at the ports tells it
+from the design. Two more survived the locked benches at the top, both in the
+new logic but with an effect at the ports: a slot-3 candidate that does not load
+the word in way 0, and one input bit of slot 5's aligner in way 3. Neither bench
+reaches them: the first needs a word whose only valid slot is slot 3, the second
+a key in way 3's slot 5 of a format whose slot 5 covers byte 25 with that bit
+set. The benches are locked, so the new extra bench ``tb/htp_gates_tb.sv`` was
+written for them (the specification, "Verification"). Each of the two mutants,
+planted by hand in every partition copy, makes it fail (30 and 20 errors), and
+it passes on the design. In sign-off's own draw it catches the first (mutant 23);
+the second as sign-off draws it sits in a later step of the rotator (mutant 25)
+and still survives.
+
+The top's survivors in sign-off are the isolation of the merge in ``u_way1`` held
+open (power only), the core reset synchronizer's second stage without its reset
+and one term of the engine's wait condition (both explained in the
+specification, "Verification"), and that aligner bit of ``u_way3``. By the main
+bench alone, which is what a release counts, two more survive: mutant 23 and the
+lockup latch of a partition chain that the test-mode bench catches. That is 80%
+(24 of 30) against 85%. The partition's own bench, its sign-off bench, catches
+93.3% (28 of 30) and 80% of the control mutants (16 of 20). Its survivors are an
+aligner bit of slot 4, one BIST engine mutant, and four that change power only:
+the merge's isolation held open at one cell, the upper key halves' gate held
+open, and the merge's isolation enable held on for a stage action or a stage
+clear.
+
+The project's own steps
+-----------------------
+
+On top-12 and way-6:
+
+* ``make check`` passes all 20 items on the partition's final layout and all 35
+  on the top's.
+* Flat timing on each level's own parasitics passes every mode: +34.1 ps setup
+  at SS and +8.3 ps hold at FF, +62.2 ps within the partitions (5.1 ps under the
+  partition's own sign-off).
+* Flat timing across the levels passes every mode: +34.0 ps setup and +8.3 ps
+  hold, worst slew 298.3 ps against 320 ps, on ``rebuffer5621/A``, a top net
+  over a corridor that gains 18.2 ps there; paths within the partitions lose
+  2.4 ps. At top-11 the same run had found 320.22 ps.
+* The layout figures pass every limit (SLVT 2.30% of the partition's cells,
+  2.24% of the top's, 2.29% of the block; channels 9.07 to 9.99 um). The final
+  netlists pass scan shift (16 chains of 2,129 to 2,130 flops at the top, two of
+  1,655 in the partition), scan capture, memory BIST (41,909 cycles) and the
+  check for unknowns after reset.
+* The power breakdown of both levels is in :doc:`power`.
+
+Release bars
+------------
+
+``signoff run --release`` ran on the same build, each level with its own output
+folder:
+
+* ``htp_way``: SIGNOFF PASS, 29 checks, ``record`` among them, in 2,359 s at
+  three jobs, beside the top's sign-off. Mutants 93.3% (28 of 30) and control
+  mutants 80% (16 of 20), by the partition's own bench, its sign-off bench.
+* ``htp_top``, on top-12, at eleven jobs beside the hand-off for its first
+  15 minutes, in 3,175 s::
+
+      FAIL  mutants      1 of 2 items passed
+              fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+      SIGNOFF FAIL htp_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+  Every other check passed. The six survivors are the four of sign-off and the
+  two that only the extra benches catch (see "Mutants"). The main bench is
+  locked, so this bar is a listed miss of release 1.2.
+
+Hand-off views
+--------------
+
+``make handoff`` on the same build, at four threads beside the top's release
+run, wrote every view of both levels and passed all seven of its checks
+(``hand-off checks: 0 failed``) in 780 s. The top's timing views are written
+from the whole block flat on the merged extraction, as at release 1.1.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 241118e, without a home folder, failed in
+1,685 s. Its function checks passed at both levels (``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants``, with the locked limits compared). The
+flow line stopped at the partition's equivalence proof through global placement:
+the proof ended without an answer after 1,066 s (INCONCLUSIVE, "no relation
+between the registers was found"), where release 1.1's took under a minute, so
+that line's floorplan check, early sign-offs and the top's synthesis did not run
+in CI. Run again by hand on the same job, once with the reset named
+(``rst_n`` low for three cycles) and once with registers paired by name, the
+proof was inconclusive both times (806 s, and 57 s with the lockup latches and
+``bist_done`` unpaired). The new clock gates and isolation cells are the likely
+cause, not shown. Sign-off's own equivalence checks, ``equiv`` and ``rtl``, pass
+at both levels on the final netlists, and so do the make targets that CI's flow
+line would have run after the proof (the floorplan check in ``make signoff``).
+This stays open.
+
+Not run
+-------
+
+* Sign-off's DRC deck ran on the windows it draws; other windows were not
+  checked.
+* The reviewer's differential run of the old and the new partition RTL is not
+  kept in the repository, and did not reach a March read.

@@ -11,8 +11,8 @@ slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 
 <img src="doc/images/htp_top_final.png" width="720" alt="The routed top">
 
-The top after detailed routing (run top-10, commit af443f8, the same layout at
-07802f0), without its M8 and M9
+The top after detailed routing (run top-12, commit 241118e, release 1.2),
+without its M8 and M9
 straps: eight partitions in two rows of four, the upper row mirrored so that both
 face the spine between them, the top's logic in channels of at most 10 um around
 them, and its M7 wires (pink) crossing the partitions north to south, densest
@@ -22,44 +22,52 @@ spine. `doc/images/htp_way_final.png` shows the routed partition, and
 
 ## Status
 
-Both levels are signed off. A clean rebuild at commit 07802f0 (`make signoff` in
-a fresh clone with an empty build folder) gave `SIGNOFF PASS htp_way` and
-`SIGNOFF PASS htp_top`, and every script of the project's own passed on the final
-netlists and layouts: the floorplan and scan targets, flat timing in every mode on
-each level's own parasitics and on one extraction of both levels' wires together,
-the layout figures, and scan shift, scan capture, memory BIST and the check for
-unknowns after reset in the final netlists. `signoff run --release` passes at both
-levels. The partition's layout is way-5 and the top's is top-10, the layouts of
-release 1.0 again; the rebuild is recorded in `runs/signoff-release-1-1.rst`, the
-flat timing across the levels in `runs/flat-merged.rst`, the hand-off views in
-`runs/handoff.rst`, and every layout run in `runs/README.rst`. `signoff/pending`
-lists no open item.
+Release 1.2 lowers the block's power at full-rate lookups outside its SRAM
+macros from 118.33 mW to 69.22 mW, 41.5% less, by changes to the partition's
+RTL alone (`runs/power.rst`). Both levels are signed off on the layouts way-6 and
+top-12 of commit 241118e: `SIGNOFF PASS htp_way` and `SIGNOFF PASS htp_top`, and
+every script of the project's own passes on the final netlists and layouts (the
+floorplan and scan targets, flat timing in every mode on each level's own
+parasitics and on one extraction of both levels' wires, the layout figures,
+scan shift, scan capture, memory BIST, the check for unknowns after reset and
+the power breakdown). A clean rebuild at 9815a9e gave both layouts and both
+sign-offs; one corridor net then missed the slew limit by 0.2 ps in the flat
+timing across the levels, so the top's ECO was redone at 241118e with a lower
+slew target, and a fresh clone of 241118e gives the same layouts byte for byte
+(`runs/signoff-release-1-2.rst`). `signoff run --release` passes at the
+partition. At the top it fails on one bar alone: the locked main bench catches 80% of the
+mutants against the bar of 85%, since the partition's new logic adds mutants
+that only change power or need a slot configuration that bench never makes. The
+extra bench written for them counts in sign-off, where the top has 86.7%, but
+not at a release. That bar and CI's equivalence proof of the partition, which
+ends without an answer on the new RTL, are the open items of release 1.2
+(listed below). `signoff/pending` holds no row, because each row must stand
+under a sign-off item that fails, and both levels' sign-off passes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock at SS, 5% OCV, 28 ps setup uncertainty, partition | 943 ps | +100.6 ps setup, +9.6 ps hold at FF | sign-off of way-5, 07802f0 |
-| Clock, top | 943 ps | +70.6 ps setup at SS, +4.8 ps hold at FF; flat with the partitions +70.8 ps and +4.8 ps; flat on one extraction of both levels +69.4 ps and +4.8 ps | sign-off of top-10, `make flat-timing`, `make flat-merged`, 07802f0 |
-| Slew and capacitance | the kit's limits, 320 ps | worst slew 299.3 ps at the top, 241.5 ps in the partition; 306.7 ps flat on one extraction of both levels | sign-off of top-10 and way-5, `make flat-merged`, 07802f0 |
-| Routing | no marker, no open net | 0 and 0 (30,704 and 27,597 nets) | sign-off of top-10 and way-5, 07802f0 |
-| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` and `make figures`, 07802f0 |
-| Lookup rate, sustained | one per cycle | 100.0% | bench `workload`, 07802f0 |
-| Partition cells (synthesis) | planned 27,000, at most 54,000 | 24,259 (SLOTS = 6) | sign-off of way-5, 07802f0 |
-| Top cells of its own | planned 18,000, at most 36,000 | 18,984 synthesized, 29,776 after layout | sign-off of top-10, 07802f0 |
-| SLVT share | at most 35% | 1.51% partition, 4.43% top, 1.86% of the block | `make figures`, 07802f0 |
-| Partition utilization at start | 54% | 54.5% at the floorplan, 59.2% routed | way-5, 07802f0 |
-| Outline | 3:1 rectangle; at most 111,500 um2 top, 11,500 um2 partition | 578.34 x 192.78 um (111,492 um2); 133.056 x 86.4 um (11,496 um2) | sign-off goals, 07802f0 |
-| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, 07802f0 |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists; a planted fault in every macro sets all 32 fail bits | `make bist-sim`, 07802f0 |
-| Static IR drop | 2.5% top, 0.5% partition | 1.29% VDD and 1.28% VSS at the top; 0.34% and 0.40% in the partition (estimates) | sign-off of top-10 and way-5, 07802f0 |
-| Power at the workload | (estimate) | 211.0 mW for the block at TT; a partition alone 25.19 mW at full rate | sign-off of top-10 and way-5, 07802f0 |
-| Scan chains balanced within 2% | 16 chains | 2,171 to 2,172 flops (0.05%), all shift through | `make scan-sim`, 07802f0 |
-| DRC and LVS | no error class beyond a stock block's | pass at both levels (258 rules, on the windows that sign-off's deck draws: 232 of the top's 1,160, 36 of the partition's 126) | sign-off of top-10 and way-5, 07802f0 |
-| Mutants at a release | 85%, control 70% | top 86.7% and 100%; partition 100% and 90% | sign-off of top-10 and way-5, 07802f0 |
-| Coverage | lines and branches at least 90% | top 98.8% and 98.4%; partition 99.6% and 99.1% | sign-off of top-10 and way-5, 07802f0 |
+| Clock at SS, 5% OCV, 28 ps setup uncertainty, partition | 943 ps | +67.3 ps setup, +9.3 ps hold at FF | sign-off of way-6, 9815a9e |
+| Clock, top | 943 ps | +34.1 ps setup at SS, +8.3 ps hold at FF; flat with the partitions +34.1 ps and +8.3 ps; flat on one extraction of both levels +34.0 ps and +8.3 ps | sign-off of top-12, `make flat-timing`, `make flat-merged`, 241118e |
+| Slew and capacitance | the kit's limits, 320 ps | worst slew 280.3 ps at the top, 221.0 ps in the partition; 298.3 ps flat on one extraction of both levels | sign-off of top-12 and way-6, `make flat-merged`, 241118e |
+| Routing | no marker, no open net | 0 and 0 (30,908 and 20,676 nets) | sign-off of top-12 and way-6, 241118e |
+| Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` and `make figures`, 9815a9e |
+| Lookup rate, sustained | one per cycle | 100.0% | bench `workload`, 9815a9e |
+| Partition cells (synthesis) | planned 27,000, at most 54,000 | 17,680 (SLOTS = 6) | sign-off of way-6, 9815a9e |
+| Top cells of its own | planned 18,000, at most 36,000 | 18,940 synthesized, 29,979 after layout | sign-off of top-12, 241118e |
+| SLVT share | at most 35% | 2.30% partition, 2.24% top, 2.29% of the block | `make figures`, 241118e |
+| Partition utilization at start | 54% | 49.0% at the floorplan, 53.5% routed: less logic in the same outline | way-6, 241118e |
+| Outline | 3:1 rectangle; at most 111,500 um2 top, 11,500 um2 partition | 578.34 x 192.78 um (111,492 um2); 133.056 x 86.4 um (11,496 um2) | sign-off goals, 9815a9e |
+| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, 241118e |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists; a planted fault in every macro sets all 32 fail bits | `make bist-sim`, 241118e |
+| Static IR drop at full-rate lookups | 2.5% top, 0.5% partition | 0.98% VDD and 1.24% VSS at the top; 0.34% and 0.34% in the partition (estimates) | sign-off of top-12 and way-6, 241118e |
+| Power at full-rate lookups | (estimate) | 165.3 mW for the block at TT, 69.22 mW of it outside the 32 SRAM macros (118.33 mW at release 1.1); a partition alone 19.00 mW, 6.99 mW of its own cells; the project's goals 8.0 and 15.0 mW of own cells | sign-off of top-12 and way-6, 241118e |
+| Scan chains balanced within 2% | 16 chains | 2,129 to 2,130 flops (0.05%), all shift through, each partition chain ending in its lockup latch | `make scan-sim`, 241118e |
+| DRC and LVS | no error class beyond a stock block's | pass at both levels (258 rules, on the windows that sign-off's deck draws: 232 of the top's 1,160, 36 of the partition's 126) | sign-off of top-12 and way-6, 241118e |
+| Mutants at a release | 85%, control 70% | top 80.0% by the main bench alone (missed; 86.7% with the extra benches, which sign-off counts) and 100%; partition 93.3% and 80% | sign-off and release runs of top-12 and way-6, 241118e |
+| Coverage | lines and branches at least 90% | top 98.8% and 98.0%; partition 99.6% and 98.2% | sign-off of top-12 and way-6, 241118e |
 
-Every figure of the table comes from the clean rebuild of release 1.1
-(`runs/signoff-release-1-1.rst`), which gave the figures of release 1.0 again,
-unless the row names another run. Figures that
+Every figure of the table comes from the build of release 1.2
+(`runs/signoff-release-1-2.rst`) unless the row names another run. Figures that
 rest on the SRAM's typical-only timing view or its Liberty power are estimates.
 
 Closed since the first full pass: the top's east-west routing (an M6 corridor
@@ -71,35 +79,52 @@ mode), slew (the ECO makes each slow net's driver stronger, timed on the
 extraction that sign-off uses, `runs/top-drivers.rst`), and the partition's
 release bars (its own testbench is its sign-off bench).
 
-Open, none of them a sign-off item:
+Open:
 
-- The layout tool's routability estimate at global route predicts 13,761
-  markers for top-10, and its tightest gcells, in the spine near x = 398 um, ask
-  for 143% of what detailed routing fills with ease, against the 100% that the
-  floorplan's track budget aimed at (the corridor trials reached 121% and 123%
-  on two seeds). The detailed router leaves no marker. The spine over columns 2
-  and 3 is 75% to 89% full (`doc/floorplan.rst`, `runs/top-corridor.rst`).
+- The top's release bar on mutants: by the main bench alone, which is locked,
+  80% (24 of 30) against 85%. The partition's new logic adds mutants that change
+  power only (an isolation gate or a clock gate held open) or need a slot
+  configuration that the main bench never makes. The extra bench
+  `tb/htp_gates_tb.sv` catches one of the latter, and sign-off counts it (86.7%,
+  which passes), but a release does not. The locked bench cannot be edited, so
+  this stays a listed miss. It is not in `signoff/pending`, because the
+  sign-off run passes this item and a pending row must fail.
+- CI fails: the partition's equivalence proof through global placement ends
+  without an answer on the RTL of release 1.2 (INCONCLUSIVE after 1,066 s, "no
+  relation between the registers was found"), where release 1.1's took under a
+  minute. Naming the reset or pairing registers by name did not help. Sign-off's
+  own equivalence checks pass at both levels. The proof stays open, and CI with
+  it.
+- The layout tool's routability estimate at global route predicts 13,412
+  markers for top-11 and top-12, and its tightest gcells, in the spine near
+  x = 395 um, ask for 144% of what detailed routing fills with ease, against the
+  100% that the floorplan's track budget aimed at (the corridor trials reached
+  121% and 123% on two seeds). The detailed router leaves no marker. The spine
+  over columns 2 and 3 is 75% to 89% full (`doc/floorplan.rst`,
+  `runs/top-corridor.rst`).
 - Each level's sign-off extracts it alone, so neither sees the other's wires.
   The flat timing on one extraction of both levels covers that coupling
   (`make flat-merged`, a step of `make signoff`) and passes, but it grounds the
   couplings as sign-off does: crosstalk as a delay change is not analysed, and
   the partition's own sign-off does not see the top's corridor wires above it.
+  The top's ECO keeps 35 ps of slew in hand for the corridor nets.
 - OpenRCX's capacitance depends on where a wire lies: the partition extracted
   alone but mirrored, or moved by 1.08 um, has 1.4% more capacitance in total
   and single nets change by tens of percent (`scripts/rcx_position.py`,
-  `runs/flat-merged.rst`). The upper row's loss in the flat run across the
-  levels comes from that, not from the top's wires.
-- Hold at the top has 4.8 ps at FF, on an AHB write-data input.
+  `runs/flat-merged.rst`, measured on way-5).
+- The top's setup margin is 34.1 ps at SS, on the broadcast from K2 to column
+  3's register, against 70.6 ps at release 1.1: the top's layout changed with
+  the partition's views although its RTL did not. Hold at the top has 8.3 ps.
+- The partition starts at 49.0% utilization at the floorplan, under the 54% of
+  the plan, because its logic shrank inside the same outline.
 - The partition's timing views are still written on the layout tool's
-  extraction; against a flat run on sign-off's they differ by 1.8 ps at most.
+  extraction.
 - The SRAM model has a typical timing view only, and its Liberty power (about
   3 mW a macro at a read every cycle) is itself an estimate, so power, IR drop and
   paths through the macros are estimates.
-- Mutants survive at both levels, each explained in the specification,
-  "Verification": at the top four by the main bench alone, one of them a
-  partition chain's lockup latch that the test-mode bench catches, and in the
-  partition two control mutants in the BIST engine. The top's release figure,
-  86.7%, is one mutant above the 85% bar.
+- Mutants survive at both levels (`runs/signoff-release-1-2.rst`): power-only
+  mutants of the new gates, an aligner bit of a rarely used slot, and those the
+  specification explains in "Verification".
 
 ## Release 1.0
 
@@ -164,6 +189,62 @@ On commit 07802f0:
   two analysis scripts on top of 07802f0) with no home folder, in 962 s
   (`runs/signoff-release-1-1.rst`).
 
+## Release 1.2
+
+Release 1.2 lowers the block's power at full-rate lookups. The top's sign-off now
+takes its power and static drop over the workload's full-rate window, as the
+partition's always did, so release 1.1 is measured again that way as the
+baseline. The partition's own cells drew 13.15 of its 25.19 mW, and half of that
+went into the slot byte shifters and the aligned slots they load, which rotated
+the whole word twelve times a cycle whatever the lookup's format used
+(`runs/power.rst`). The partition's RTL now cuts the action after the compare,
+loads its P4 registers only for a candidate slot behind clock gates, and
+isolates the aligners, the merge and the BIST compare while they are unused.
+The top's RTL is that of release 1.1. No target of the specification changed.
+Figures are sign-off's at TT on way-6 and top-12; the SRAMs' figures, and all
+that include them, rest on their typical Liberty view and are estimates.
+
+| Power at full-rate lookups, TT (mW) | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Block outside its 32 SRAM macros | 118.33 | 69.22 (-41.5%) |
+| of which the eight partitions' own cells | 105.23 | 55.95 |
+| of which the top's own cells | 13.10 | 13.27 |
+| A partition, own cells: logic | 7.43 | 3.62 |
+| registers (clock pins and data) | 4.29 | 2.35 |
+| clock nets, tree buffers and gates | 1.44 | 1.03 |
+| leakage (part of the above) | 0.04 | 0.04 |
+| The top, own cells: logic | 5.54 | 5.65 |
+| registers (clock pins and data) | 4.79 | 4.79 |
+| clock nets, tree buffers and gates | 2.77 | 2.84 |
+| The 32 SRAM macros (Liberty, estimate) | 96.31 | 96.03 |
+| Block, `power_mw` of the top | 214.64 | 165.26 |
+| Static drop, top and partition | 1.30% and 0.40% | 1.24% and 0.34% |
+
+Release 1.2 is the design, flow and constraints of commit 241118e. Later
+commits add records and documents only. Its build:
+
+- `make signoff` in a fresh clone of 9815a9e, from an empty build folder, gave
+  SIGNOFF PASS at `htp_way` (28 checks) and `htp_top` (29 checks) and every own
+  step but the flat timing across the levels, which found one corridor net
+  0.2 ps over the slew limit. With the ECO's slew target lowered (d2c2a61,
+  241118e), the same build redid the top from its ECO stage to top-12, whose
+  sign-off gave SIGNOFF PASS (29 checks), and every own step passed
+  (`runs/signoff-release-1-2.rst`). A fresh clone of 241118e gives way-6 and
+  top-12 again, byte for byte in DEF and netlists.
+- `signoff run --release`: SIGNOFF PASS at `htp_way` (29 checks); at `htp_top`
+  every check passed but `mutants`, 80% by the main bench alone against 85%
+  (open, below).
+- `make handoff` on the same build wrote every view of both levels and passed
+  its seven checks (`runs/signoff-release-1-2.rst`).
+- CI: `.ci/run` in a fresh clone of 241118e with no home folder failed in
+  1,685 s. The function checks of both levels passed; the partition's
+  equivalence proof through global placement ended without an answer, so the
+  rest of the flow line did not run (open, below).
+
+Release 1.1 is built from its own commit: in a fresh clone, `git checkout
+07802f0` and `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12"` with an empty build
+folder give its layouts way-5 and top-10 and its figures.
+
 ## RTL freeze
 
 The RTL is frozen at both levels at commit f6a4d69. Release 1.2 lifted the
@@ -182,7 +263,7 @@ that the frozen RTL gives is in `runs/die-area.rst`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `htp_pkg.sv` holds the sizes |
-| `tb/` | testbenches (top, partition, test mode, netlist scan, capture and unknowns), reference model, behavioural model of the SRAM macro and of the kit cells the RTL instantiates |
+| `tb/` | testbenches (top, partition, test mode, the partition's gates and isolation, netlist scan, capture and unknowns), reference model, behavioural model of the SRAM macro and of the kit cells the RTL instantiates |
 | `doc/` | the specification (`plan.rst`), interface, floorplan, integration notes and design review |
 | `constraints/` | SDC by level and mode (`func`, `mbist`, `shift`, `tap`), the flow's own and the hand-off views' |
 | `flow/` | the layout flow: a small Tcl library and each level's setup, floorplan, power, clock and ECO files |
@@ -211,6 +292,7 @@ side. Other targets:
     make flat-timing              # the top and eight partitions timed flat, every mode
     make flat-merged              # the same on one extraction of both levels' wires
     make figures                  # SLVT share, utilization, channels, clocks, latency
+    make power-breakdown          # both sign-off runs' power by kind and by unit
     make scan-sim capture-sim     # scan shift and capture in the final netlists
     make bist-sim xcheck-sim      # memory BIST, and unknowns after reset, in the final netlists
     make sim                      # every testbench run in the simulator
