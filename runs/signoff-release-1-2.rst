@@ -151,7 +151,7 @@ folder:
   three jobs, beside the top's sign-off. Mutants 93.3% (28 of 30) and control
   mutants 80% (16 of 20), by the partition's own bench, its sign-off bench.
 * ``htp_top``, on top-12, at eleven jobs beside the hand-off for its first
-  15 minutes, in 3,175 s::
+  15 minutes, in 3,165 s::
 
       FAIL  mutants      1 of 2 items passed
               fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
