@@ -132,7 +132,7 @@ module htp_gates_tb;
 
   htp_gates_bench bench;
   real      period_ns = 0.943;
-  real      watchdog_us = 100.0;   // the longest run (bist) ends at about 71 us
+  real      watchdog_us = 100.0;   // the run ends at about 8 us
 
   // CLOCKS
   // The three clocks are unrelated, so each starts at a phase of its own
