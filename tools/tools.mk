@@ -49,9 +49,13 @@ layout-script:
 # outputs are taken off both sides since stitching rewires them. eqcheck refuses a path through a link
 # and inputs in its working folder, so it runs in the build folder's real path with the inputs one
 # folder below. With several clocks the pulse guard is off, and crossings are left to sign-off.
+# Where the reference holds an unknown value, golden_x follows tools/equiv_x_BLOCK.txt, which lists
+# each such place with the reason that no run from reset reaches it (tools/equiv_findings.py): free
+# with none, dont_care with exactly the listed ones, and the job stops on any other.
 EQUIV_NETLIST ?= $(BUILD_DIR)/3_global.v
 EQUIV_DIR      = $(abspath $(realpath $(BUILD_DIR)))/equiv
 EQUIV_WALL    ?= 1800
+EQUIV_X_LIST  ?= tools/equiv_x_$(BLOCK).txt
 SCAN_OUTPUTS  := scan_out
 comma := ,
 empty :=
@@ -63,7 +67,9 @@ equiv: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(LOG_DIR)
 	@$(SYNTH) ref --top $(BLOCK) --ignore-assertions --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIB_FILES)) \
 	  $(addprefix --blackbox ,$(BLACKBOXES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(LOG_DIR)/equiv_ref.log 2>&1
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(LOG_DIR)/equiv_ref.log 2>&1
+	@python3 tools/equiv_findings.py $(EQUIV_X_LIST) $(EQUIV_DIR)/findings.txt > $(EQUIV_DIR)/golden_x.txt
+	@cp $(EQUIV_DIR)/findings.txt $(LOG_DIR)/equiv_findings.txt
 	@python3 tools/remove_ports.py $(SCAN_OUTPUTS) < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	@cp -r $(BUILD_DIR)/synth_stages $(EQUIV_DIR)/in/stages
 	@{ echo "input_paths:"; \
@@ -76,7 +82,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD_DIR)/synth.v
 	  $(if $(word 2,$(CLOCKS)),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$(cat $(EQUIV_DIR)/golden_x.txt)"; \
 	  echo "coarse_cells: true"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
