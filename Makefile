@@ -71,6 +71,7 @@ export SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES
 include tools/tools.mk
 include make/layout.mk
 include make/netsim.mk
+include make/formal.mk
 
 # CONTENT STAMPS
 # The checkout is laid anew for every session and CI run, so the dates of its files say nothing, while
@@ -406,7 +407,7 @@ ci-function-htp_way:
 	$(call ci_step,$(call CI_SIGNOFF,htp_way))
 
 ci-flow:
-	$(call ci_step,$(MAKE) --no-print-directory global equiv check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) THREADS=$(CI_THREADS))
+	$(call ci_step,$(MAKE) --no-print-directory formal global equiv check BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) THREADS=$(CI_THREADS))
 	$(call ci_step,$(MAKE) --no-print-directory early BLOCK=htp_way BUILD_DIR=$(WAY_BUILD) SIGNOFF_FLAGS="-j $(CI_THREADS)")
 	$(call ci_step,$(MAKE) --no-print-directory synth BLOCK=htp_top BUILD_DIR=$(TOP_BUILD) PARTITION=$(WAY_BUILD) THREADS=$(CI_THREADS))
 	@test -f signoff/htp_top.toml || { echo "CI signoff/htp_top.toml is missing"; exit 1; }

@@ -227,4 +227,14 @@ P8     note      The plan described aligned actions and named no isolation    Pl
 P9     note      At full rate with a filled table the word loads on most      None: the gate saves what the format leaves unused, and the      The power breakdown of way-6: the held word's registers draw
                  lookups, so most of the saving comes from the removed        breakdown records where the saving came from.                    0.27 mW (:doc:`power`).
                  aligners and registers.
+P10    risk      The read of a slot's action offset for a read operation      None in the RTL, which stays frozen: P4's slot-exists bit        ``make formal`` proves on the RTL that after reset P4 never
+                 indexes the six offsets by P4's slot, which can hold 6 or    guards the read, and it loads behind the word's gate in the      holds OP_READ_ACT with the bit set and a slot of 6 or more (PASS
+                 7: past the end the RTL gives an unknown value and the       cycle that P4's slot takes the same slot, since a read at P3     in 11 s; it fails with the reset condition left out, and with
+                 netlist some value, so the proof against the RTL has no      opens that gate. The equivalence proof reads this one listed     OP_READ_ACT taken out of the word gate's enable). With that,
+                 answer while it takes every value of that unknown.           unknown as a don't-care; any other stops it.                     CI's equivalence proof of the partition's netlist through global
+                                                                                                                                               placement passes in 7 s, where it had ended INCONCLUSIVE.
 =====  ========  ===========================================================  ===============================================================  ================================================================
+
+P10 was not among the reviewer's findings: CI's equivalence proof of release 1.2 found
+it after the release build, and the proof on the RTL and the listed unknown
+followed on the same RTL (commit f6a4d69).

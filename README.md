@@ -269,7 +269,8 @@ that the frozen RTL gives is in `runs/die-area.rst`.
 | `flow/` | the layout flow: a small Tcl library and each level's setup, floorplan, power, clock and ECO files |
 | `tools/` | the command lines of synthesis, place and route, simulation and equivalence, the synthesis script, hooks and tool notes |
 | `scripts/` | the project's own checks: floorplan and scan targets, flat timing, layout figures, hand-off view checks, chain files for the netlist benches, cell models for netlist runs, and the layout picture |
-| `make/` | make rules of the flat timing, layout figures, netlist simulations and hand-off views |
+| `formal/` | properties of the RTL that other checks rest on, with the SRAM stand-in their proofs use |
+| `make/` | make rules of the flat timing, layout figures, netlist simulations, property proofs and hand-off views |
 | `signoff/` | sign-off configuration of each level, the specification's limits, the bump map and the list of open items (`pending`) |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 
@@ -280,10 +281,10 @@ The test command, which CI runs:
     make ci
 
 It runs sign-off's lock, design, testbench, coverage and mutant checks of each
-level, and the partition through global placement with its equivalence proof,
-floorplan check and early sign-off, then the top's synthesis (which builds the
-partition to its views) with its early sign-off; the three lines run side by
-side. Other targets:
+level, and the partition's property proof on the RTL, then the partition
+through global placement with its equivalence proof, floorplan check and early
+sign-off, then the top's synthesis (which builds the partition to its views)
+with its early sign-off; the three lines run side by side. Other targets:
 
     make signoff                  # both levels to GDS, both sign-off runs, the own scripts
     make handoff                  # the hand-off views of both levels and their checks
@@ -296,6 +297,8 @@ side. Other targets:
     make scan-sim capture-sim     # scan shift and capture in the final netlists
     make bist-sim xcheck-sim      # memory BIST, and unknowns after reset, in the final netlists
     make sim                      # every testbench run in the simulator
+    make formal                   # the partition's property proof on the RTL
+    make equiv BLOCK=htp_way      # the partition's netlist through global placement against the RTL
     make check BLOCK=htp_way      # floorplan and scan targets of a placed level
     make picture BLOCK=htp_top    # a picture of a level's final DEF
 
@@ -309,5 +312,5 @@ each step and their versions.
 - The synthesis, place-and-route, simulation and equivalence tools named in
   `tools/README.rst`.
 - Verilator, OpenROAD (the ECO's slew extraction, the extraction of both levels
-  together and the hand-off's SPEF, and with its GUI library the layout pictures), Yosys, KLayout's Python module (the GDS merge, `$PYTHON_EXE`),
+  together and the hand-off's SPEF, and with its GUI library the layout pictures), Yosys with its SystemVerilog reader and SymbiYosys (`sby`, the property proof), KLayout's Python module (the GDS merge, `$PYTHON_EXE`),
   and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
