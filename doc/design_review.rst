@@ -232,7 +232,7 @@ P10    risk      The read of a slot's action offset for a read operation      No
                  7: past the end the RTL gives an unknown value and the       cycle that P4's slot takes the same slot, since a read at P3     in 11 s; it fails with the reset condition left out, and with
                  netlist some value, so the proof against the RTL has no      opens that gate. The equivalence proof reads this one listed     OP_READ_ACT taken out of the word gate's enable). With that,
                  answer while it takes every value of that unknown.           unknown as a don't-care; any other stops it.                     CI's equivalence proof of the partition's netlist through global
-                                                                                                                                               placement passes in 7 s, where it had ended INCONCLUSIVE.
+                                                                                                                                               placement passes in 7 s, where it had ended with no answer.
 =====  ========  ===========================================================  ===============================================================  ================================================================
 
 P10 was not among the reviewer's findings: CI's equivalence proof of release 1.2 found

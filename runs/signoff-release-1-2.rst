@@ -161,6 +161,31 @@ folder:
   two that only the extra benches catch (see "Mutants"). The main bench is
   locked, so this bar is a listed miss of release 1.2.
 
+Attempts on the top's mutant bar
+--------------------------------
+
+A release counts the main bench alone, whose files are locked, and neither the
+design nor the draw may change to remove a mutant. Two attempts were made; a
+third has no lever left:
+
+1. The extra bench ``tb/htp_gates_tb.sv`` (see "Mutants") catches mutant 23 and
+   brings sign-off's count to 86.7% (26 of 30), but a release does not count it.
+2. The main bench's only run whose stimulus follows a plusarg is ``random``, by
+   its seed; every other run's stimulus is fixed, and the bench's twelve runs
+   are all in use. ``scripts/mutant_seeds.sh`` ran ``random`` with seeds 1 to
+   100 on the mutated bench of the top's release run (top-12's
+   ``mutants/bench0``, from a checkout of 241118e), clean and with each of the
+   six survivors 4, 18, 19, 23, 25 and 29: every seed passed clean, and no seed
+   caught any survivor. A seed would only have changed which random stimulus
+   runs, so no choice of seeds was made. The script was seen to catch mutants
+   11, 91 and 93, which ``random`` with seed 2 catches in sign-off's run, and to
+   stop on a folder without a mutated bench.
+
+The miss stays at 80% (24 of 30) by the main bench alone, and is listed in
+``signoff/pending`` under a key of the project's own (``release-mutants``):
+a row under sign-off's key ``htp_top:mutants`` fails every run in which that
+item passes, as sign-off's own run does with the extra benches counted.
+
 Hand-off views
 --------------
 
@@ -176,17 +201,61 @@ CI
 1,685 s. Its function checks passed at both levels (``lock``, ``design``,
 ``bench``, ``coverage`` and ``mutants``, with the locked limits compared). The
 flow line stopped at the partition's equivalence proof through global placement:
-the proof ended without an answer after 1,066 s (INCONCLUSIVE, "no relation
-between the registers was found"), where release 1.1's took under a minute, so
+the proof ended without an answer after 1,066 s, finding no relation between
+the two designs' registers, where release 1.1's took under a minute, so
 that line's floorplan check, early sign-offs and the top's synthesis did not run
 in CI. Run again by hand on the same job, once with the reset named
 (``rst_n`` low for three cycles) and once with registers paired by name, the
 proof was inconclusive both times (806 s, and 57 s with the lockup latches and
-``bist_done`` unpaired). The new clock gates and isolation cells are the likely
-cause, not shown. Sign-off's own equivalence checks, ``equiv`` and ``rtl``, pass
-at both levels on the final netlists, and so do the make targets that CI's flow
-line would have run after the proof (the floorplan check in ``make signoff``).
-This stays open.
+``bist_done`` unpaired).
+
+The cause, found after the release build on the proof's own report: with
+registers paired by name, 64 points differed, the data of ``cand_data``, under
+one assignment in which P4 held a read of the action (``OP_READ_ACT``) with
+slot 7 and its slot-exists bit set. In that state the RTL reads the six slots'
+action offsets past their end and gives an unknown value, which the reference
+for the proof keeps; the job held the netlist to every value of it, so the
+netlist could not agree. The reference's own findings name that read and no
+other. The state is not reached after reset: the slot-exists bit loads behind
+the word's clock gate, which a read at P3 opens, in the cycle that P4's slot
+takes the same slot. Tried by hand on way-6's build (241118e), each on the same
+inputs:
+
+=============================================  ========================  ===========
+Netlist and job                                Result                    Time
+=============================================  ========================  ===========
+after synthesis, as CI's job                   no answer                 589 s
+through global placement, clock gates read     no answer                 665 s
+as enables
+after synthesis, registers paired, scan        no answer, the same 64    44 s
+outputs kept                                   points
+through global placement against the one       equal, register by        2 s
+after synthesis                                register
+after synthesis, the unknown as a don't-care   equal                     8 s
+through global placement, the same             equal                     7 s
+=============================================  ========================  ===========
+
+CI now runs ``make formal`` (a property proof on the RTL, ``make/formal.mk``:
+after reset P4 never holds ``OP_READ_ACT`` with the bit set and a slot of 6 or
+more; PASS in 11 s, and seen to fail with the reset condition left out and with
+``OP_READ_ACT`` taken out of the word gate's enable) ahead of the partition's
+global placement, and the proof's job reads the reference's listed unknown
+values as don't-cares and stops on any other (``tools/README.rst``; commits
+0625b3c and 7a45eee, which no stage of the layout reads).
+
+``.ci/run`` in a fresh clone of 7a45eee, without a home folder, passed in
+1,126 s. Excerpts::
+
+    CI done in 40 s: make --no-print-directory formal global equiv check BLOCK=htp_way ...
+    (the proof of the partition's netlist through global placement: equal, with the one listed unknown as a don't-care)
+    CI done in 217 s: make --no-print-directory early BLOCK=htp_way ...
+    CI done in 72 s: make --no-print-directory synth BLOCK=htp_top ...
+    CI done in 151 s: signoff run signoff/htp_top.toml -j 4 --early build/htp_top/synth.v
+    CI done in 160 s: signoff run signoff/htp_way.toml -j 4 --only lock,design,bench,coverage,mutants ...
+    PASS  mutants      2 of 2 items passed, 1122 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+    CI done in 1123 s: signoff run signoff/htp_top.toml -j 4 --only lock,design,bench,coverage,mutants ...
+    ci: passed in 1124 s
 
 Not run
 -------

@@ -39,10 +39,14 @@ partition. At the top it fails on one bar alone: the locked main bench catches 8
 mutants against the bar of 85%, since the partition's new logic adds mutants
 that only change power or need a slot configuration that bench never makes. The
 extra bench written for them counts in sign-off, where the top has 86.7%, but
-not at a release. That bar and CI's equivalence proof of the partition, which
-ends without an answer on the new RTL, are the open items of release 1.2
-(listed below). `signoff/pending` holds no row, because each row must stand
-under a sign-off item that fails, and both levels' sign-off passes.
+not at a release. That bar is the open item of release 1.2 (listed below, and
+in `signoff/pending` under a key of the project's own, since a row under
+sign-off's key would fail the sign-off run, where the item passes). CI passes
+at commit 7a45eee (`runs/signoff-release-1-2.rst`, "CI"): the partition's
+equivalence proof had ended without an answer on an unknown value that the RTL
+gives for a read past the last slot; the proof now reads that one listed value
+as a don't-care, and a property proof on the RTL shows that no run from reset
+selects it (`doc/design_review.rst`, P10).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -86,15 +90,17 @@ Open:
   power only (an isolation gate or a clock gate held open) or need a slot
   configuration that the main bench never makes. The extra bench
   `tb/htp_gates_tb.sv` catches one of the latter, and sign-off counts it (86.7%,
-  which passes), but a release does not. The locked bench cannot be edited, so
-  this stays a listed miss. It is not in `signoff/pending`, because the
-  sign-off run passes this item and a pending row must fail.
-- CI fails: the partition's equivalence proof through global placement ends
-  without an answer on the RTL of release 1.2 (INCONCLUSIVE after 1,066 s, "no
-  relation between the registers was found"), where release 1.1's took under a
-  minute. Naming the reset or pairing registers by name did not help. Sign-off's
-  own equivalence checks pass at both levels. The proof stays open, and CI with
-  it.
+  which passes), but a release does not. No seed from 1 to 100 of the main
+  bench's random run catches any of the six survivors, and the bench is
+  locked, so this stays a listed miss at its best figure, 80%. It stands in
+  `signoff/pending` as `release-mutants`, a key of the project's own: under
+  sign-off's key `htp_top:mutants` the row would fail the sign-off run, which
+  passes this item.
+- The partition's RTL gives an unknown value where a read operation takes a
+  slot's action offset past the last slot (P10 in `doc/design_review.rst`).
+  The equivalence proof in CI reads that one listed value as a don't-care, and
+  `make formal` proves on the RTL that no run from reset selects it. The RTL,
+  frozen for release 1.2, keeps it.
 - The layout tool's routability estimate at global route predicts 13,412
   markers for top-11 and top-12, and its tightest gcells, in the spine near
   x = 395 um, ask for 144% of what detailed routing fills with ease, against the
@@ -221,7 +227,9 @@ that include them, rest on their typical Liberty view and are estimates.
 | Static drop, top and partition | 1.30% and 0.40% | 1.24% and 0.34% |
 
 Release 1.2 is the design, flow and constraints of commit 241118e. Later
-commits add records and documents only. Its build:
+commits add records and documents, and two changes to CI's own checks that no
+stage of the layout reads (0625b3c, 7a45eee: the equivalence job's reading of
+the RTL's one listed unknown value, and the property proof). Its build:
 
 - `make signoff` in a fresh clone of 9815a9e, from an empty build folder, gave
   SIGNOFF PASS at `htp_way` (28 checks) and `htp_top` (29 checks) and every own
@@ -237,9 +245,12 @@ commits add records and documents only. Its build:
 - `make handoff` on the same build wrote every view of both levels and passed
   its seven checks (`runs/signoff-release-1-2.rst`).
 - CI: `.ci/run` in a fresh clone of 241118e with no home folder failed in
-  1,685 s. The function checks of both levels passed; the partition's
-  equivalence proof through global placement ended without an answer, so the
-  rest of the flow line did not run (open, below).
+  1,685 s: the partition's equivalence proof through global placement ended
+  without an answer, so the rest of the flow line did not run. Its cause was an
+  unknown value of the RTL (see "Status"). With the proof's job and the property
+  proof changed (0625b3c, 7a45eee), `.ci/run` passed in a fresh clone of 7a45eee
+  with no home folder in 1,126 s, every line of it
+  (`runs/signoff-release-1-2.rst`).
 
 Release 1.1 is built from its own commit: in a fresh clone, `git checkout
 07802f0` and `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12"` with an empty build
