@@ -125,7 +125,8 @@ trial of the partition's power changes, on the working tree; way-6 and top-11 ar
 the layouts of the clean rebuilds at 761d2bc and 9815a9e, the same byte for
 byte as on the working tree (:doc:`power`, :doc:`signoff-release-1-2`). Top-12
 is top-11 with the ECO redone under a lower slew target, the layout of release
-1.2; a fresh clone of 241118e gives it again. Final rows are the layout tool's
+1.2; a fresh clone of 241118e gives it again, and so does the one-pass clean
+rebuild of 37f51e9, with way-6. Final rows are the layout tool's
 own extraction; on OpenROAD's, which sign-off uses, the ECO ended at +34.3 ps
 for top-11 and +34.1 ps for top-12.
 

@@ -58,6 +58,47 @@ once that was known. An earlier start of that rebuild had been stopped after a
 minute to commit the RTL freeze's declaration first, and started again from an
 empty build folder.
 
+Clean rebuild at 37f51e9
+------------------------
+
+After CI's equivalence proof was mended (commits 0625b3c and 7a45eee, which no
+layout stage reads, and records), release 1.2 was built again in one pass: a
+fresh clone of 37f51e9 with an empty build folder and one command::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="-j 11"
+
+It ended ``make signoff: 0 steps failed`` in 6,107 s, and gave way-6 and top-12
+again: final DEF, netlists and the top's ECO DEF the same byte for byte as the
+build above, and sign-off's figures at both levels equal but for the simulators'
+run times. The partition's release run went beside the top's flow, the top's
+release run beside the top's sign-off and the own steps, and the hand-off after
+them; the times below are taken with those runs beside.
+
+=========================================================  ===========  =========================================
+Step                                                       Time (s)     Result
+=========================================================  ===========  =========================================
+partition, RTL to GDS and its views                        93           way-6 again
+sign-off of ``htp_way``                                    785          SIGNOFF PASS, 29 checks
+top, synthesis to GDS                                      1,359        top-12 again
+sign-off of ``htp_top``                                    3,210        SIGNOFF PASS, 30 checks
+floorplan and scan targets, both final layouts             2, 6         pass
+flat timing, every mode                                    96           pass
+flat timing across the levels, every mode                  379          pass, worst slew 298.3 ps
+layout figures                                             119          pass
+scan shift, scan capture, BIST, unknowns after reset       27           pass
+power breakdown                                            30           pass
+``signoff run --release``, ``htp_way``, 6 jobs             1,242        SIGNOFF PASS, 29 checks
+``signoff run --release``, ``htp_top``, 4 jobs             7,005        fails ``mutants`` alone: 80%, 24 of 30
+``make handoff``                                           584          seven checks pass
+=========================================================  ===========  =========================================
+
+The top's release run found the same six survivors (4, 18, 19, 23, 25 and
+29) and passed every other check; its mutant and DRC checks, side by side, took
+6,319 s and 6,995 s of it at four jobs. The check counts are one higher than in the build above because ``record``
+now has rows for these layouts in ``runs/signoff.csv`` and passes; it had
+nothing to judge there. CI passed on the same commit in a fresh clone with no
+home folder, in 1,208 s (see "CI").
+
 Sign-off
 --------
 
@@ -244,7 +285,8 @@ values as don't-cares and stops on any other (``tools/README.rst``; commits
 0625b3c and 7a45eee, which no stage of the layout reads).
 
 ``.ci/run`` in a fresh clone of 7a45eee, without a home folder, passed in
-1,126 s. Excerpts::
+1,126 s, and in a fresh clone of 37f51e9 (the pending list's new row and
+records) in 1,208 s. Excerpts of the first::
 
     CI done in 40 s: make --no-print-directory formal global equiv check BLOCK=htp_way ...
     (the proof of the partition's netlist through global placement: equal, with the one listed unknown as a don't-care)

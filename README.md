@@ -33,8 +33,10 @@ scan shift, scan capture, memory BIST, the check for unknowns after reset and
 the power breakdown). A clean rebuild at 9815a9e gave both layouts and both
 sign-offs; one corridor net then missed the slew limit by 0.2 ps in the flat
 timing across the levels, so the top's ECO was redone at 241118e with a lower
-slew target, and a fresh clone of 241118e gives the same layouts byte for byte
-(`runs/signoff-release-1-2.rst`). `signoff run --release` passes at the
+slew target. A clean rebuild of 37f51e9, after CI's proof was mended, then gave
+way-6 and top-12 again byte for byte in one pass, with SIGNOFF PASS at both
+levels and every own step passing (`make signoff: 0 steps failed`, 6,107 s;
+`runs/signoff-release-1-2.rst`). `signoff run --release` passes at the
 partition. At the top it fails on one bar alone: the locked main bench catches 80% of the
 mutants against the bar of 85%, since the partition's new logic adds mutants
 that only change power or need a slot configuration that bench never makes. The
@@ -42,7 +44,7 @@ extra bench written for them counts in sign-off, where the top has 86.7%, but
 not at a release. That bar is the open item of release 1.2 (listed below, and
 in `signoff/pending` under a key of the project's own, since a row under
 sign-off's key would fail the sign-off run, where the item passes). CI passes
-at commit 7a45eee (`runs/signoff-release-1-2.rst`, "CI"): the partition's
+at commits 7a45eee and 37f51e9 (`runs/signoff-release-1-2.rst`, "CI"): the partition's
 equivalence proof had ended without an answer on an unknown value that the RTL
 gives for a read past the last slot; the proof now reads that one listed value
 as a don't-care, and a property proof on the RTL shows that no run from reset
@@ -71,7 +73,8 @@ selects it (`doc/design_review.rst`, P10).
 | Coverage | lines and branches at least 90% | top 98.8% and 98.0%; partition 99.6% and 98.2% | sign-off of top-12 and way-6, 241118e |
 
 Every figure of the table comes from the build of release 1.2
-(`runs/signoff-release-1-2.rst`) unless the row names another run. Figures that
+(`runs/signoff-release-1-2.rst`) unless the row names another run; the clean
+rebuild of 37f51e9 gave every sign-off figure of both levels again. Figures that
 rest on the SRAM's typical-only timing view or its Liberty power are estimates.
 
 Closed since the first full pass: the top's east-west routing (an M6 corridor
@@ -249,8 +252,14 @@ the RTL's one listed unknown value, and the property proof). Its build:
   without an answer, so the rest of the flow line did not run. Its cause was an
   unknown value of the RTL (see "Status"). With the proof's job and the property
   proof changed (0625b3c, 7a45eee), `.ci/run` passed in a fresh clone of 7a45eee
-  with no home folder in 1,126 s, every line of it
-  (`runs/signoff-release-1-2.rst`).
+  with no home folder in 1,126 s, every line of it, and in a fresh clone of
+  37f51e9 in 1,208 s (`runs/signoff-release-1-2.rst`).
+- A clean rebuild of 37f51e9 (a fresh clone, an empty build folder,
+  `make signoff THREADS=8 SIGNOFF_FLAGS="-j 11"`) gave way-6 and top-12 again
+  byte for byte, SIGNOFF PASS at `htp_way` (29 checks) and `htp_top` (30
+  checks, `record` now among them) and every own step, in 6,107 s. On it,
+  `signoff run --release` gave SIGNOFF PASS at `htp_way` (29 checks) and
+  SIGNOFF FAIL at `htp_top` on `mutants` alone (80%, the same six survivors), and `make handoff` passed its seven checks.
 
 Release 1.1 is built from its own commit: in a fresh clone, `git checkout
 07802f0` and `make signoff THREADS=8 SIGNOFF_FLAGS="-j 12"` with an empty build
