@@ -3,7 +3,7 @@
 // in a state reached from reset. With P4 on OP_READ_ACT, P4's slot-exists bit, loaded behind the
 // word's clock gate, is 1 only for a slot below SLOTS: a read at P3 opens that gate in the cycle that
 // P4's slot, loaded in every cycle, takes the same slot. Functional mode: scan_en held at 0, as in
-// the equivalence proof. Bound into htp_way by make/formal.mk's script.
+// the equivalence proof. The bind at the end puts the check into htp_way; make formal proves it.
 module htp_way_read_slot_check
   import htp_pkg::*;
 (
