@@ -206,24 +206,33 @@ Attempts on the top's mutant bar
 --------------------------------
 
 A release counts the main bench alone, whose files are locked, and neither the
-design nor the draw may change to remove a mutant. Two attempts were made; a
-third has no lever left:
+design nor the draw may change to remove a mutant. What the project can still
+set is which runs the bench makes (``design.json``): twelve at most, all in use,
+each a test name and a seed, from which the bench seeds its random source
+together with the test's name. Three attempts were made:
 
 1. The extra bench ``tb/htp_gates_tb.sv`` (see "Mutants") catches mutant 23 and
    brings sign-off's count to 86.7% (26 of 30), but a release does not count it.
-2. The main bench's only run whose stimulus follows a plusarg is ``random``, by
-   its seed; every other run's stimulus is fixed, and the bench's twelve runs
-   are all in use. ``scripts/mutant_seeds.sh`` ran ``random`` with seeds 1 to
-   100 on the mutated bench of the top's release run (top-12's
+2. The two ``random`` runs name their seeds (1 and 2), and the other tests run
+   with the bench's default seed, 1. ``scripts/mutant_seeds.sh`` ran ``random``
+   with seeds 1 to 100 on the mutated bench of the top's release run (top-12's
    ``mutants/bench0``, from a checkout of 241118e), clean and with each of the
    six survivors 4, 18, 19, 23, 25 and 29: every seed passed clean, and no seed
-   caught any survivor. A seed would only have changed which random stimulus
-   runs, so no choice of seeds was made. The script was seen to catch mutants
-   11, 91 and 93, which ``random`` with seed 2 catches in sign-off's run, and to
-   stop on a folder without a mutated bench.
+   caught any survivor. The script was seen to catch mutants 11, 91 and 93,
+   which ``random`` with seed 2 catches in sign-off's run, and to stop on a
+   folder without a mutated bench.
+3. Every other test takes a seed too. The same script (``TEST=NAME``) ran each
+   of the nine other tests but ``workload`` (whose activity gives the power
+   figures and stays as the locked bench gives it) with seeds 1 to 40, clean and
+   with the four survivors that are not scan or power alone (18, 23, 25 and
+   29), on the mutated bench of the clean rebuild's release run (37f51e9): 360
+   seeds, every one clean, and none caught any of the four.
 
-The miss stays at 80% (24 of 30) by the main bench alone, and is listed in
-``signoff/pending`` under a key of the project's own (``release-mutants``):
+Since no seed of any test catches a survivor, no run of ``design.json`` was
+changed.
+
+The miss stays at 80% (24 of 30) by the main bench alone, its best figure, and
+is listed in ``signoff/pending`` under a key of the project's own (``release-mutants``):
 a row under sign-off's key ``htp_top:mutants`` fails every run in which that
 item passes, as sign-off's own run does with the extra benches counted.
 

@@ -94,8 +94,10 @@ Open:
   configuration that the main bench never makes. The extra bench
   `tb/htp_gates_tb.sv` catches one of the latter, and sign-off counts it (86.7%,
   which passes), but a release does not. No seed from 1 to 100 of the main
-  bench's random run catches any of the six survivors, and the bench is
-  locked, so this stays a listed miss at its best figure, 80%. It stands in
+  bench's random run catches any of the six survivors, nor any seed from 1 to
+  40 of its nine other tests but the workload any of the four that are not
+  scan or power alone, and the bench files are locked, so this stays a listed
+  miss at its best figure, 80%, after those three attempts. It stands in
   `signoff/pending` as `release-mutants`, a key of the project's own: under
   sign-off's key `htp_top:mutants` the row would fail the sign-off run, which
   passes this item.
