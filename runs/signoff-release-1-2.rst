@@ -294,8 +294,10 @@ values as don't-cares and stops on any other (``tools/README.rst``; commits
 0625b3c and 7a45eee, which no stage of the layout reads).
 
 ``.ci/run`` in a fresh clone of 7a45eee, without a home folder, passed in
-1,126 s, and in a fresh clone of 37f51e9 (the pending list's new row and
-records) in 1,208 s. Excerpts of the first::
+1,126 s, and in fresh clones of 37f51e9 (the pending list's new row and
+records), 6f4c94f (a comment of the property proof) and 131b4dd (the mutant
+seed script and records) in 1,208 s, 1,082 s and 990 s. Excerpts of the
+first::
 
     CI done in 40 s: make --no-print-directory formal global equiv check BLOCK=htp_way ...
     (the proof of the partition's netlist through global placement: equal, with the one listed unknown as a don't-care)

@@ -44,7 +44,7 @@ extra bench written for them counts in sign-off, where the top has 86.7%, but
 not at a release. That bar is the open item of release 1.2 (listed below, and
 in `signoff/pending` under a key of the project's own, since a row under
 sign-off's key would fail the sign-off run, where the item passes). CI passes
-at commits 7a45eee and 37f51e9 (`runs/signoff-release-1-2.rst`, "CI"): the partition's
+at commits 7a45eee, 37f51e9, 6f4c94f and 131b4dd (`runs/signoff-release-1-2.rst`, "CI"): the partition's
 equivalence proof had ended without an answer on an unknown value that the RTL
 gives for a read past the last slot; the proof now reads that one listed value
 as a don't-care, and a property proof on the RTL shows that no run from reset
@@ -254,8 +254,9 @@ the RTL's one listed unknown value, and the property proof). Its build:
   without an answer, so the rest of the flow line did not run. Its cause was an
   unknown value of the RTL (see "Status"). With the proof's job and the property
   proof changed (0625b3c, 7a45eee), `.ci/run` passed in a fresh clone of 7a45eee
-  with no home folder in 1,126 s, every line of it, and in a fresh clone of
-  37f51e9 in 1,208 s (`runs/signoff-release-1-2.rst`).
+  with no home folder in 1,126 s, every line of it, and in fresh clones of
+  37f51e9, 6f4c94f and 131b4dd in 1,208 s, 1,082 s and 990 s; later commits
+  change records and documents only (`runs/signoff-release-1-2.rst`).
 - A clean rebuild of 37f51e9 (a fresh clone, an empty build folder,
   `make signoff THREADS=8 SIGNOFF_FLAGS="-j 11"`) gave way-6 and top-12 again
   byte for byte, SIGNOFF PASS at `htp_way` (29 checks) and `htp_top` (30
