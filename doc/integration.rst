@@ -154,12 +154,14 @@ registers see ``clk`` within 333 to 377 ps of the port at SS.
 Resets
 ------
 
-Each domain has its own active-low reset. It may be asserted at any time and
-asserts at once, and it is released through a two-flop synchronizer inside the
-macro. In ``test_mode`` the synchronizers pass the pin straight through. A reset
-affects only its own domain. What each one clears is given in :doc:`interface`,
-"Resets". The testbench's ``resets`` run applies each reset alone in mid-traffic
-and in the middle of a command, and makes an access in the first cycle after it.
+Each domain has its own active-low reset. It may be asserted at any time. The
+domain's outputs take their reset values from the first rising edge of its clock
+after the reset asserts; the AHB outputs at once. The reset is released through a
+two-flop synchronizer inside the macro. In ``test_mode`` the synchronizers pass
+the pin straight through. A reset affects only its own domain. What each one
+clears is given in :doc:`interface`, "Resets". The testbench's ``resets`` run
+applies each reset alone in mid-traffic and in the middle of a command, and makes
+an access in the first cycle after it.
 
 ``rst_n``
   Keys are ignored until the second rising edge of ``clk`` after ``rst_n`` rises.

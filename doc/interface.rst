@@ -17,7 +17,8 @@ Top ports
 ---------
 
 All ports are on ``htp_top``. Outputs are registered, and every output named
-below is driven to zero while its domain is in reset.
+below but ``scan_out`` is driven to zero while its domain is in reset, from the
+first rising edge of its clock after the reset asserts; the AHB outputs at once.
 
 ======================  =====  =========  ===============================================
 Port                    Dir    Clock      Function
@@ -202,12 +203,14 @@ others     --         zero
 
 A write to ``CMD`` is answered as follows:
 
-* ERROR at once when the opcode is not one of those listed below, when STATUS.busy
-  is set, or while the core is in reset;
+* ERROR after one wait state when the opcode is not one of those listed below, when
+  STATUS.busy is set, or while the core is in reset;
 * otherwise the transfer is held in wait states until the core either takes a copy
   of the opcode and all eight ARG words (OKAY) or refuses the command (ERROR). The
   core refuses while it sweeps or while a BIST run is requested or running. When
-  ``rst_n`` falls during the wait, the answer is ERROR.
+  ``rst_n`` falls during the wait, the answer is ERROR, or OKAY within 4 ``hclk``
+  cycles of the fall for a command that the core had already copied, which the
+  reset then discards.
 
 After an OKAY, STATUS.busy reads 1 until the command completes. The result code and
 the stash count then appear together as busy falls. Only one command is executed at
@@ -291,10 +294,10 @@ row has format ``f``, is not empty and has no free slot.
       move V takes the lowest free stash entry; at later moves V takes the stash entry
       that ``cur`` held, which ``cur`` leaves. The eviction counter (3 bits) then
       increments.
-   d. V is probed. If a way has a free slot for V, V is written there and leaves the
-      stash, and the chain ends. Otherwise, after fewer than 8 moves, the next move
-      starts with ``cur = V`` and the way V came from excluded. After the eighth move
-      V stays in the stash.
+   d. V is probed. If a way has a free slot for V, V is written there (the lowest such
+      way, at its free slot) and leaves the stash, and the chain ends. Otherwise, after
+      fewer than 8 moves, the next move starts with ``cur = V`` and the way V came
+      from excluded. After the eighth move V stays in the stash.
 
    The result is INSERTED.
 
@@ -322,7 +325,8 @@ consecutive cycles, and empties the stash in its first cycle. Every slot in the
 sweep carries the row write, whether or not a key is presented in it; lookups in
 those slots return a miss. A sweep runs after the core reset ends, after CLEAR and
 after every BIST run. The sweep after the core reset starts in the first cycle in
-which keys are accepted, so those keys miss too.
+which keys are accepted, so those keys miss too. The core takes commands again
+within 20 cycles of the sweep's last row.
 
 Command timing
 ~~~~~~~~~~~~~~
@@ -372,8 +376,8 @@ background and "1" its inverse. A run is 17,920 memory operations.
 A fail bit is set when any read of its macro differs from the expected word. With
 ``invert`` set, the expected word is inverted, so a run on good memories sets every
 fail bit. At the end, ``done`` rises, ``running`` falls, the fail bits hold until the
-next start, and a sweep follows. ``running`` rises when the request is taken and
-``done`` falls at the same time. A run lasts under 19,000 ``clk`` cycles.
+next start, and a sweep follows. ``running`` rises when the request reaches the
+core and ``done`` falls at the same time. A run lasts under 19,000 ``clk`` cycles.
 
 A start request while a run is requested or running is ignored.
 
