@@ -84,7 +84,10 @@
       "+test=commands",
       "+test=collide",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=tap_update",
+      "+test=tap_reset",
+      "+test=bist_status"
     ]
   },
   "spec": "doc/interface.rst",
