@@ -345,7 +345,8 @@ TAP
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register, which
 captures 4'b0001. ``trst_n`` and the Test-Logic-Reset state select IDCODE. Data
 registers shift in at ``tap_tdi`` and out at ``tap_tdo``, least significant bit first;
-``tap_tdo`` changes on the falling edge of ``tck``.
+``tap_tdo`` changes on the falling edge of ``tck``. The instruction and the MBIST_CTRL
+bits are updated on the falling edge of ``tck`` in Update-IR and Update-DR.
 
 ===========  ============  =======  ============================================================
 Instruction  Code          Length   Data register
@@ -358,14 +359,18 @@ MBIST_STAT   4'b1001       34       [0] done, [1] running, [33:2] fail bits (zer
 
 MBIST_CTRL captures ``{invert, 0}``, where ``invert`` is the value last updated. At
 Update-DR the invert bit is stored, and a start bit of 1 requests a BIST run with
-that invert setting. MBIST_STAT captures the status at Capture-DR. Fail bit
-``4w + m`` belongs to macro ``m`` of way ``w``.
+that invert setting. MBIST_STAT captures at Capture-DR a status that the core had
+within the 8 ``tck`` cycles before, with done, running and the fail bits of one
+capture from the same status. Fail bit ``4w + m`` belongs to macro ``m`` of way
+``w``.
 
 Run
 ~~~
 
-A request reaches the core within 4 ``clk`` cycles of Update-DR. From then on the
-core refuses commands, and lookups miss. The run waits until the command under
+A request reaches the core within 4 ``clk`` cycles of the falling edge of ``tck`` in
+Update-DR. From then on the core refuses commands, and lookups miss. A lookup
+taken less than 2 ``clk`` cycles before that edge can miss too, and an earlier one
+returns its result. The run waits until the command under
 way, if any, has completed; the engine then gives the memories to the BIST. Every
 way tests its four macros in parallel with March C- (w0; up r0 w1; up r1 w0; down r0
 w1; down r1 w0; r0) under seven data backgrounds in turn: all zeros, then

@@ -163,9 +163,12 @@ Crossings:
 * The AHB side's core-in-reset flag is a reset synchronizer on ``hclk`` driven
   by the raw ``rst_n``, followed by two more flip-flops before any logic uses it.
 * STATUS.ready is a two-flop synchronized copy of the core's ready level.
-* The TAP's BIST start is a toggle synchronized into ``clk``; done and running
-  return through synchronizers, and the fail bits are taken only while the
-  synchronized done is high.
+* The TAP's BIST start is a request level synchronized into ``clk`` and held
+  until the core's synchronized acknowledge returns. Done and running return
+  through synchronizers, and the TAP shows a new pair only after it has held for
+  four ``tck`` edges. The fail bits are copied into ``tck`` registers at the first
+  edge of the synchronized done, and those four edges prove that they held around
+  the copy, so one capture never mixes two statuses.
 
 ==========  =============  ===========  =======================  ============================================
 Mode        ``test_mode``  ``scan_en``  Clocks (ns)              Purpose

@@ -86,7 +86,9 @@ module htp_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction takes effect on the falling edge of tck in Update-IR, as
+  // IEEE 1149.1 updates it, and on the falling edges in Test-Logic-Reset.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -116,6 +118,44 @@ module htp_tap (
     .q     (running_sync)
   );
 
+  // STATUS
+  // A capture shows done, running and the fail bits of one status of the core.
+  // The status shown changes only to a pair of done and running that the
+  // synchronizers have given at four edges in a row, so a capture never pairs
+  // bits of two statuses. The fail bits are copied at the first edge that sees
+  // done. On the core side they change only on the edges where done changes,
+  // so the four edges from that first one, which done must pass before it is
+  // shown, prove that done held from one edge before the copy to one edge
+  // after it. The copy clears when the shown done does.
+  logic [2:0]  done_seen;       // done_sync one, two and three edges ago
+  logic [2:0]  running_seen;
+  logic        status_steady;
+  logic        status_done;
+  logic        status_running;
+  logic [31:0] status_fail;
+
+  always_ff @(posedge tck) begin
+    done_seen    <= {done_seen[1:0], done_sync};
+    running_seen <= {running_seen[1:0], running_sync};
+  end
+
+  assign status_steady = (done_seen == {3{done_sync}}) && (running_seen == {3{running_sync}});
+
+  always_ff @(posedge tck) begin
+    if (status_steady) begin
+      status_done    <= done_sync;
+      status_running <= running_sync;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (done_sync && !done_seen[0]) begin
+      status_fail <= bist_fail;
+    end else if (status_steady && !done_sync) begin
+      status_fail <= '0;
+    end
+  end
+
   // DATA REGISTERS
   // One shift register serves every instruction. tdi enters at the top bit of
   // the selected register, and tdo always reads bit 0.
@@ -127,7 +167,7 @@ module htp_tap (
     case (instruction)
       IR_IDCODE:     dr_capture = {2'b00, IDCODE_VALUE};
       IR_MBIST_CTRL: dr_capture = {32'd0, bist_invert, 1'b0};
-      IR_MBIST_STAT: dr_capture = {done_sync ? bist_fail : 32'd0, running_sync, done_sync};
+      IR_MBIST_STAT: dr_capture = {status_done ? status_fail : 32'd0, status_running, status_done};
       default:       dr_capture = '0;
     endcase
   end
@@ -155,7 +195,9 @@ module htp_tap (
 
   assign ctrl_update = (state == UPDATE_DR) && (instruction == IR_MBIST_CTRL);
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The invert bit and the start request are updated on the falling edge of
+  // tck in Update-DR, as IEEE 1149.1 updates a data register.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_invert <= 1'b0;
     end else if (ctrl_update) begin
@@ -175,7 +217,7 @@ module htp_tap (
     .q     (ack_sync)
   );
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start <= 1'b0;
     end else if (state == TEST_LOGIC_RESET || ack_sync) begin

@@ -117,7 +117,7 @@ reason = "IEEE 1149.1 TRST clears the TAP controller and its registers directly;
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.req_q", "u_move_engine.ack_q", "u_move_engine.core_ready_q", "u_tap.bist_start", "u_bist_ctrl.status_done", "u_bist_ctrl.status_running", "u_bist_ctrl.u_start_sync.q"]
-reason = "request and acknowledge toggles, the BIST start toggle and the BIST status bits, each into a two-flop synchronizer"
+reason = "request and acknowledge levels of the AHB and BIST four-phase handshakes, the core's ready level and the BIST status bits, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -138,10 +138,10 @@ to = ["u_bist_ctrl.bist_invert"]
 reason = "the invert bit is held in the TAP and copied by the BIST control with the synchronized start"
 
 [[crossing]]
-scheme = "other"
+scheme = "qualified"
 from = ["u_bist_ctrl.status_fail"]
-to = ["u_tap.dr_shift"]
-reason = "fail bits change only while a run is active and then hold; the status read that the specification allows during a run flags itself by the running bit"
+to = ["u_tap.status_fail"]
+reason = "fail bits held in core registers, which change only on the clk edges where done changes; the TAP copies them at the first tck edge of its synchronized done, and shows done and the copy only after the synchronized done has held for three more edges, so done was 1 from before the copy to after it"
 
 # Which of the AHB slave's registers ends its chain follows the placement's chain order
 # (build/htp_top/htp_top.chains), so the entry names the unit.

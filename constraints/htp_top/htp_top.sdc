@@ -188,7 +188,7 @@ if {$mission} {
   set_false_path -hold -from [get_clocks $ahb_domain] -to [get_clocks clk]                                  ;# synchronized or held
   set_false_path -hold -from [get_clocks clk] -to [get_clocks $ahb_domain]                                  ;# synchronized or held
 }
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $crossing_bound   ;# BIST start toggle and invert bit
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $crossing_bound   ;# BIST start request and invert bit
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $crossing_bound   ;# BIST done, running and fail bits
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]                                  ;# synchronized or held
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]                                  ;# synchronized or held
