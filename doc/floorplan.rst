@@ -369,8 +369,12 @@ TAP                    ``tck``, ``trst_n``, ``tap_*``         south   from x = 2
 Keep-outs and layers
 --------------------
 
-* Each partition has a halo of 0.27 um (one row) in which the rows are cut, so no
-  top cell touches a partition.
+* Each partition has a halo of 0.54 um (two rows) in which the rows are cut. The
+  global router's gcells are 0.57 um, and every partition edge lies 0.01 to
+  0.51 um into the gcell that it cuts, counted from the side of the top's cells,
+  so no top cell's pin falls in such a gcell. There the router has no track on
+  the layers that the partition blocks: with a halo of one row, one cell's pin
+  in such a gcell left an overflow of one track (run top-13).
 * Signals route on M2 to M7, clocks on M4 to M7 (see "Routing over the partitions").
 * M8 and M9 carry only the supply.
 

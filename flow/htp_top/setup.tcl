@@ -31,7 +31,10 @@ set room_fill            0.35               ;# of the room, which also takes log
 # Way 2c lies below the spine in column c, way 2c+1 above it, mirrored about the x axis so that both
 # rows face the spine with their pin edge.
 set macro_master htp_way
-set macro_halo   0.27
+# Two rows. The global router's gcells are 0.57 um, and every partition edge lies at most 0.51 um into
+# its gcell, so no cell pin falls in a gcell that a partition cuts, where the router has no horizontal
+# track on the layers that the partition blocks.
+set macro_halo   0.54
 
 proc partition_place {inst} {
   if {![regexp {^u_way([0-9]+)$} [$inst getName] -> way]} {
