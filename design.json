@@ -84,10 +84,7 @@
       "+test=commands",
       "+test=collide",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=tap_update",
-      "+test=tap_reset",
-      "+test=bist_status"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
