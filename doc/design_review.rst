@@ -238,3 +238,22 @@ P10    risk      The read of a slot's action offset for a read operation      No
 P10 was not among the reviewer's findings: CI's equivalence proof of release 1.2 found
 it after the release build, and the proof on the RTL and the listed unknown
 followed on the same RTL (commit f6a4d69).
+
+T1 and T2 were not among the reviewers' findings either. They were found on the
+released design after release 1.2, and mended in the top's RTL at commit
+2c54b74 with the top laid out again as top-14 (:doc:`tap-update`).
+
+=====  ========  ===========================================================  ===============================================================  ================================================================
+ID     Severity  Failing case                                                 Fix, or reason for none                                          Covered by, and result at af4f35b
+=====  ========  ===========================================================  ===============================================================  ================================================================
+T1     high      The TAP updated the instruction, the invert bit and the      The three registers load on the falling edge of tck in           ``tap_update`` (in the ``ahb`` run) and ``tap_reset`` (in the
+                 BIST start on the rising edge of tck that leaves Update-IR   Update-IR and Update-DR. A lookup taken less than 2 clk cycles   ``commands`` run) fail on the RTL before the fix and pass on RTL
+                 and Update-DR, half a tck period after IEEE 1149.1's update  before that edge can now miss, which the interface states.       and netlists.
+                 edge. Lookups hit and CMD writes were taken 5 to 8 clk
+                 cycles after that edge, and a trst_n in the half period
+                 cancelled the run.
+T2     high      MBIST_STAT qualified the core's fail bits by the             The TAP shows a done and running pair only after it has held     ``bist_status`` (in the ``resets`` run) captures 2, 20 and 37 ns
+                 synchronized done alone, so for up to two tck periods after  for four tck edges, and copies the fail bits at the first edge   after rst_n falls; it fails on the RTL before the fix and passes
+                 rst_n fell a capture read done 1 with no fail bit, which is  of the synchronized done; the copy clears with the shown done.   on RTL and netlists. Sign-off's ``crossings`` passes with the
+                 a pass.                                                                                                                       fail bits as a qualified crossing.
+=====  ========  ===========================================================  ===============================================================  ================================================================

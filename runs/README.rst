@@ -91,6 +91,9 @@ top-11    htp_top     9815a9e   final        +16.0      0         +9.5      0   
 top-11    htp_top     9815a9e   sign-off     +34.3      0         +8.3      0          0       5,063        :doc:`signoff-release-1-2`
 top-12    htp_top     241118e   final        +15.9      0         +9.5      0          0       5,064        :doc:`signoff-release-1-2`
 top-12    htp_top     241118e   sign-off     +34.1      0         +8.3      0          0       5,064        :doc:`signoff-release-1-2`
+top-13    htp_top     2c54b74   groute       +99.9      0         +10.0     1          --      4,878        :doc:`tap-update`
+top-14    htp_top     f778be1   final        +72.4      0         +8.9      0          0       4,855        :doc:`tap-update`
+top-14    htp_top     af4f35b   sign-off     +52.1      0         +6.9      0          0       4,855        :doc:`tap-update`
 ========  ==========  ========  ===========  =========  ========  ========  =========  ======  ===========  =========================
 
 "(work)" marks a run on RTL or scripts before they were committed; its record
@@ -129,6 +132,11 @@ is top-11 with the ECO redone under a lower slew target, the layout of release
 rebuild of 37f51e9, with way-6. Final rows are the layout tool's
 own extraction; on OpenROAD's, which sign-off uses, the ECO ended at +34.3 ps
 for top-11 and +34.1 ps for top-12.
+
+Top-13 and top-14 lay out the top with the TAP's mended RTL (:doc:`tap-update`).
+Top-13 stopped at global route on one track of overflow beside a partition's
+edge; top-14 is the same RTL with a halo of two rows around the partitions, the
+layout of the current design, signed off at af4f35b.
 
 The top's supply grid, rebuilt on top-8's layout for each change and judged by
 sign-off's drop check alone, is in :doc:`top-grid` (grid-0 and grid-1).

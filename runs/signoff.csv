@@ -5,20 +5,20 @@ htp_top,bench_fullrate_end_ns,9936.6
 htp_top,bench_fullrate_start_ns,7673.4
 htp_top,bench_latency_cycles,11
 htp_top,bench_lookup_rate_pct,100
-htp_top,cell_area_um2,5063.6
+htp_top,cell_area_um2,4855.33
 htp_top,core_area_um2,111492
 htp_top,die_area_um2,111492
 htp_top,excepted_endpoints,33672
 htp_top,exceptions,22
-htp_top,hold_slack_ns,0.008292
+htp_top,hold_slack_ns,0.006864
 htp_top,max_delays_ns,33.443
-htp_top,own_power_mw,13.2749
+htp_top,own_power_mw,12.7793
 htp_top,period_ns,0.943
-htp_top,power_mw,165.256
-htp_top,setup_slack_ns,0.034054
-htp_top,synth_cells,18940
-htp_top,timed_endpoints,73465
-htp_top,wire_length_um,652538
+htp_top,power_mw,164.761
+htp_top,setup_slack_ns,0.052106
+htp_top,synth_cells,19204
+htp_top,timed_endpoints,73625
+htp_top,wire_length_um,579948
 htp_way,bench_cycles,6352
 htp_way,bench_fullrate_end_ns,4461.3
 htp_way,bench_fullrate_start_ns,2199.1

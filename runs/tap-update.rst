@@ -1,0 +1,146 @@
+TAP update edge and BIST status: top-13 and top-14
+==================================================
+
+Two faults of the TAP's BIST registers were mended in the top's RTL
+(``rtl/htp_tap.sv``, commit 2c54b74), and the top was laid out again from
+synthesis. The partition is untouched: way-6, rebuilt from an empty build
+folder on a new machine, passed its sign-off again with its figures within 2%
+of ``runs/signoff.csv``.
+
+Cause and fix
+-------------
+
+* The instruction, the invert bit and the BIST start loaded on the rising edge
+  of ``tck`` that leaves Update-IR and Update-DR, half a ``tck`` period (10 ns,
+  about 10.6 ``clk`` cycles) after the falling edge at which IEEE 1149.1 updates
+  them. Lookups taken 5 to 8 ``clk`` cycles after that edge still hit, a CMD write
+  in that time got OKAY, and a ``trst_n`` in the half period cleared the TAP
+  before the start was set, so no run took place at all. The three registers now
+  load on the falling edge. In the netlist they are flip-flops with asynchronous
+  set and clear on the inverted ``tck``, as ``tap_tdo`` already was, and stay off
+  the scan chains with the rest of the TAP.
+* MBIST_STAT took the fail bits straight from the core and qualified them with
+  the synchronized done alone. ``rst_n`` clears done and the fail bits on one
+  ``clk`` edge, and for up to two ``tck`` periods a capture paired the old done
+  with cleared fail bits, which reads as a pass. The TAP now shows a pair of done
+  and running only after the synchronized pair has held for four ``tck`` edges,
+  and copies the fail bits at the first edge of the synchronized done; the copy
+  clears with the shown done. Sign-off's crossing entry for the fail bits is now
+  a qualified crossing into that copy, with the reason that holds across
+  ``rst_n``.
+
+With the start on time, a lookup taken less than 2 ``clk`` cycles before the
+update edge can miss, since it is still in the pipeline when the run takes the
+core. The interface now says so, and that a capture shows a status that the
+core had within the 8 ``tck`` cycles before it.
+
+Tests
+-----
+
+The main bench gained three tests. Sign-off takes at most 12 runs of a bench and
+the bench's watchdog ends a run at 100 us, so they run inside existing runs:
+``tap_update`` after ``ahb``, ``tap_reset`` after ``commands`` and
+``bist_status`` after ``resets`` (commit af4f35b). Three separate runs had made
+sign-off's ``design`` check fail with "15 runs (at most 12)".
+
+=============  ==============================================================  ===================================================
+Test           Checks                                                          On the RTL before the mend
+=============  ==============================================================  ===================================================
+tap_update     keys taken more than 4 ``clk`` cycles after the update edge     fails: "key sampled 4.7 clk cycles after Update-DR
+               miss and those more than 2 before it hit; STATUS.ready reads    of a BIST start hit", ready 1 at 16.02 ns, CMD
+               0 from 4 ``clk`` + 4 ``hclk`` after it; a CMD write after the   answered OKAY at 6.02 ns
+               request reached the core gets ERROR
+tap_reset      ``trst_n`` 6 ``clk`` cycles after the update edge leaves the    fails: "STATUS.ready 1 after trst_n", keys hit, the
+               run going, with its own fail bits                               previous run's fail bits
+bist_status    MBIST_STAT captured 2, 20 and 37 ns after ``rst_n`` falls,      fails at all three: "done 1 running 0 fail bits
+               after an inverted run, reads done 1 with every fail bit or      00000000"
+               done 0 with none
+=============  ==============================================================  ===================================================
+
+All twelve runs pass on the new RTL in Verilator, and the three tests pass alone
+in the four-state simulator. The check that keys taken more than 2 cycles
+before the edge hit was seen to fail on the new RTL with a bound of 0 cycles
+("sampled 1.6 (and 0.6) clk cycles before Update-DR missed"). ``tap_reset``
+writes the ``trst_n`` pin from the bench class, because the locked bench module
+moves it only just after a falling edge of ``tck``; ``trst_n`` reaches no latch.
+
+Layout
+------
+
+Top-13, the new RTL with the flow unchanged, stopped at global route with one
+track of overflow::
+
+    hottest squares of 5.0 um, by their lower left corner in um
+      (   5.0,   55.0)       1 tracks
+    violation type: Horizontal congestion
+        srcs: net:net8444
+        comment: capacity:0 usage:1 congestion:1
+        bbox = (9.1200, 56.4300) - (9.6900, 57.0000) on Layer -
+
+Net8444 runs from a repair buffer south of way 0 to an OA33 cell placed against
+way 0's west edge (x = 9.504 um), with its inputs in the 0.57 um gcell that the
+edge cuts. The router has no horizontal track in such a gcell on the layers the
+partition blocks. The release 1.2 top, run again on this machine from commit
+b30df4c, gave top-12's figures at every stage and routed with no overflow, so the
+cause is where the new placement put one cell. Every partition edge lies 0.01 to 0.51 um into the gcell that it
+cuts, counted from the top's side, so a halo of two rows (0.54 um, commit
+f778be1) keeps every cell out of those gcells. Top-13 taken on by hand with the
+overflow limit at 1 routed with no marker and ended at +81.3 ps; it was only a
+trial. Top-14, with the halo, has no overflow and no marker.
+
+=========================================  ============  ============
+Figure                                     top-12        top-14
+=========================================  ============  ============
+Synthesized cells of the top               18,940        19,204
+Cells after layout                         29,979        28,194
+Cell area (um2)                            5,064         4,855
+Global route overflow                      0             0
+Detailed route markers                     0             0
+Setup at SS, sign-off                      +34.1 ps      +52.1 ps
+Hold at FF, sign-off                       +8.3 ps       +6.9 ps
+Worst slew, sign-off                       280.3 ps      280.6 ps
+Flat setup and hold, own parasitics        +34.1, +8.3   +52.3, +7.2
+Flat on the merged extraction              +34.0, +8.3   +52.7, +7.5
+Worst slew, merged extraction              298.3 ps      282.8 ps
+Static drop, VDD and VSS                   0.98%, 1.24%  0.98%, 1.14%
+Power of the block, TT                     165.26 mW     164.76 mW
+Top's own cells                            13.27 mW      12.78 mW
+SLVT share of the top's cells              2.24%         4.88%
+Mutants, own bench alone                   80.0%         80.0%
+Mutants with the extra benches             86.7%         86.7%
+=========================================  ============  ============
+
+The top's worst setup path is now ``u_move_engine.op_data_q[30]`` to
+``u_key_ingress.k2_data[30]``, and its hold ``ahb_hwdata[29]`` into the AHB
+slave's ARG register. The flow's SLVT share rose with the new placement; the
+block's is 2.68% against the limit of 35%.
+
+Runs
+----
+
+On a new machine with an empty build folder, at commit af4f35b (the top's
+layout from f778be1, whose layout inputs are the same):
+
+=========================================================  ===========  =========================================
+Step                                                       Time (s)     Result
+=========================================================  ===========  =========================================
+partition, RTL to GDS and its views                        46           way-6, no marker
+sign-off of ``htp_way``                                    517          SIGNOFF PASS, 29 checks
+top, synthesis to GDS (top-14)                             216          no overflow, no marker, +72.4 ps, +8.9 ps
+sign-off of ``htp_top`` with ``--record``                  1,445        SIGNOFF PASS, 29 checks
+floorplan and scan targets, both final layouts             2, 4         pass
+scan shift, scan capture, BIST, unknowns after reset       6, 3, 10, 7  pass (41,909 BIST cycles)
+flat timing, every mode                                    54           pass
+flat timing across the levels, every mode                  206          pass
+layout figures, power breakdown                            79, 17       pass
+=========================================================  ===========  =========================================
+
+The flow's figures are the layout tool's own extraction. The first sign-off
+run of top-14, with the tests as three runs of their own, failed ``design`` on
+the run count and was stopped; a run of the layout checks alone on top-14
+(``--only logic,layout,timing,decks``) had passed before it. Mutant 23 is caught
+by the extra bench only, as before; the release bar of the top stays at 80% by
+the main bench alone (README, "Open").
+
+No ECO script or patch was written for this change: the top was laid out anew,
+so nothing is kept outside the build for it.

@@ -11,8 +11,8 @@ slave, merges the 48 candidate slots and starts the memory BIST from an IEEE
 
 <img src="doc/images/htp_top_final.png" width="720" alt="The routed top">
 
-The top after detailed routing (run top-12, commit 241118e, release 1.2),
-without its M8 and M9
+The top after detailed routing (run top-14, commit af4f35b), without its M8 and
+M9
 straps: eight partitions in two rows of four, the upper row mirrored so that both
 face the spine between them, the top's logic in channels of at most 10 um around
 them, and its M7 wires (pink) crossing the partitions north to south, densest
@@ -21,6 +21,21 @@ spine. `doc/images/htp_way_final.png` shows the routed partition, and
 `make picture` draws both from the final DEF.
 
 ## Status
+
+The TAP updates its instruction and the BIST start on the falling edge of `tck`
+in Update-IR and Update-DR, as IEEE 1149.1 does, and MBIST_STAT shows done,
+running and the fail bits of one status of the core, also across `rst_n`
+(`runs/tap-update.rst`, `doc/design_review.rst` T1 and T2). The change is in the
+top's RTL alone, and the main bench has three tests for it, which fail on the
+RTL before it. The top was laid out again as top-14, with a partition halo of
+two rows so that no cell pin lies in a gcell that a partition cuts; the
+partition's layout is way-6 as in release 1.2. At commit af4f35b, from an empty
+build folder: `SIGNOFF PASS htp_way` (29 checks) and `SIGNOFF PASS htp_top`
+(29 checks, figures recorded in `runs/signoff.csv`), and every own step passes
+(floorplan and scan targets, scan shift and capture, BIST, unknowns after
+reset, flat timing on each level's parasitics and on one extraction of both,
+layout figures, power breakdown). The table below gives the figures of that
+build. The top's release bar on mutants stays at 80% (open, below).
 
 Release 1.2 lowers the block's power at full-rate lookups outside its SRAM
 macros from 118.33 mW to 69.22 mW, 41.5% less, by changes to the partition's
@@ -53,28 +68,27 @@ selects it (`doc/design_review.rst`, P10).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock at SS, 5% OCV, 28 ps setup uncertainty, partition | 943 ps | +67.3 ps setup, +9.3 ps hold at FF | sign-off of way-6, 9815a9e |
-| Clock, top | 943 ps | +34.1 ps setup at SS, +8.3 ps hold at FF; flat with the partitions +34.1 ps and +8.3 ps; flat on one extraction of both levels +34.0 ps and +8.3 ps | sign-off of top-12, `make flat-timing`, `make flat-merged`, 241118e |
-| Slew and capacitance | the kit's limits, 320 ps | worst slew 280.3 ps at the top, 221.0 ps in the partition; 298.3 ps flat on one extraction of both levels | sign-off of top-12 and way-6, `make flat-merged`, 241118e |
-| Routing | no marker, no open net | 0 and 0 (30,908 and 20,676 nets) | sign-off of top-12 and way-6, 241118e |
+| Clock, top | 943 ps | +52.1 ps setup at SS, +6.9 ps hold at FF; flat with the partitions +52.3 ps and +7.2 ps; flat on one extraction of both levels +52.7 ps and +7.5 ps | sign-off of top-14, `make flat-timing`, `make flat-merged`, af4f35b |
+| Slew and capacitance | the kit's limits, 320 ps | worst slew 280.6 ps at the top, 221.0 ps in the partition; 282.8 ps flat on one extraction of both levels | sign-off of top-14 and way-6, `make flat-merged`, af4f35b |
+| Routing | no marker, no open net | 0 and 0 (29,124 and 20,676 nets) | sign-off of top-14 and way-6, af4f35b |
 | Latency, key to result | at most 12 cycles, equal for every key | 11 for every key | bench `workload` and `make figures`, 9815a9e |
 | Lookup rate, sustained | one per cycle | 100.0% | bench `workload`, 9815a9e |
 | Partition cells (synthesis) | planned 27,000, at most 54,000 | 17,680 (SLOTS = 6) | sign-off of way-6, 9815a9e |
-| Top cells of its own | planned 18,000, at most 36,000 | 18,940 synthesized, 29,979 after layout | sign-off of top-12, 241118e |
-| SLVT share | at most 35% | 2.30% partition, 2.24% top, 2.29% of the block | `make figures`, 241118e |
+| Top cells of its own | planned 18,000, at most 36,000 | 19,204 synthesized, 28,194 after layout | sign-off of top-14, af4f35b |
+| SLVT share | at most 35% | 2.30% partition, 4.88% top, 2.68% of the block | `make figures`, af4f35b |
 | Partition utilization at start | 54% | 49.0% at the floorplan, 53.5% routed: less logic in the same outline | way-6, 241118e |
 | Outline | 3:1 rectangle; at most 111,500 um2 top, 11,500 um2 partition | 578.34 x 192.78 um (111,492 um2); 133.056 x 86.4 um (11,496 um2) | sign-off goals, 9815a9e |
-| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, 241118e |
-| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists; a planted fault in every macro sets all 32 fail bits | `make bist-sim`, 241118e |
-| Static IR drop at full-rate lookups | 2.5% top, 0.5% partition | 0.98% VDD and 1.24% VSS at the top; 0.34% and 0.34% in the partition (estimates) | sign-off of top-12 and way-6, 241118e |
-| Power at full-rate lookups | (estimate) | 165.3 mW for the block at TT, 69.22 mW of it outside the 32 SRAM macros (118.33 mW at release 1.1); a partition alone 19.00 mW, 6.99 mW of its own cells; the project's goals 8.0 and 15.0 mW of own cells | sign-off of top-12 and way-6, 241118e |
-| Scan chains balanced within 2% | 16 chains | 2,129 to 2,130 flops (0.05%), all shift through, each partition chain ending in its lockup latch | `make scan-sim`, 241118e |
-| DRC and LVS | no error class beyond a stock block's | pass at both levels (258 rules, on the windows that sign-off's deck draws: 232 of the top's 1,160, 36 of the partition's 126) | sign-off of top-12 and way-6, 241118e |
-| Mutants at a release | 85%, control 70% | top 80.0% by the main bench alone (missed; 86.7% with the extra benches, which sign-off counts) and 100%; partition 93.3% and 80% | sign-off and release runs of top-12 and way-6, 241118e |
-| Coverage | lines and branches at least 90% | top 98.8% and 98.0%; partition 99.6% and 98.2% | sign-off of top-12 and way-6, 241118e |
+| Top channels | at most 10 um | 9.07 to 9.99 um | `make figures`, af4f35b |
+| Memory BIST, two runs with TAP access | under 50,000 cycles | 41,909 in the final netlists; a planted fault in every macro sets all 32 fail bits | `make bist-sim`, af4f35b |
+| Static IR drop at full-rate lookups | 2.5% top, 0.5% partition | 0.98% VDD and 1.14% VSS at the top; 0.34% and 0.34% in the partition (estimates) | sign-off of top-14 and way-6, af4f35b |
+| Power at full-rate lookups | (estimate) | 164.8 mW for the block at TT, 68.73 mW of it outside the 32 SRAM macros (118.33 mW at release 1.1); a partition alone 19.00 mW, 6.99 mW of its own cells, the top's own cells 12.78 mW; the project's goals 8.0 and 15.0 mW of own cells | sign-off of top-14 and way-6, af4f35b |
+| Scan chains balanced within 2% | 16 chains | 2,129 to 2,130 flops (0.05%), all shift through, each partition chain ending in its lockup latch | `make scan-sim`, af4f35b |
+| DRC and LVS | no error class beyond a stock block's | pass at both levels (258 rules, on the windows that sign-off's deck draws: 232 of the top's 1,160, 36 of the partition's 126) | sign-off of top-14 and way-6, af4f35b |
+| Mutants at a release | 85%, control 70% | top 80.0% by the main bench alone (missed; 86.7% with the extra benches, which sign-off counts) and 100%; partition 93.3% and 80% | sign-off of top-14, af4f35b; release run of way-6, 241118e |
+| Coverage | lines and branches at least 90% | top 98.8% and 98.0%; partition 99.6% and 98.2% | sign-off of top-14 and way-6, af4f35b |
 
-Every figure of the table comes from the build of release 1.2
-(`runs/signoff-release-1-2.rst`) unless the row names another run; the clean
-rebuild of 37f51e9 gave every sign-off figure of both levels again. Figures that
+Every figure of the table comes from the build of af4f35b
+(`runs/tap-update.rst`) unless the row names another run. Figures that
 rest on the SRAM's typical-only timing view or its Liberty power are estimates.
 
 Closed since the first full pass: the top's east-west routing (an M6 corridor
@@ -88,16 +102,18 @@ release bars (its own testbench is its sign-off bench).
 
 Open:
 
-- The top's release bar on mutants: by the main bench alone, which is locked,
-  80% (24 of 30) against 85%. The partition's new logic adds mutants that change
+- The top's release bar on mutants: by the main bench alone 80% (24 of 30)
+  against 85%, at top-12 and again at top-14, with the same six survivors. The partition's new logic adds mutants that change
   power only (an isolation gate or a clock gate held open) or need a slot
   configuration that the main bench never makes. The extra bench
   `tb/htp_gates_tb.sv` catches one of the latter, and sign-off counts it (86.7%,
   which passes), but a release does not. No seed from 1 to 100 of the main
   bench's random run catches any of the six survivors, nor any seed from 1 to
   40 of its nine other tests but the workload any of the four that are not
-  scan or power alone, and the bench files are locked, so this stays a listed
-  miss at its best figure, 80%, after those three attempts. It stands in
+  scan or power alone, and the bench files were locked, so this stays a listed
+  miss at its best figure, 80%, after those three attempts. The main bench's
+  package (`tb/htp_tb_pkg.sv`) is no longer locked, so tests for the survivors
+  could now go there; none has been written yet. It stands in
   `signoff/pending` as `release-mutants`, a key of the project's own: under
   sign-off's key `htp_top:mutants` the row would fail the sign-off run, which
   passes this item.
@@ -106,11 +122,11 @@ Open:
   The equivalence proof in CI reads that one listed value as a don't-care, and
   `make formal` proves on the RTL that no run from reset selects it. The RTL,
   frozen for release 1.2, keeps it.
-- The layout tool's routability estimate at global route predicts 13,412
-  markers for top-11 and top-12, and its tightest gcells, in the spine near
-  x = 395 um, ask for 144% of what detailed routing fills with ease, against the
-  100% that the floorplan's track budget aimed at (the corridor trials reached
-  121% and 123% on two seeds). The detailed router leaves no marker. The spine
+- The layout tool's routability estimate at global route predicts 2,359
+  markers for top-14 (13,412 for top-11 and top-12), and its tightest gcells, at
+  the west edge near (7, 50) um, ask for 129% of what detailed routing fills with
+  ease, against the 100% that the floorplan's track budget aimed at (top-12:
+  144% in the spine near x = 395 um). The detailed router leaves no marker. The spine
   over columns 2 and 3 is 75% to 89% full (`doc/floorplan.rst`,
   `runs/top-corridor.rst`).
 - Each level's sign-off extracts it alone, so neither sees the other's wires.
@@ -123,9 +139,17 @@ Open:
   alone but mirrored, or moved by 1.08 um, has 1.4% more capacitance in total
   and single nets change by tens of percent (`scripts/rcx_position.py`,
   `runs/flat-merged.rst`, measured on way-5).
-- The top's setup margin is 34.1 ps at SS, on the broadcast from K2 to column
-  3's register, against 70.6 ps at release 1.1: the top's layout changed with
-  the partition's views although its RTL did not. Hold at the top has 8.3 ps.
+- The top's setup margin is 52.1 ps at SS, from the engine's operation data to
+  K2's key register (34.1 ps for top-12, 70.6 ps at release 1.1). Hold at the top
+  has 6.9 ps, on an AHB data input into an ARG register at FF.
+- With the BIST start on the update edge, a lookup taken less than 2 `clk`
+  cycles before the falling edge of `tck` in Update-DR can miss, as
+  `doc/interface.rst` states; MBIST_STAT shows a status of the core from up to
+  8 `tck` cycles before the capture.
+- The bench's `tap_reset` test writes the `trst_n` pin from the bench class,
+  because the locked bench module moves it only just after a falling edge of
+  `tck`. `trst_n` reaches flip-flops alone, which take a write from the class
+  as they take one from the module.
 - The partition starts at 49.0% utilization at the floorplan, under the 54% of
   the plan, because its logic shrank inside the same outline.
 - The partition's timing views are still written on the layout tool's
