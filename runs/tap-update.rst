@@ -144,3 +144,26 @@ the main bench alone (README, "Open").
 
 No ECO script or patch was written for this change: the top was laid out anew,
 so nothing is kept outside the build for it.
+
+Clean rebuild and CI
+--------------------
+
+A fresh clone of a2c5dc3 (af4f35b with these records) with an empty build
+folder, and one command::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS="-j 11"
+
+ended ``make signoff: 0 steps failed`` in 2,505 s: SIGNOFF PASS at ``htp_way``
+(29 checks, 351 s) and ``htp_top`` (30 checks with ``record`` now passing,
+1,524 s), and every own step passed. The final DEF and netlists of both levels,
+and the top's ECO DEF, are the same byte for byte as those of the build above,
+and every sign-off figure of the top is equal but the simulator's run time.
+``make handoff`` on that build wrote every view of both levels and passed its
+seven checks in 328 s. ``.ci/run`` in another fresh clone of a2c5dc3, with a
+home folder of its own, passed in 796 s (``ci: passed in 795 s``).
+
+``signoff run --release`` was not run at af4f35b. The top's sign-off note gives
+the figure that binds there, "80.0% by the design's own bench alone", with the
+same survivors as release 1.2; the partition is the layout whose release run
+passed at 241118e.
+

@@ -34,8 +34,12 @@ build folder: `SIGNOFF PASS htp_way` (29 checks) and `SIGNOFF PASS htp_top`
 (29 checks, figures recorded in `runs/signoff.csv`), and every own step passes
 (floorplan and scan targets, scan shift and capture, BIST, unknowns after
 reset, flat timing on each level's parasitics and on one extraction of both,
-layout figures, power breakdown). The table below gives the figures of that
-build. The top's release bar on mutants stays at 80% (open, below).
+layout figures, power breakdown). A fresh clone of a2c5dc3 (those commits
+with their records) rebuilt both layouts byte for byte and passed again with
+`make signoff: 0 steps failed` in 2,505 s, `make handoff` passed its seven
+checks, and `.ci/run` passed with a home folder of its own in 796 s. The table
+below gives the figures of that build. The top's release bar on mutants stays
+at 80% (open, below); `signoff run --release` was not run at af4f35b.
 
 Release 1.2 lowers the block's power at full-rate lookups outside its SRAM
 macros from 118.33 mW to 69.22 mW, 41.5% less, by changes to the partition's
