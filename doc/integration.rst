@@ -6,37 +6,40 @@ partitions (``htp_way``) inside it. The chip instances it once per match-action
 stage, 64 times in all. These notes give what the chip team needs beyond
 :doc:`interface`, which specifies the ports and registers.
 
-Figures are of the release 1.1 run, in which ``make signoff`` built commit
-07802f0 from a clean checkout; it gave the figures of release 1.0 (commit
-af443f8) again. Its layouts are top-10 for the top and way-5 for the
-partition. A figure marked "at sign-off" comes from that run's sign-off. Both
-levels pass sign-off, and the macro is signed off. The project's own steps that
+The table below is of the run in which ``make signoff`` built commit a2c5dc3
+from a clean checkout, with the layouts top-14 for the top and way-6 for the
+partition. Figures further on name the layout they were measured on; those of
+top-10 and way-5 come from the release 1.1 run (commit 07802f0), and a figure
+marked "at sign-off" comes from that layout's sign-off. Both levels pass
+sign-off, and the macro is signed off. The project's own steps that
 follow in ``make signoff`` pass as well (the floorplan checks of both levels, flat
 timing on each level's own parasitics and on one extraction of both levels, the
 layout figures and the four netlist simulations), and so do the checks of the
 hand-off views.
 
 =================================  ===================  ===================
-Result                             way-5                top-10
+Result                             way-6                top-14
 =================================  ===================  ===================
-Sign-off                           PASS, 28 checks      PASS, 29 checks
-Sign-off with the release bars     PASS, 29 checks      PASS, 30 checks
-Setup at SS                        +100.6 ps            +70.6 ps
-Hold at FF                         +9.6 ps              +4.8 ps
-Setup at SS, flat                  +96.1 ps             +70.8 ps
-Hold at FF, flat                   +9.6 ps              +4.8 ps
-Worst slew at SS (at most 320 ps)  241.5 ps             299.3 ps
-Static IR drop, worse rail         0.40% (VSS)          1.29% (VDD)
-Power at TT                        25.19 mW             211.02 mW
+Sign-off                           PASS, 29 checks      PASS, 30 checks
+Sign-off with the release bars     PASS, 29 checks      not run; mutants
+                                   (241118e)            80% of 85%
+Setup at SS                        +67.3 ps             +52.1 ps
+Hold at FF                         +9.3 ps              +6.9 ps
+Setup at SS, flat                  +62.2 ps             +52.3 ps
+Hold at FF, flat                   +9.3 ps              +7.2 ps
+Worst slew at SS (at most 320 ps)  221.0 ps             280.6 ps
+Static IR drop, worse rail         0.34% (VDD, VSS)     1.14% (VSS)
+Power at TT                        19.00 mW             164.76 mW
 Routing violations                 0                    0
 DRC markers beyond stock rules     0                    0
 =================================  ===================  ===================
 
 Every check that applies to a level ran. The frozen, rebuilt and faults checks have
 nothing listed at either level, the kit has no antenna rules, and the partition has
-no hardened block below it for the levels check. The record check wrote its figures
-without comparing them, except in the runs with the release bars, where it compared
-them and passed at both levels. The flat rows time the top with its eight
+no hardened block below it for the levels check. The record check compared the
+figures with ``runs/signoff.csv`` and passed at both levels. The top's release bar
+on mutants is met only with the extra benches (86.7%), not by the main bench alone
+(80%), as the README lists. The flat rows time the top with its eight
 partitions, and the partition's column gives the worst path inside them. DRC runs
 the deck on a sample of windows (36 of the partition's 126 and 232 of the top's
 1,160), and LVS traces metal and vias to the cells' pins, since the kit has no LVS
@@ -49,7 +52,7 @@ the kit's 320 ps at SS, TT or FF in any mode.
 Placement and pins
 ------------------
 
-* The outline is 578.34 by 192.78 um (top-10 at sign-off), three times as wide as
+* The outline is 578.34 by 192.78 um (top-14 at sign-off), three times as wide as
   tall (sizes in :doc:`floorplan`). The parser abuts the west edge, where the key
   ports are. The result ports are on the east edge. AHB-Lite, TAP, scan, clocks
   and resets are on the south edge, with ``clk`` at its middle.
