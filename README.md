@@ -154,6 +154,10 @@ Open:
   because the locked bench module moves it only just after a falling edge of
   `tck`. `trst_n` reaches flip-flops alone, which take a write from the class
   as they take one from the module.
+- `doc/integration.rst` gives top-14 and way-6 in its results table, but its
+  later figures (clock arrival, power and current, drop by rail, chain
+  inversions) are still those of top-10 and way-5 from release 1.1, each naming
+  its layout.
 - The partition starts at 49.0% utilization at the floorplan, under the 54% of
   the plan, because its logic shrank inside the same outline.
 - The partition's timing views are still written on the layout tool's
