@@ -160,7 +160,9 @@ and the top's ECO DEF, are the same byte for byte as those of the build above,
 and every sign-off figure of the top is equal but the simulator's run time.
 ``make handoff`` on that build wrote every view of both levels and passed its
 seven checks in 328 s. ``.ci/run`` in another fresh clone of a2c5dc3, with a
-home folder of its own, passed in 796 s (``ci: passed in 795 s``).
+home folder of its own, passed in 796 s (``ci: passed in 795 s``). Later
+commits change documents and the pending list; ``.ci/run`` passed on fresh
+clones of 7b82a9f in 810 s and of ee0877d in 769 s.
 
 ``signoff run --release`` was not run at af4f35b. The top's sign-off note gives
 the figure that binds there, "80.0% by the design's own bench alone", with the

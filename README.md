@@ -37,7 +37,8 @@ reset, flat timing on each level's parasitics and on one extraction of both,
 layout figures, power breakdown). A fresh clone of a2c5dc3 (those commits
 with their records) rebuilt both layouts byte for byte and passed again with
 `make signoff: 0 steps failed` in 2,505 s, `make handoff` passed its seven
-checks, and `.ci/run` passed with a home folder of its own in 796 s. The table
+checks, and `.ci/run` passed with a home folder of its own in 796 s, and again
+at 7b82a9f and ee0877d (documents and the pending list since). The table
 below gives the figures of that build. The top's release bar on mutants stays
 at 80% (open, below); `signoff run --release` was not run at af4f35b.
 
