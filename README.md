@@ -39,7 +39,8 @@ with their records) rebuilt both layouts byte for byte and passed again with
 `make signoff: 0 steps failed` in 2,505 s, `make handoff` passed its seven
 checks, and `.ci/run` passed with a home folder of its own in 796 s, and again
 at 7b82a9f and ee0877d (documents and the pending list since). The table
-below gives the figures of that build. The top's release bar on mutants stays
+below gives the figures of the af4f35b build, which the clean rebuild gave
+again. The top's release bar on mutants stays
 at 80% (open, below); `signoff run --release` was not run at af4f35b.
 
 Release 1.2 lowers the block's power at full-rate lookups outside its SRAM
