@@ -159,7 +159,20 @@ ended ``make signoff: 0 steps failed`` in 2,505 s: SIGNOFF PASS at ``htp_way``
 and the top's ECO DEF, are the same byte for byte as those of the build above,
 and every sign-off figure of the top is equal but the simulator's run time.
 ``make handoff`` on that build wrote every view of both levels and passed its
-seven checks in 328 s. ``.ci/run`` in another fresh clone of a2c5dc3, with a
+seven checks in 328 s. Lines of the top's sign-off in that run (times left
+out)::
+
+    PASS  bench        17 of 17 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  crossings    17 of 17 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS htp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` in another fresh clone of a2c5dc3, with a
 home folder of its own, passed in 796 s (``ci: passed in 795 s``). Later
 commits change documents and the pending list; ``.ci/run`` passed on fresh
 clones of 7b82a9f in 810 s and of ee0877d in 769 s.
