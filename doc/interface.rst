@@ -360,7 +360,7 @@ MBIST_STAT   4'b1001       34       [0] done, [1] running, [33:2] fail bits (zer
 MBIST_CTRL captures ``{invert, 0}``, where ``invert`` is the value last updated. At
 Update-DR the invert bit is stored, and a start bit of 1 requests a BIST run with
 that invert setting. MBIST_STAT captures at Capture-DR a status that the core had
-within the 8 ``tck`` cycles before, with done, running and the fail bits of one
+within the 10 ``tck`` cycles before, with done, running and the fail bits of one
 capture from the same status. Fail bit ``4w + m`` belongs to macro ``m`` of way
 ``w``.
 

@@ -123,10 +123,10 @@ module htp_tap (
   // The status shown changes only to a pair of done and running that the
   // synchronizers have given at four edges in a row, so a capture never pairs
   // bits of two statuses. The fail bits are copied at the first edge that sees
-  // done. On the core side they change only on the edges where done changes,
-  // so the four edges from that first one, which done must pass before it is
-  // shown, prove that done held from one edge before the copy to one edge
-  // after it. The copy clears when the shown done does.
+  // done. On the core side they change only where done changes or while done
+  // is 0, so the four edges from that first one, which done must pass before it
+  // is shown, prove that done and the bits held from one edge before a shown
+  // copy to one edge after it. The copy clears when the shown done does.
   logic [2:0]  done_seen;       // done_sync one, two and three edges ago
   logic [2:0]  running_seen;
   logic        status_steady;

@@ -141,7 +141,7 @@ reason = "the invert bit is held in the TAP and copied by the BIST control with 
 scheme = "qualified"
 from = ["u_bist_ctrl.status_fail"]
 to = ["u_tap.status_fail"]
-reason = "fail bits held in core registers, which change only on the clk edges where done changes; the TAP copies them at the first tck edge of its synchronized done, and shows done and the copy only after the synchronized done has held for three more edges, so done was 1 from before the copy to after it"
+reason = "fail bits held in core registers, which change only on the clk edges where done changes, or by rst_n while done is 0; the TAP copies them at the first tck edge of its synchronized done, and shows done and the copy only after the synchronized done has held for three more edges; done rises only at the end of a run, which lasts far longer than a tck cycle, so done was 1, and the bits held, from before the copy to after it"
 
 # Which of the AHB slave's registers ends its chain follows the placement's chain order
 # (build/htp_top/htp_top.chains), so the entry names the unit.

@@ -149,9 +149,9 @@ Open:
   K2's key register (34.1 ps for top-12, 70.6 ps at release 1.1). Hold at the top
   has 6.9 ps, on an AHB data input into an ARG register at FF.
 - With the BIST start on the update edge, a lookup taken less than 2 `clk`
-  cycles before the falling edge of `tck` in Update-DR can miss, as
-  `doc/interface.rst` states; MBIST_STAT shows a status of the core from up to
-  8 `tck` cycles before the capture.
+  cycles before the falling edge of `tck` in Update-DR can miss, and a capture
+  of MBIST_STAT can show a status that the core has left a few `tck` cycles
+  before, within the bound that `doc/interface.rst` gives.
 - The bench's `tap_reset` test writes the `trst_n` pin from the bench class,
   because the locked bench module moves it only just after a falling edge of
   `tck`. `trst_n` reaches flip-flops alone, which take a write from the class
