@@ -182,3 +182,48 @@ the figure that binds there, "80.0% by the design's own bench alone", with the
 same survivors as release 1.2; the partition is the layout whose release run
 passed at 241118e.
 
+
+MBIST_STAT's bound and the fail bits' crossing reason
+-----------------------------------------------------
+
+Two statements made with the change above were untrue in one case each.
+Commit 72199f1 corrects them; no logic changed.
+
+* The interface gave 8 ``tck`` cycles as the most by which a captured status
+  can be older than its capture. The first stage of each synchronizer samples
+  done and running at every rising edge of ``tck``. The sample taken at edge
+  *n* is shown from edge *n* + 2 on if it equals the three before it, and a
+  capture at edge *c* loads the status shown after edge *c* - 1. If the core
+  leaves status A after the sample at edge *k* - 1 and holds status B for the
+  samples at *k*, *k* + 1 and *k* + 2 only, B is never shown, and A stays shown
+  until the samples at *k* + 3 to *k* + 6 agree. A capture at edge *k* + 8
+  still shows A, up to 9 ``tck`` periods after A ended, and one period more
+  with a synchronizer that resolves a sample late. Two changes come that close
+  only where ``rst_n`` follows a run's end or a start, or a start follows a
+  run's end; in the last case the status shown, running, is the core's again.
+  A third change in that span would need a start within it, since a run lasts
+  far longer and ``rst_n`` changes nothing once done and running are 0.
+  MBIST_STAT is captured at the earliest 11.5 ``tck`` periods after a start's
+  update edge, since an instruction scan lies between, and the status after
+  the last change is shown by then. The interface now says 10 ``tck`` cycles,
+  and the README's open list refers to it instead of giving a figure.
+* Sign-off's crossing reason for the fail bits, and the STATUS comment in
+  ``rtl/htp_tap.sv``, said that the core's fail bits change only on the
+  ``clk`` edges where done changes. They also change by ``rst_n`` while done is
+  0: a second run clears done and keeps the first run's bits, and ``rst_n``
+  during it clears them. Both texts now name that case. A copy is shown only
+  after the synchronized done has held for three edges after it, and done
+  rises only at the end of a run, so a shown copy was taken while done was 1
+  and the bits held. The comment kept its line count.
+
+No test was added: the design behaves as before, and no capture mixes two
+statuses. ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 11"`` at 72199f1, in the
+build folder of the runs above, synthesized the top again because
+``rtl/htp_tap.sv`` changed. The synthesized netlist, the final netlist, DEF and
+SPEF were the same byte for byte as before; the GDS differed only in the dates
+of its 198 library and structure headers. The run ended ``make signoff: 0
+steps failed`` in 2,649 s, with ``SIGNOFF PASS htp_way`` (29 checks) and
+``SIGNOFF PASS htp_top`` (30 checks, ``crossings`` 17 of 17 with the new
+reason), and the top's sign-off figures equal those of af4f35b (setup
++52.1 ps, hold +6.9 ps, 164.76 mW). It was run without ``--record``, so
+``runs/signoff.csv`` stays af4f35b's.

@@ -42,6 +42,11 @@ at 7b82a9f and ee0877d (documents and the pending list since). The table
 below gives the figures of the af4f35b build, which the clean rebuild gave
 again. The top's release bar on mutants stays
 at 80% (open, below); `signoff run --release` was not run at af4f35b.
+Commit 72199f1 corrects the interface's bound on the age of a captured
+MBIST_STAT status and the reason given for the fail bits' crossing, with a
+comment in the TAP's RTL; `make signoff` at 72199f1 gave the same netlists and
+layout byte for byte, SIGNOFF PASS at both levels with the same figures, and
+every own step passing (`runs/tap-update.rst`).
 
 Release 1.2 lowers the block's power at full-rate lookups outside its SRAM
 macros from 118.33 mW to 69.22 mW, 41.5% less, by changes to the partition's
