@@ -362,7 +362,9 @@ Run              Covers
 ``ways``         back-to-back hits in every way, indexes over every way, row
                  range and slot, five- and six-slot layouts that fill the word
 ``moving``       lookups of moving keys around evictions and stash placements,
-                 eight-move chains
+                 eight-move chains; then two BIST runs, each started early in
+                 the sweep after ``rst_n`` and with MBIST_CTRL written again,
+                 with the other invert bit and no start, before the run begins
 ``formats``      every key format and layout, keys of 1 to 14 bytes, one-byte
                  variants below and above the key length, longest entries
 ``stash``        stash fill and drain, inserts straight to the stash, every

@@ -227,3 +227,66 @@ steps failed`` in 2,649 s, with ``SIGNOFF PASS htp_way`` (29 checks) and
 reason), and the top's sign-off figures equal those of af4f35b (setup
 +52.1 ps, hold +6.9 ps, 164.76 mW). It was run without ``--record``, so
 ``runs/signoff.csv`` stays af4f35b's.
+
+The run's invert bit (bb9be1d)
+------------------------------
+
+A fault in the BIST controller that loads the run's invert bit in every
+``clk`` cycle except the start's (the condition of that load inverted, line
+130 of ``rtl/htp_bist_ctrl.sv``) passed all twelve runs of the main bench at
+54684fd. No test wrote MBIST_CTRL between a start and the beginning of its
+run, so the invert bit at the grant was always the start's. The interface
+gives a run the invert bit of its start ("TAP").
+
+``test_bist_invert`` (commit bb9be1d, in the ``moving`` run, and alone as
+``bist_invert``) makes two runs, the first started with invert 1 and the
+second with invert 0. For each it shifts the start into MBIST_CTRL and waits
+in Pause-DR, pulses ``rst_n`` for three cycles, and 8 cycles later goes
+through Exit2-DR to Update-DR. From there it goes straight to Select-DR for a
+second scan of MBIST_CTRL with the other invert bit and no start. The runs
+printed::
+
+    BIST start with invert 1 70 cycles after rst_n rose, invert 0 written 128 cycles later
+    BIST start with invert 0 70 cycles after rst_n rose, invert 1 written 127 cycles later
+
+By the bench's count, the sweep after ``rst_n`` writes its rows in the
+cycles 2 to 257 after the one in which ``rst_n`` rises, and the engine gives the memories to the run only after the sweep, so
+the second update comes before the run begins. The test fails if that update
+comes 258 or more cycles after ``rst_n`` rose. The run's fail bits must follow
+the start's invert bit: all 32 set for invert 1, none for invert 0.
+
+===========================================  ==================  ============================================================
+Bench and RTL                                Simulator           Result
+===========================================  ==================  ============================================================
+all twelve runs, RTL of bb9be1d              Verilator           all pass; ``moving`` ends at 45 us (8 us before)
+all twelve runs, RTL with the fault planted  Verilator           ``moving`` fails at both runs, "fail bits 00000000 after a
+                                                                 run started with invert 1 and invert 0 written before the
+                                                                 run began" and "fail bits ffffffff ... invert 0 ... invert
+                                                                 1"; the other eleven pass
+the same twelve runs on the bench of         Verilator           all pass
+54684fd, RTL with the fault planted
+``bist_invert``, RTL of bb9be1d              four-state          passes
+``bist_invert``, RTL with the fault planted  four-state          fails with the same two errors
+``bist_invert`` with the start 200 cycles    four-state          fails: "second MBIST_CTRL update 389 cycles after rst_n
+later, RTL of bb9be1d                                            rose, after the sweep's last row" (388 at the second run)
+===========================================  ==================  ============================================================
+
+The fault was planted by hand in a copy of the checkout; no RTL of the
+project changed. Sign-off's draw of mutants for the top holds no mutant of
+that line, so its figure stays as before.
+
+The build folder was empty at the start of this work. Both levels were laid
+out in it at 54684fd (``make final abstract`` of the partition, then ``make
+final`` of the top, eight threads); bb9be1d changes no input of the flow, and
+``make signoff THREADS=8 SIGNOFF_FLAGS="-j 11"`` at bb9be1d found both layouts
+up to date and ended ``make signoff: 0 steps failed`` in 1,935 s::
+
+    SIGNOFF PASS htp_way: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS htp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal those of af4f35b: setup +52.1 ps at SS, hold +6.9 ps
+at FF, 164.76 mW, coverage 98.8% of lines and 98.0% of branches, mutants
+86.7% (26 of 30; survivors 4, 18, 25 and 29) and control mutants 100%; the
+partition's too (+67.3 ps, +9.3 ps, mutants 93.3%). The run was made without
+``--record``, so ``runs/signoff.csv`` stays af4f35b's. ``signoff run
+--release`` was not run.

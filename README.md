@@ -47,6 +47,13 @@ MBIST_STAT status and the reason given for the fail bits' crossing, with a
 comment in the TAP's RTL; `make signoff` at 72199f1 gave the same netlists and
 layout byte for byte, SIGNOFF PASS at both levels with the same figures, and
 every own step passing (`runs/tap-update.rst`).
+Commit bb9be1d adds a test that a BIST run takes the invert bit of its start
+when MBIST_CTRL is written again before the run begins; a fault in the
+controller's load of that bit had passed every run of the main bench, and
+fails the new test. `make signoff` at bb9be1d, with the layouts rebuilt from
+an empty build folder just before it, gave SIGNOFF PASS at both levels with
+the figures below and every own step passing (`runs/tap-update.rst`, "The
+run's invert bit").
 
 Release 1.2 lowers the block's power at full-rate lookups outside its SRAM
 macros from 118.33 mW to 69.22 mW, 41.5% less, by changes to the partition's
